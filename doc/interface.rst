@@ -627,8 +627,9 @@ ready outputs are low from the first ``axi_clk`` edge that samples it low.
 8.3 Scan shift
 --------------
 
-Scan shift destroys the functional state of both domains. Both resets must
-follow it before functional use.
+Scan shift destroys the functional state of both domains, and it can write
+the latent banks and the weight SRAMs. Both resets must follow it, and the
+memories must be filled again, before functional use.
 
 
 9. Scan

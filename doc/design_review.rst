@@ -1,0 +1,192 @@
+===========================
+Ashburton-NTS design review
+===========================
+
+1. Scope and method
+===================
+
+The requirements and the plan were reviewed before design work began. The
+review worked concrete cases through the plan step by step: area and pin
+counts against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the design's own hazards in normal operation,
+at its limits, in error cases and across resets. Budgets were recomputed, and
+only faults that could be shown with a failing case were recorded. The plan
+was then fixed, and the fixes are part of the Ashburton-NTS specification.
+
+A second review of the fixed plan worked the same way and found cases S1 to
+S4. Their fixes are in the specification and in the Ashburton-NTS interface
+definition.
+
+Coverage is given by the runs of the top-level testbench (``+test=NAME``) and
+by the flow and its checks. A cell marked planned names coverage that none of
+these provides yet.
+
+
+2. Findings
+===========
+
+The findings are listed below, with the failing case, its severity, the fix
+or the reason for none, and the run that covers it.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 33 12 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At N = 16 a query needs 40 weight reads plus 3 reads of biases and
+       parameters from the same single-port SRAM. A lane then takes 43
+       cycles per query, and cycles per texel times N reads 86 against 80
+       (83 at N = 8).
+     - Misses the throughput target
+     - Biases and parameters move to latent words 240 to 254, which the
+       gather reads with the features. The weight stride becomes 40 words.
+     - Workload run with alternating materials, and the cycles-per-texel
+       goal
+   * - R2
+     - Two latent banks stacked inside the core are 84.0 um tall in a core of
+       about 84.24 um. About 185 east-west nets then share about 33 tracks.
+     - Blocks sign-off
+     - Full-height macro columns only at the west and east edges. Banks 2
+       and 3 staggered with a 12 um gap.
+     - Global route of the partition without overflow, and the floorplan
+       check in CI
+   * - R3
+     - The read-out was taken when the next pass started, so a single query
+       into an idle lane never completed and blocked the collector. Layer 2
+       also read hidden neurons 16 to 31 three cycles before they were
+       written (N = 16).
+     - Breaks function
+     - Read-out at each pass's last accumulate. Layer-2 words ordered so
+       that words 32 to 35 use only hidden neurons 0 to 15.
+     - Runs latency (single query) and random (back-to-back queries) at
+       N = 16. At N = 8: planned.
+   * - R4
+     - Eight initial credits in cycles 0 to 7 delayed the credit of a query
+       that left the queue in cycle 2 until cycle 8, beyond the 3-cycle
+       bound.
+     - Misses the credit target
+     - A returned credit takes priority, and initial credits use the free
+       cycles.
+     - Run core_reset, with a query sent on the first credit, and the
+       queue's credit assertion
+   * - R5
+     - Results arrive in bursts of 8. A 200-result window that starts at the
+       end of a burst reads 5.02 cycles per texel and fails a design that
+       meets the goal.
+     - Fails a check wrongly
+     - Window length minus one is a multiple of 8, with no fill inside it.
+     - Run workload
+   * - R6
+     - A small ``axi_clk`` tree runs about 430 ps ahead of the core clock.
+       Paths from ``CONTROL`` to the dispatcher miss hold by about 170 ps at
+       SS, and core-to-register paths keep about 570 ps of their 1 ns.
+     - Costs hold buffers and margin
+     - ``axi_clk`` balanced to the core insertion delay within 100 ps.
+     - Clock-tree and flat timing scripts, which report both clocks
+   * - R7
+     - A clear of ``ERROR`` lost a flag set in the same core cycle.
+     - Minor
+     - A flag set in the cycle of its clear stays set (refined by S4).
+     - Run errors
+   * - R8
+     - Two added stages on the fill path would let a query sent right after
+       a tile's last fill beat read old latents. A stall that froze the
+       pipeline would also lose the word read before a weight write.
+     - Minor
+     - A query sampled in or after the cycle of a fill beat reads it, and the
+       fill path stays shorter than the query path. A stall is a bubble at
+       the SRAM pins only.
+     - Run fill, with a query in the cycle of a tile's last beat and a weight
+       fill during the MLP
+   * - R9
+     - After scan shift only a core reset was required. The register chain
+       can leave ``s_axi_bvalid`` high and ``ENABLE`` at 0, and the texture
+       unit hangs.
+     - Breaks function
+     - Both resets follow scan shift.
+     - Scan shift simulation and four-state reset simulation, both with
+       both resets
+   * - R10
+     - With a port register and a 3-stage tree, a one-cycle ``rst_n`` let up
+       to 3 stale credits reach a sender already out of reset, and the AXI
+       valid outputs stayed high 4 ns into ``s_axi_aresetn``.
+     - Breaks function
+     - ``rst_n`` low for at least 8 cycles, port-facing flops reset from the
+       first reset register, AXI flops reset from the port.
+     - Runs core_reset and axi_reset: each reset alone in mid-traffic at its
+       minimum width, and an access in the first cycle after it
+   * - R11
+     - A read of ``QUERY_COUNT`` completed during a core reset, so a port
+       accepted a transfer while the logic behind it was in reset.
+     - Minor
+     - AXI ready outputs stay low for registers on ``clk`` while the core
+       domain is in reset.
+     - Run core_reset, with a read that completes only after the reset
+   * - R12
+     - A query sampled during a core reset was to set a flag that the same
+       reset clears.
+     - Minor
+     - Such a query is dropped without a flag.
+     - Run core_reset, which reads ``ERROR`` afterwards
+   * - R13
+     - The SRAMs have a typical view only and need a 10% derate. The plan
+       gave them 5%.
+     - Blocks sign-off
+     - 10% on the SRAM instances, early and late: 240 ps late and 196 ps
+       early clock to output.
+     - Early sign-off run in CI
+   * - R14
+     - The size check allows 1.5 times the locked cell count, which is twice
+       the estimate, so a lane of 40,000 cells would pass.
+     - Minor
+     - None. The locked value is a ceiling against runaway growth, because
+       synthesis settings alone move the count by half. The 25,000-cell
+       target is met with the sizing parameter at the first synthesis, and
+       the counts are reported against the estimates.
+     - First-synthesis run record: planned
+   * - R15
+     - The latent address inside a bank, the channel and byte orders, and
+       the register offsets and fields were open.
+     - Minor
+     - None in the plan. The interface definition defines them.
+     - Interface definition. Runs registers and random.
+   * - S1
+     - The MLP could start before the bias rows and the coarse row arrived.
+       Ten latent fill beats to bank 0 in cycles 1 to 10 of a query delay
+       them past their use, and the MLP uses the previous query's constants
+       and features.
+     - Breaks function
+     - A valid bit per gathered row. MLP issue holds before input 0, input 8
+       and the first use of the second bias row until the row is present.
+     - Run fill, with long fill bursts at every offset from a query
+   * - S2
+     - A sender that leaves reset later than the block loses initial
+       credits, and one that leaves it 13 or more cycles later never sends a
+       query.
+     - Breaks function at integration
+     - Interface rule: the sender clears its count during ``rst_n`` and
+       counts from the first cycle after release. The earliest credit cycle
+       is stated (interface definition, section 3.3), and the integration
+       notes ask for an assertion.
+     - Run core_reset, with its credit bound checks
+   * - S3
+     - A fill beat accepted in the cycle in which ``fill_tready`` falls at
+       the start of a core reset was lost in the reset fill pipeline, while
+       the SRAMs kept their contents.
+     - Breaks function
+     - The fill pipeline's valid flops have no reset and load from the
+       handshake, so accepted beats drain into the SRAMs during the reset.
+       SRAM contents survive a core reset.
+     - Run core_reset
+   * - S4
+     - A clear of ``ERROR`` from the 500 MHz domain lasts two core cycles
+       and erases an event in its second cycle.
+     - Minor
+     - The clear becomes a single-cycle pulse in the core domain, and set
+       takes priority.
+     - Run errors, with events in each of the two core cycles

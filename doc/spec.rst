@@ -1,0 +1,897 @@
+===========================
+Ashburton-NTS specification
+===========================
+
+1. Design
+=========
+
+Ashburton-NTS is the neural texture decompression sampler of one GPU texture
+unit. For each texture query it reads a bilinear footprint of 4-bit latent
+vectors at two grid resolutions, interpolates them into 16 INT8 features,
+evaluates a 16-32-4 MLP with INT8 weights and 24-bit accumulators, and returns
+four FP16 channels with the query's tag. Results leave in query order.
+
+The block is built in ASAP7 for 1.0 GHz at the slow corner. It consists of a
+top level and eight copies of one hardened lane partition, about 214,000
+placed cells and 40 SRAM macros in all. The ports, registers, memory layouts
+and arithmetic are defined in the Ashburton-NTS interface definition. This
+specification describes how the block implements them.
+
+Queries enter at the west end into an 8-entry queue. The dispatcher sends each
+valid query to a lane with a free slot, in round-robin order, and allocates an
+entry of the result collector for it. In the lane, the address generator forms
+the grid coordinates and bank addresses of both levels, the gather reads five
+rows of the four latent banks, and the interpolator forms the 16 features. The
+MLP then computes 32 hidden and 4 output values on N MAC columns, and the
+requantizer converts the outputs to FP16. Each lane returns its result with a
+sequence number to the collector at the east end, which releases results in
+query order to the result port.
+
+Fill beats from the L1 texture cache enter on the north edge and pass through
+one register stage that drives all eight lanes. The AXI4-Lite registers sit at
+the west end on their own clock.
+
+
+2. Levels and units
+===================
+
+2.1 Levels
+----------
+
+The block has two levels. Their names are used by the RTL, the constraints,
+the flow and the sign-off configurations.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+     - Estimate
+   * - Block
+     - ``nts``
+     - 1
+     - Query queue, dispatcher, fill distribution, result collector,
+       registers, reset tree
+     - 14,000 cells
+   * - Partition
+     - ``nts_lane``
+     - 8 (``u_lane_0`` to ``u_lane_7``)
+     - One lane
+     - 25,000 cells and 5 SRAMs
+
+The partition ports are listed in the Ashburton-NTS interface definition,
+section 10. Every partition port is registered inside the lane.
+
+2.2 Top units
+-------------
+
+The top units are placed in the spine in data-flow order, as given below.
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Place in the spine
+   * - ``nts_query_in``
+     - Port registers, 8-entry queue, credit register, initial credits
+     - West end
+   * - ``nts_regs``
+     - AXI4-Lite subordinate, registers on ``axi_clk``
+     - West end
+   * - ``nts_dispatch``
+     - Round-robin choice among lanes with a free slot, collector entry
+       allocation, lane query bus
+     - Centre
+   * - ``nts_fill``
+     - Fill port registers, lane mask decode, one register stage to all lanes
+     - Centre, below the fill pins
+   * - ``nts_collect``
+     - 16-entry reorder buffer indexed by sequence number, in-order release,
+       output skid buffer, port registers
+     - East end
+   * - ``nts_reset``
+     - Registered reset tree of the top, one reset register per lane
+     - Centre
+
+Each lane has two query slots. The dispatcher keeps a slot count for each
+lane, which the lane's one-cycle ``lane_query_free`` pulse returns, so no
+ready signal crosses the spine combinationally. A query leaves the queue when
+the queue is not empty, a collector entry is free, ``CONTROL.ENABLE`` is set,
+and, for a valid query, some lane has a free slot. An invalid query is not
+sent to a lane. Its collector entry is written with its NaN result at once.
+The collector keeps each query's tag, so the lane carries only the 4-bit
+sequence number. The queue bypasses its storage when it is empty.
+
+2.3 Lane units
+--------------
+
+Each lane contains the units and memories given below.
+
+.. list-table:: Lane units
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``nts_lane_addr``
+     - Grid coordinates of both levels, 8-bit fractions, one bank address per
+       parity class and level
+   * - ``nts_lane_gather``
+     - Reads of the four latent banks, fill stalls, sorting of words into
+       corners
+   * - ``nts_lane_interp``
+     - Bilinear weights, 8 channels per level, INT8 features
+   * - ``nts_lane_mlp``
+     - Double-buffered feature register with row valid bits, weight
+       sequencer, N MAC columns, ReLU and requantization of the hidden layer,
+       hidden buffer, partial-sum reduction
+   * - ``nts_lane_requant``
+     - Output bias, scaling by the set's power of two, FP16 conversion
+   * - ``nts_lane_fill``
+     - Lane fill registers, SRAM write ports, stall signals
+   * - ``nts_sram_latent``
+     - Wrapper of ``fakeram7_256x32``, four per lane (latent banks 0 to 3)
+   * - ``nts_sram_weight``
+     - Wrapper of ``fakeram_256x128``, one per lane (weight SRAM)
+   * - ``nts_clock_gate``
+     - Wrapper of the ASAP7 integrated clock gate
+
+The kit's simulation models of the two SRAMs OR each write into the old word
+and drive X after a cycle without ``ce_in``. Simulation therefore uses the
+project's own models, which have the same pins, and the sign-off
+configurations name them.
+
+
+3. Clocks and modes
+===================
+
+3.1 Clocks
+----------
+
+The block has two clocks, given below. They are synchronous and are timed
+together, and no input is asynchronous.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in ``func``
+     - Period in ``shift``
+     - Source
+   * - ``clk``
+     - ``clk``
+     - 1.000 ns
+     - 10.0 ns
+     - Texture unit clock
+   * - ``axi_clk``
+     - ``s_axi_aclk``
+     - 2.000 ns
+     - 10.0 ns
+     - ``clk`` divided by 2 outside the block, rising edges aligned
+
+Paths between the two clocks are timed as synchronous paths with a 1 ns edge
+spacing, and they have no synchronizers. ``CONTROL`` on ``axi_clk`` drives the
+dispatcher, and the flags and counters on ``clk`` are read on ``axi_clk``. A
+register write on ``axi_clk`` is seen at two core edges, so the ``ERROR``
+clear is cut to a single-cycle pulse in the core domain, and a flag's set
+takes priority over its clear (Ashburton-NTS interface definition, section
+7.3).
+
+3.2 Modes
+---------
+
+The functional mode ``func`` holds ``scan_en`` at 0 by case analysis, and the
+scan shift mode ``shift`` holds it at 1. Setup uncertainty is 30 ps and hold
+uncertainty 8 ps in both modes.
+
+On-chip variation is covered by derates of 5%, early and late, on cells and
+nets. The SRAMs have a typical view only, which is used at every corner, so
+their instances carry 10%, early and late.
+
+3.3 Corners
+-----------
+
+The block is timed at the three ASAP7 corners given below.
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - Corner
+     - Supply
+     - Temperature
+     - Use
+   * - SS
+     - 0.63 V
+     - 100 C
+     - Setup at 1.0 GHz, hold, clock tree budgets
+   * - TT
+     - 0.70 V
+     - 25 C
+     - Views for integration
+   * - FF
+     - 0.77 V
+     - 0 C
+     - Hold
+
+
+4. Reset
+========
+
+4.1 Reset in normal operation
+-----------------------------
+
+Both resets are asserted together at power-up and after scan shift. Every flop
+has a synchronous reset or none, because the ASAP7 scan flops have no
+asynchronous reset.
+
+``rst_n`` is low for at least 8 ``clk`` cycles. ``nts_reset`` distributes it
+through a registered tree of at most three stages, with one reset register for
+each lane. The minimum width lets the reset reach the end of the tree and the
+port registers before it is released, so that no stale credit or result
+leaves after a short pulse.
+
+The port-facing flops (``query_credit``, ``fill_tready``, ``result_valid`` and
+the queue write) take their reset from the first register of the tree. They
+are therefore low from the second cycle of a reset. Once every lane is out of
+reset, ``fill_tready`` rises and the eight initial credits follow, with the
+bounds given in the Ashburton-NTS interface definition, sections 3.3 and 8.1.
+A returned credit takes priority over an initial one, so that the 3-cycle
+credit bound also holds right after reset.
+
+``s_axi_aresetn`` resets the AXI4-Lite logic and ``CONTROL``, whose
+``ENABLE`` bit returns to 1. The AXI flops take it from the port without a
+register.
+
+4.2 Core reset alone
+--------------------
+
+A core reset clears every query and result in flight, the queue, the error
+flags and the counters. A query that arrives during the reset is dropped
+without a flag (interface definition, section 3.3).
+
+The latent banks and the weight SRAMs keep their contents. A fill beat can be
+accepted in the cycle in which a reset starts, before ``fill_tready`` falls.
+The valid flops of the fill pipeline have no reset and load from the fill
+handshake, so such a beat drains into its SRAMs during the reset, and the
+pipeline is empty by the time ``fill_tready`` rises.
+
+The register domain keeps running. Accesses to ``ID`` and ``CONTROL``
+complete. The AXI ready outputs stay low for registers on ``clk`` until the
+core domain has left reset, and the access then completes.
+
+4.3 Register reset alone
+------------------------
+
+A register reset affects only the AXI4-Lite logic and ``CONTROL``. Queries,
+fills and results keep flowing. The AXI valid and ready outputs are low from
+the first ``axi_clk`` edge that samples ``s_axi_aresetn`` low. Note that
+``ENABLE`` returns to 1, so dispatch resumes if software had stopped it.
+
+4.4 Scan shift
+--------------
+
+Scan shift destroys the functional state of both domains. The SRAM write
+enables are not blocked during shift, so the SRAM contents must also be taken
+as lost. Both resets must follow scan shift, and the latent banks and weight
+SRAMs must be filled again. The scan shift simulation and the four-state reset
+simulation apply both resets.
+
+
+5. Lane computation
+===================
+
+5.1 Gathered rows
+-----------------
+
+A query reads five rows of the latent banks, one row per cycle, in the order
+given below. A row is one word from each bank. The MLP constants are kept in
+the latent banks because the weight SRAM is read in each MAC cycle and has no
+cycle to spare. The addresses and fields are given in the Ashburton-NTS
+interface definition, sections 5.1 and 5.2.
+
+.. list-table:: Gathered rows of a query with set s
+   :header-rows: 1
+
+   * - Order
+     - Row
+     - Word
+     - Used for
+   * - 1
+     - Fine level
+     - Footprint of the fine grid
+     - Features 0 to 7
+   * - 2
+     - Parameters
+     - 252 + (s div 2), two of the banks
+     - Output biases, hidden shift, bias shift, output exponent
+   * - 3
+     - First bias row
+     - 240 + 2s
+     - Hidden biases of neurons 0 to 15
+   * - 4
+     - Coarse level
+     - Footprint of the coarse grid
+     - Features 8 to 15
+   * - 5
+     - Second bias row
+     - 241 + 2s
+     - Hidden biases of neurons 16 to 31
+
+Fills delay these reads (interface definition, section 4.2), and a burst of
+fills can delay a row past the cycle in which the MLP would use it. Each row
+therefore has a valid bit in the MLP's feature buffer, set when the row is
+written and cleared when the MLP releases the buffer. MLP issue
+holds at the points given below until the row is present.
+
+.. list-table:: MLP issue holds
+   :header-rows: 1
+
+   * - Issue step
+     - Rows that must be present
+   * - Input 0 of the first layer-1 pass
+     - Fine level, parameters, first bias row
+   * - First issue of input 8
+     - Coarse level
+   * - First pass over hidden neurons 16 to 31
+     - Second bias row
+
+Without fills none of the holds is taken, because each row arrives before its
+first use.
+
+5.2 MAC schedule
+----------------
+
+A MAC column multiplies a signed INT8 weight by a signed INT8 activation into
+a product register, and the next cycle adds the product into a 24-bit
+accumulator. The weight SRAM is read once per MAC cycle, and its 128-bit word
+feeds all N columns. A layer-1 pass issues inputs 0 to 15 in 16 cycles for N
+hidden neurons. Its first accumulate adds the shifted hidden bias in
+place of the feedback. The read-out register takes each pass's sum from the
+adder at the pass's last accumulate, two cycles after its last issue, whatever
+follows. The last query of an idle lane therefore also completes.
+
+Layer 2 starts from zero. Each pass reads words 32 to 39 of the set in 8
+cycles, and the partial sums are reduced and the output biases added after
+the last pass. Words 32 to 35 use only hidden neurons 0 to 15, so layer 2
+starts in the cycle after the last layer-1 issue. Each hidden neuron must
+reach the hidden buffer before the first layer-2 word that uses it is issued.
+
+The schedule for both values of N is given below.
+
+.. list-table:: MAC cycles per query
+   :header-rows: 1
+
+   * - Step
+     - N = 16
+     - N = 8
+   * - Layer-1 passes of 16 cycles
+     - 2
+     - 4 (each word used twice, bytes 0 to 7 then 8 to 15)
+   * - Layer-1 cycles
+     - 32
+     - 64
+   * - Layer-2 passes of 8 cycles
+     - 1
+     - 2 (bytes 0 to 7, then bytes 8 to 15, accumulated across both)
+   * - Layer-2 cycles
+     - 8
+     - 16
+   * - MAC cycles and weight reads, 640/N
+     - 40
+     - 80
+
+The next query of the lane starts its first issue in the cycle after the last
+issue of the current one. Its rows are gathered during the current query's MAC
+cycles, in about 10 of them.
+
+5.3 Latency
+-----------
+
+The planned latency from the query port to the result port, without
+contention, is given below.
+
+.. list-table:: Planned latency
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Query port register, dispatch register, lane input register
+     - 3
+   * - Address generation
+     - 2
+   * - Latent read (address into the SRAM, data register)
+     - 2
+   * - Interpolation of the fine level
+     - 2
+   * - MLP issue, then product, accumulate and read-out
+     - 640/N + 3
+   * - Reduction and bias, FP16 conversion
+     - 3
+   * - Collector entry, result port register
+     - 2
+   * - Total
+     - 17 + 640/N (57 at N = 16)
+
+The bound is 28 + 640/N (interface definition, section 3.4), which leaves 11
+spare cycles. Pipeline stages added later for long top-level wires may take at
+most 9 of them. The other 2 stay in reserve, so that the ECO can still add a
+register stage.
+
+5.4 Throughput
+--------------
+
+A lane returns one result every 640/N cycles, and the eight lanes together
+return one every 80/N cycles (5 at N = 16). The dispatcher sends at most one
+query and the collector releases at most one result in each cycle, which is
+well above this rate. The 16 collector entries match the 16 lane slots. The
+measurement window is defined in the interface definition, section 3.4.
+
+
+6. Floorplan
+============
+
+6.1 Partition size
+------------------
+
+The partition core is sized from the estimated cell area, the SRAM area and
+the starting utilization of 54%, counting standard cells and macros over the
+core area. The derivation is given below.
+
+.. list-table:: Partition core
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells, 25,000 at 0.12 um2 on average
+     - 3,000 um2
+   * - Latent banks, 4 of 8.36 x 42.0 um
+     - 1,404 um2
+   * - Weight SRAM, 16.72 x 84.0 um
+     - 1,404 um2
+   * - Cells and macros
+     - 5,809 um2
+   * - Core area at 54%
+     - 10,757 um2
+   * - Core height, 312 rows of 0.27 um
+     - 84.24 um
+   * - Core width, 10,757 / 84.24, rounded up
+     - 128 um
+   * - Utilization at 128 x 84.24 um
+     - 53.9%
+
+The weight SRAM is 84.0 um tall, so the core needs at least 312 rows. The core
+is kept at that minimum, which gives 128 x 84.24 um and an aspect ratio of
+about 3:2. The first synthesis corrects the width. A margin of about 2 um on
+each side, rounded to the row and track grids, gives a partition outline of
+about 132 x 88 um.
+
+6.2 Macro placement
+-------------------
+
+The partition routes only M1 to M5, and the SRAMs block M1 to M4. Over a macro
+only M5, which is vertical, is free, so a column of macros that spans the core
+height cuts all east-west routes. Such a column is placed only at the west
+or east edge. The SRAM pins are on the west side of an unrotated macro. Each
+macro is placed so that its pins face the logic that uses them, as given
+below. Distances are from the west edge of the core.
+
+.. list-table:: Macro placement
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Place
+     - Pins face
+   * - Latent banks 0 and 1
+     - MY
+     - Stacked at the west edge, full height (x = 0)
+     - East, the address, gather and interpolation logic
+   * - Latent bank 2
+     - R0
+     - Lower half, about 26 um east of banks 0 and 1 (x = 34.4 um)
+     - West, the same logic
+   * - Latent bank 3
+     - R0
+     - Upper half, about 12 um east of bank 2's east edge (x = 54.7 um)
+     - West, the same logic
+   * - Weight SRAM
+     - R0
+     - East edge, full height (x = 111.3 um)
+     - West, the MAC array
+
+Banks 2 and 3 are staggered so that no interior column blocks the core. The
+12 um gap between them carries the feature, fill and clock routes from the
+front end to the MLP, which lies between bank 3 and the weight SRAM.
+
+6.3 Partition pins
+------------------
+
+All partition pins are on the south edge of the partition, on M5, in
+data-flow order from west to east. The groups are given
+below.
+
+.. list-table:: Partition pin groups
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Place on the south edge
+   * - Query
+     - ``lane_query_valid``, ``lane_query_data``, ``lane_query_free``
+     - Below the front end
+   * - Fill
+     - ``lane_fill_*``
+     - Middle, west of the centre
+   * - Clock, reset and scan
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - Centre, ``clk`` at the centre
+   * - Result
+     - ``lane_result_*``
+     - Below the MLP
+
+6.4 Block outline
+-----------------
+
+The eight partitions stand in two rows of four, with 10 um channels between
+them (at most 12 um) and a spine of about 40 um between the rows for the top
+logic. North-row partitions are placed R0 and south-row partitions MX, so that
+the pin edge of every partition faces the spine. The outline follows from the
+partition outline, as given below.
+
+.. list-table:: Block outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Width, 4 x 132 um + 3 x 10 um
+     - 558 um
+   * - Two partition rows and the spine, 2 x 88 um + 40 um
+     - 216 um
+   * - Height for 5:2, 558 / 2.5
+     - 223 um
+   * - Margin along the north and south edges
+     - about 3.5 um each
+   * - Area
+     - 0.124 mm2
+
+The spine is sized for its wires rather than its cells. The top's 14,000
+cells take about 1,700 um2, under 8% of the spine. Just west of the
+easternmost partitions, about 620 nets cross the spine: the results of six
+lanes (414), the fill bus (140), the lane query bus (41) and the valid and
+free signals. A 40 um spine offers about 1,450 horizontal tracks on M4 and M6.
+
+The outline is set at RTL freeze from the measured partition size.
+
+6.5 Block pins
+--------------
+
+Each interface sits on one edge of the block, as given below. Pins are on the
+horizontal layers M4 and M6 on the west and east edges, and on the vertical
+layers M5 and M7 on the north and south edges.
+
+.. list-table:: Block pin edges
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Place
+   * - West
+     - ``query_*``, ``s_axi_*``, ``s_axi_aclk``, ``s_axi_aresetn``,
+       ``scan_*``
+     - 217
+     - Along the spine, next to the port registers
+   * - North
+     - ``fill_*``, ``clk``, ``rst_n``
+     - 151
+     - Above the channel between the second and third partitions
+   * - South, base revision
+     - ``result_*``
+     - 74
+     - East end
+   * - East, ECO revision
+     - ``result_*``
+     - 74
+     - End of the spine, next to the same output registers
+
+The query port leaves 350 ps inside the block on each side, so its capture and
+credit registers sit at the west edge. The dispatcher at the centre is one
+register stage further and reaches all eight partitions from there. The fill
+registers sit in the spine below the fill pins, and the collector and result
+registers at the east end.
+
+6.6 Routing layers
+------------------
+
+The layers are assigned as given below.
+
+.. list-table:: Routing layers
+   :header-rows: 1
+
+   * - Layers
+     - Partition
+     - Top
+   * - M1 to M5
+     - Signals, M1 and M2 rails, M5 straps
+     - Signals in the spine and channels
+   * - M6 and M7
+     - Not used
+     - Signals, straps over the whole block
+   * - M8 and M9
+     - Not used
+     - Power mesh only
+
+
+7. Clock tree
+=============
+
+The ``clk`` trunk runs from the north pin down the centre channel to the
+spine. From there an H-tree reaches the eight partition clock pins and the
+top's leaf clusters. The clock pins of a north and a south partition face
+each other across the spine at x = 66, 208, 350 and 492 um. The trunk enters
+at x = 279 um, splits to x = 137 and 421 um, and each branch splits again to
+the four pin pairs.
+
+The insertion delay at SS is budgeted as given below. It counts to every core
+sink, SRAM clock pins included.
+
+.. list-table:: Clock insertion delay at SS
+   :header-rows: 1
+
+   * - Part
+     - Delay
+   * - Top trunk and H-tree, to a partition clock pin
+     - about 300 ps
+   * - Inside a partition, to its registers and SRAMs
+     - about 250 ps
+   * - Total
+     - about 550 ps
+   * - Limit
+     - 595 ps
+
+The top's registers are delayed to match the partitions' registers. Skew
+across the hierarchy must be at most 100 ps. The limits of 595 ps and 100 ps
+are assumed by the neighbours' budgets, and both are measured flat by a
+project script.
+
+``axi_clk`` has its own tree at the west end, balanced to the core clock's
+insertion delay within 100 ps. Paths between the two clocks thus keep their
+1 ns edge spacing without large hold delays.
+
+
+8. Power grid and IR drop
+=========================
+
+8.1 Grid
+--------
+
+The partitions use M1 and M2 rails and M5 straps. The M5 straps cross the
+SRAMs and connect to their M4 supply pins. The partition supply pins are on
+M5. The top adds M6 and M7 straps over the whole block and a mesh on M8 and
+M9.
+
+The texture unit feeds the block from bumps above it, 50 um apart for each
+rail, which gives about 44 bumps per rail over the block. The sign-off feed
+points are on the M9 straps under each bump.
+
+8.2 Power estimate
+------------------
+
+The power is estimated as given below. The SRAM figures are the values fixed
+per macro for the IR-drop analysis. The logic figures are estimates, which the
+workload run's activity replaces.
+
+.. list-table:: Power estimate
+   :header-rows: 1
+
+   * - Item
+     - Power
+   * - Latent banks, 4 x 3 mW
+     - 12 mW
+   * - Weight SRAM
+     - 6 mW
+   * - Lane logic, 25,000 cells
+     - about 8 mW
+   * - One lane
+     - about 26 mW
+   * - Eight lanes
+     - about 208 mW
+   * - Top logic, 14,000 cells
+     - about 6 mW
+   * - Block
+     - about 214 mW
+
+Over the block's 0.124 mm2 this is about 1.7 W/mm2, and about 2.2 W/mm2 over a
+partition's outline. At 0.63 V the block draws about 340 mA, about 8 mA per
+bump, and a lane about 41 mA.
+
+8.3 Static drop
+---------------
+
+The drops of the two levels add, so the 3% static drop per rail is split
+between them as given below.
+
+.. list-table:: Static IR drop budget per rail
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 0.63 V
+   * - Inside a partition, from its M5 pins
+     - 1.0%
+     - 6.3 mV
+   * - Top, from the bumps to the partition pins and top cells
+     - 2.0%
+     - 12.6 mV
+   * - Total
+     - 3.0%
+     - 18.9 mV
+
+
+9. Timing budgets
+=================
+
+9.1 Block ports
+---------------
+
+Every data and handshake port of the block is registered at its edge.
+``s_axi_aresetn`` and ``scan_en`` are the exceptions. Port delays count from
+the mean clock arrival at the port registers. The budgets are given below.
+
+.. list-table:: Block port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block
+     - Inside the block
+   * - ``query_*``, in and out
+     - ``clk``
+     - 650 ps
+     - 350 ps
+   * - ``s_axi_*``, in and out
+     - ``axi_clk``
+     - 900 ps
+     - 1,100 ps
+   * - ``fill_*``, in and out
+     - ``clk``
+     - 400 ps, 500 ps in the ECO revision
+     - 500 ps
+   * - ``result_*``, in and out
+     - ``clk``
+     - 400 ps, 500 ps in the ECO revision
+     - 500 ps
+
+The fill and result ports are constrained at 500 ps from the first run, which
+is tighter than the base budget, so that the ECO does not change their timing.
+``rst_n`` and the scan inputs have no outside budget and are constrained at
+500 ps as well.
+
+9.2 Partition ports
+-------------------
+
+A partition port gives 600 ps of the cycle to the top and 400 ps to the
+partition. The fill register stage in the spine drives the fill registers of
+all eight lanes within the top's 600 ps, and each lane's fill registers drive
+its five SRAMs.
+
+9.3 SRAMs
+---------
+
+The SRAM timing is taken from the typical view with the 10% derate, as given
+below. These figures, and the results that rest on them, are estimates.
+
+.. list-table:: SRAM timing at each corner
+   :header-rows: 1
+
+   * - Arc
+     - Typical view
+     - Late
+     - Early
+   * - Clock to read data
+     - 218 ps
+     - 240 ps
+     - 196 ps
+   * - Setup of address, data and enables
+     - 50 ps
+     - 50 ps
+     - 50 ps
+   * - Hold of address, data and enables
+     - 50 ps
+     - 50 ps
+     - 50 ps
+
+The 50 ps hold needs room for hold buffers near the SRAM pins on all paths
+into an SRAM. Inside the lane, the weight SRAM's read data feeds the MAC
+columns in the cycle after the read, and each accumulator closes in one cycle.
+
+
+10. Scan and clock gating
+=========================
+
+All flops are scan flops. The 21 chains are assigned as given in the
+interface definition, section 9: two per lane, four at the top on ``clk``, and
+one at the top on ``axi_clk``. Each chain has a block port pair and stays on
+one clock. The chains are stitched by location after the first global
+placement. ASAP7 scan flops have only an inverted output, so each chain
+inverts its data once per flop, and the scan shift simulation accounts for
+it. ``scan_en`` is distributed by a buffer tree.
+
+Every unit that can be idle is clock gated through ``nts_clock_gate``. Its
+test enable is ``scan_en``, so all gated clocks run in shift.
+
+
+11. ECO
+=======
+
+The texture unit's next floorplan moves the result bus to the east edge and
+tightens the fill and result budgets to 500 ps. Both revisions are delivered.
+
+The ECO is a script on the routed base database. The partitions, the macros
+and the clock tree are frozen. The ECO moves the 74 result pins to the east
+edge at the end of the spine, re-routes their nets, and adds, resizes or
+moves at most 500 top-level cells. The collector and its output registers
+already sit at the east end, and the fill and result paths already close at
+500 ps, so no RTL change is planned.
+
+If an RTL change is needed, it is a register stage. Each new flop joins an
+existing clock leaf and scan chain, and the stage fits in the 2 reserved
+latency cycles. The ECO's result is proved equivalent to the base RTL, or to
+the RTL patch if it adds a register, and is signed off again. Its record gives
+the count of cells it disturbed.
+
+
+12. Sizing parameter
+====================
+
+``MAC_COLUMNS`` (N) sets the number of MAC columns per lane, 16 or 8. The
+memory layouts serve both values. N is chosen at the first synthesis to come
+nearest 25,000 placed cells per partition. The delivered design uses N = 16,
+as the interface definition states.
+
+.. note::
+
+   First-synthesis figures are to be entered here from the run records: the
+   cell counts of the partition and the top at each value of N tried, and the
+   reason for the value chosen.
+
+
+13. Verification figures and project checks
+===========================================
+
+Each level has its own sign-off run, ``nts_lane`` first and then ``nts``,
+which reads the partition's views. The top-level testbench tests all eight
+lanes where they stand and gives the partition its workload. It prints the
+figures given below.
+
+.. list-table:: Testbench figures
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Goal
+   * - ``mac_columns``
+     - Workload run
+     - 8 to 16
+   * - ``cycles_per_texel``
+     - Sustained workload, window of interface definition section 3.4
+     - ``cycles_per_texel`` x N at most 80
+   * - ``latency_cycles``
+     - Uncontended run, longest query-to-result time
+     - ``latency_cycles`` - 640/N at most 28
+
+The cell ceilings of the sign-off limits are twice the estimates, 50,000 for a
+partition and 28,000 for the top, to stop runaway growth. The targets below
+are checked by the project's scripts:
+
+* insertion delay and skew across the hierarchy, flat, for both clocks
+* utilization and SLVT share, at most 25% of cells
+* flat timing across the hierarchy
+* a scan shift simulation through every chain
+* a four-state reset simulation in which no control output is unknown after
+  reset
+
+The 3-cycle credit bound is checked by an assertion in the queue.
