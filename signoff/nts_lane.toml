@@ -1,0 +1,60 @@
+# ============================================================================
+# nts_lane.toml : sign-off configuration of the lane partition
+# ============================================================================
+include = "signoff/nts_lane.limits.toml"
+design  = "designs/nts_lane.json"
+
+# ----------------------------------------------------------------------------
+# Built files
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/flow/nts_lane/synth.v"
+def   = "build/flow/nts_lane/final.def"
+gds   = "build/flow/nts_lane/final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/nts_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/nts_lane_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Partition port budgets
+# ----------------------------------------------------------------------------
+# A partition port gives 600 ps of the 1 ns cycle to the top level and 400 ps
+# to the partition.
+[[timing.port]]
+name     = "*"
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5.0
+
+[[timing.port]]
+name      = "lane_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.60]
+output_ns = [0.0, 0.60]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after the first global placement"
