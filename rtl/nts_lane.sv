@@ -288,7 +288,7 @@ module nts_lane (
   // ==========================================================================
 
   // Readers wait for a fill, so no SRAM sees a read and a write together
-  assert property (@(posedge clk) disable iff (!reset_n) !(latent_stall && (|latent_read)));
-  assert property (@(posedge clk) disable iff (!reset_n) !(weight_stall && weight_read));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(latent_stall && (|latent_read)));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(weight_stall && weight_read));
 
 endmodule

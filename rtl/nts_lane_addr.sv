@@ -202,9 +202,9 @@ module nts_lane_addr (
   end
 
   // A lane holds two queries, so stage 1 is free whenever a query arrives
-  assert property (@(posedge clk) disable iff (!rst_n) input_valid |-> (!stage1_valid || stage1_advance));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) input_valid |-> (!stage1_valid || stage1_advance));
 
   // The top sends valid queries only
-  assert property (@(posedge clk) disable iff (!rst_n) input_valid |-> ((input_data[34:32] <= 3'd5) && (input_data[36:35] <= 2'd2)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) input_valid |-> ((input_data[34:32] <= 3'd5) && (input_data[36:35] <= 2'd2)));
 
 endmodule

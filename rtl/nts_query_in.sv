@@ -160,7 +160,7 @@ module nts_query_in (
 
   // Credit bound
   credit_returned : assert property (
-    @(posedge clk) disable iff (!port_reset_n)
+    @(posedge clk) disable iff (port_reset_n !== 1'b1)
     head_take |=> query_credit
   );
 

@@ -145,8 +145,9 @@ module nts_regs (
   logic [2:0]  read_index;
   logic [31:0] read_value;
   logic        rdata_clk;
+  logic        read_pending;
 
-  assign read_start     = s_axi_arvalid && !s_axi_arready && !s_axi_rvalid && read_allowed;
+  assign read_start     = s_axi_arvalid && !s_axi_arready && !s_axi_rvalid && !read_pending && read_allowed;
   assign read_handshake = s_axi_arvalid && s_axi_arready;
 
   always_ff @(posedge s_axi_aclk) begin
@@ -165,7 +166,22 @@ module nts_regs (
   end
 
   // Read response
+  // A read of a register on clk whose handshake meets the start of a core
+  // reset returns its data only once the core domain has left reset.
   logic read_slverr;
+  logic read_waits;
+  logic read_capture;
+
+  assign read_waits   = !read_error && (read_index[2:1] != 2'd0) && !core_ready;
+  assign read_capture = (read_handshake || read_pending) && !read_waits;
+
+  always_ff @(posedge s_axi_aclk) begin
+    if (!s_axi_aresetn) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= (read_handshake || read_pending) && read_waits;
+    end
+  end
 
   assign s_axi_rresp = {read_slverr, 1'b0};
 
@@ -173,7 +189,7 @@ module nts_regs (
     if (!s_axi_aresetn) begin
       s_axi_rvalid <= 1'b0;
       read_slverr  <= 1'b0;
-    end else if (read_handshake) begin
+    end else if (read_capture) begin
       s_axi_rvalid <= 1'b1;
       read_slverr  <= read_error;
     end else if (s_axi_rready) begin
@@ -183,7 +199,7 @@ module nts_regs (
 
   nts_clock_gate u_rdata_gate (
     .clk       (s_axi_aclk),
-    .enable    (read_handshake),
+    .enable    (read_capture),
     .scan_en   (scan_en),
     .gated_clk (rdata_clk)
   );

@@ -27,12 +27,10 @@ module nts_reset (
   end
 
   // High from the cycle in which every lane has left reset
+  // Falls at the first edge that samples rst_n low, so that no register access
+  // is let into a core domain that is entering reset.
   always_ff @(posedge clk) begin
-    if (!port_reset_n) begin
-      core_ready <= 1'b0;
-    end else begin
-      core_ready <= core_reset_n;
-    end
+    core_ready <= rst_n && port_reset_n && core_reset_n;
   end
 
 endmodule
