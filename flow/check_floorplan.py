@@ -1,0 +1,361 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py : placed level against its floorplan and scan rules
+# ============================================================================
+"""Hold a placed DEF and the flow's settings to the floorplan and scan rules.
+
+Prints one FAIL line for each broken rule and exits 1 if there is any.
+"""
+
+import argparse
+import glob
+import os
+import re
+import sys
+import tomllib
+
+DEF_ORIENT = {"N": "R0", "FN": "MY", "FS": "MX", "S": "R180"}
+LAYER_ORDER = [f"M{level}" for level in range(1, 10)]
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
+
+
+# ----------------------------------------------------------------------------
+# Reading
+# ----------------------------------------------------------------------------
+def read_lef_sizes(paths):
+    sizes, classes = {}, {}
+    for path in paths:
+        name = None
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+                elif name and len(words) >= 2 and words[0] == "CLASS":
+                    classes[name] = " ".join(words[1:]).rstrip(" ;")
+    return sizes, classes
+
+
+def def_statements(text, section):
+    match = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
+    if not match:
+        return []
+    return [part.strip() for part in match.group(1).split(";") if part.strip().startswith("-")]
+
+
+def read_def(path):
+    with open(path) as stream:
+        text = stream.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(
+        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+
+    components = {}
+    for statement in def_statements(text, "COMPONENTS"):
+        words = statement.split()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+        components[words[1]] = {
+            "master": words[2],
+            "x": float(place.group(2)) / units if place else None,
+            "y": float(place.group(3)) / units if place else None,
+            "orient": DEF_ORIENT.get(place.group(4), place.group(4)) if place else None,
+        }
+
+    pins = {}
+    for statement in def_statements(text, "PINS"):
+        name = statement.split()[1]
+        layer = re.search(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
+        special = "+ SPECIAL" in statement
+        if layer and place:
+            x0, y0, x1, y1 = (float(v) / units for v in layer.groups()[1:])
+            px, py = (float(v) / units for v in place.groups())
+            pins[name] = {"layer": layer.group(1), "special": special,
+                          "box": (px + x0, py + y0, px + x1, py + y1)}
+
+    nets = {}
+    for statement in def_statements(text, "NETS"):
+        name = statement.split()[1]
+        nets[name] = re.findall(r"\( (\S+) (\S+) \)", statement)
+
+    special_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d) ", text))
+    return die, components, pins, nets, special_layers
+
+
+# ----------------------------------------------------------------------------
+# Rules
+# ----------------------------------------------------------------------------
+def boxes_overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def macro_box(component, sizes):
+    width, height = sizes[component["master"]]
+    if component["orient"] in ("R90", "R270", "MXR90", "MYR90"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def blocked_columns(macros, core, halo, min_channel):
+    """x intervals over which the macros leave no channel across the core."""
+    edges = sorted({box[0] for box in macros} | {box[2] for box in macros})
+    blocked = []
+    for left, right in zip(edges, edges[1:]):
+        middle = (left + right) / 2
+        spans = sorted((box[1] - halo, box[3] + halo) for box in macros
+                       if box[0] <= middle <= box[2])
+        if not spans:
+            continue
+        reach, gap = core[1], 0.0
+        for low, high in spans:
+            gap = max(gap, low - reach)
+            reach = max(reach, high)
+        gap = max(gap, core[3] - reach)
+        if gap < min_channel:
+            if blocked and abs(blocked[-1][1] - left) < 1e-6:
+                blocked[-1][1] = right
+            else:
+                blocked.append([left, right])
+    return blocked
+
+
+def pin_edge(box, die, tolerance):
+    if box[1] <= die[1] + tolerance:
+        return "south"
+    if box[3] >= die[3] - tolerance:
+        return "north"
+    if box[0] <= die[0] + tolerance:
+        return "west"
+    if box[2] >= die[2] - tolerance:
+        return "east"
+    return "inside"
+
+
+def facing(orient, edge):
+    """The side that an edge of a macro faces once the macro is turned."""
+    flip_x = {"west": "east", "east": "west"}
+    flip_y = {"south": "north", "north": "south"}
+    if orient == "MY":
+        return flip_x.get(edge, edge)
+    if orient == "MX":
+        return flip_y.get(edge, edge)
+    if orient == "R180":
+        return flip_x.get(edge, flip_y.get(edge, edge))
+    return edge
+
+
+def trace_driver(net, nets, net_of, components, ports, skip=None):
+    """Follow buffers and inverters back from a net to a port or another cell."""
+    inversions = 0
+    for _ in range(64):
+        members = nets.get(net, [])
+        for owner, pin in members:
+            if owner == "PIN" and pin in ports and pin != skip:
+                return ("port", pin, inversions)
+        drivers = [(owner, pin) for owner, pin in members
+                   if owner != "PIN" and pin in ("Y", "QN", "Q", "H", "L")]
+        if not drivers:
+            return ("none", None, inversions)
+        owner, pin = drivers[0]
+        master = components.get(owner, {}).get("master", "")
+        if not re.match(r"(BUF|INV|HB)", master):
+            return ("cell", (owner, pin), inversions)
+        if master.startswith("INV"):
+            inversions += 1
+        net = net_of.get((owner, "A"))
+        if net is None:
+            return ("none", None, inversions)
+    return ("none", None, inversions)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--chains", help="chain order written by scan_chains.py")
+    parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block")
+    args = parser.parse_args()
+
+    with open(args.settings, "rb") as stream:
+        settings = tomllib.load(stream)
+    rules = settings["check"]
+    lefs = glob.glob(os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_*_1x_*.lef"))
+    lefs += glob.glob(os.path.join(PLATFORM, "lef", "fakeram*.lef")) + args.lef
+    sizes, classes = read_lef_sizes(lefs)
+    die, components, pins, nets, special_layers = read_def(args.def_path)
+
+    faults = []
+    margin = settings["floorplan"]["core_margin"]
+    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    halo = settings["macros"]["halo"]
+
+    unplaced = [name for name, comp in components.items() if comp["x"] is None]
+    if unplaced:
+        faults.append(f"{len(unplaced)} instances are not placed, first {unplaced[0]}")
+    unknown = sorted({comp["master"] for comp in components.values()} - set(sizes))
+    if unknown:
+        faults.append(f"no LEF size for {' '.join(unknown[:5])}")
+        return report(faults)
+
+    macros = {name: comp for name, comp in components.items()
+              if classes.get(comp["master"], "").startswith("BLOCK")}
+    cells = {name: comp for name, comp in components.items() if name not in macros}
+
+    # Utilization of standard cells and macros over the core
+    physical = ("TAPCELL", "FILLER", "DECAP")
+    cell_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in cells.values()
+                    if not c["master"].startswith(physical))
+    macro_area = sum(sizes[m["master"]][0] * sizes[m["master"]][1] for m in macros.values())
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = (cell_area + macro_area) / core_area
+    low, high = rules["utilization"]
+    if not low <= utilization <= high:
+        faults.append(f"utilization {utilization:.3f} outside {low} to {high}")
+
+    # Macros: inside the core, apart, turned as allowed, pins away from the edge
+    boxes = {name: macro_box(comp, sizes) for name, comp in macros.items()}
+    tolerance = 0.5
+    for name, comp in macros.items():
+        box = boxes[name]
+        if (box[0] < core[0] - 1e-6 or box[1] < core[1] - 1e-6
+                or box[2] > core[2] + 1e-6 or box[3] > core[3] + 1e-6):
+            faults.append(f"macro {name} lies outside the core")
+        allowed = rules["orientations"].get(comp["master"])
+        if allowed is None:
+            faults.append(f"macro {name} is a {comp['master']}, which the rules do not name")
+            continue
+        if comp["orient"] not in allowed:
+            faults.append(f"macro {name} stands {comp['orient']}, allowed {' '.join(allowed)}")
+        side = facing(comp["orient"], rules["pin_edges"][comp["master"]])
+        touching = {"west": box[0] - core[0] < tolerance, "east": core[2] - box[2] < tolerance,
+                    "south": box[1] - core[1] < tolerance, "north": core[3] - box[3] < tolerance}
+        if touching[side]:
+            faults.append(f"macro {name} faces its pins to the {side} edge of the core")
+        if rules.get("pins_face_middle"):
+            middle = (die[1] + die[3]) / 2
+            centre = (box[1] + box[3]) / 2
+            if (side == "south" and centre < middle) or (side == "north" and centre > middle):
+                faults.append(f"macro {name} faces its pins away from the middle of the die")
+        for other in boxes:
+            if other < name and boxes_overlap(box, boxes[other]):
+                faults.append(f"macros {name} and {other} overlap")
+
+    # Full-height macro columns stand only at the west and east edges
+    for left, right in blocked_columns(list(boxes.values()), core, halo, rules["min_channel"]):
+        at_west = left - core[0] < tolerance
+        at_east = core[2] - right < tolerance
+        if not (at_west or at_east):
+            faults.append(f"macros block every east-west route between x {left:.2f} and {right:.2f} um")
+
+    # Keep-outs round the macros
+    intruders = []
+    for name, comp in cells.items():
+        width, height = sizes[comp["master"]]
+        box = (comp["x"], comp["y"], comp["x"] + width, comp["y"] + height)
+        for macro, around in boxes.items():
+            kept = (around[0] - halo + 1e-3, around[1] - halo + 1e-3,
+                    around[2] + halo - 1e-3, around[3] + halo - 1e-3)
+            if boxes_overlap(box, kept):
+                intruders.append(f"{name} in the keep-out of {macro}")
+    if intruders:
+        faults.append(f"{len(intruders)} cells in macro keep-outs, first {intruders[0]}")
+
+    # Pins on their edges and layers
+    expected = settings["pins"].get("edges", {})
+    top_layer = settings["routing"]["top_layer"]
+    top_supply = settings["routing"]["top_supply_layer"]
+    groups = {}
+    for group in settings["pins"]["groups"]:
+        for prefix in settings["pins"][group]:
+            groups[prefix] = group
+    for name, pin in pins.items():
+        if pin["special"]:
+            if LAYER_ORDER.index(pin["layer"]) > LAYER_ORDER.index(top_supply):
+                faults.append(f"supply pin {name} on {pin['layer']}, above {top_supply}")
+            continue
+        if LAYER_ORDER.index(pin["layer"]) > LAYER_ORDER.index(top_layer):
+            faults.append(f"pin {name} on {pin['layer']}, above {top_layer}")
+        bus = re.sub(r"\[\d+\]$", "", name)
+        group = groups.get(bus)
+        if group is None:
+            faults.append(f"pin {name} is in no pin group")
+            continue
+        edge = expected.get(group) or settings["pins"].get("edge")
+        found = pin_edge(pin["box"], die, settings["pins"]["length"] + 1e-3)
+        if found != edge:
+            faults.append(f"pin {name} of the {group} group stands on the {found} edge, not the {edge}")
+    for layer in special_layers:
+        if LAYER_ORDER.index(layer) > LAYER_ORDER.index(top_supply):
+            faults.append(f"supply metal on {layer}, above {top_supply}")
+
+    # Scan chains: every scan flop in one chain, linked QN to SI, ends at ports
+    if args.chains:
+        faults += check_chains(args.chains, settings["scan"], components, nets, pins)
+
+    return report(faults, utilization)
+
+
+def check_chains(path, scan, components, nets, pins):
+    def plain(text):
+        return text.replace("\\", "")
+
+    faults = []
+    with open(path) as stream:
+        rows = [line.rstrip("\n").split("\t") for line in stream][1:]
+    chains = {}
+    for chain, position, flop, clock in rows:
+        chains.setdefault(int(chain), []).append((int(position), plain(flop), clock))
+    nets = {plain(name): [(plain(owner), pin) for owner, pin in members]
+            for name, members in nets.items()}
+    net_of = {member: name for name, members in nets.items() for member in members}
+    components = {plain(name): comp for name, comp in components.items()}
+    ports = set(pins)
+
+    flops = {name for name, comp in components.items() if comp["master"].startswith("SDF")}
+    named = [flop for members in chains.values() for _, flop, _ in members]
+    if sorted(chains) != sorted(scan["ports"]):
+        faults.append(f"chains {sorted(chains)} differ from the settings {sorted(scan['ports'])}")
+    if len(named) != len(set(named)) or set(named) != flops:
+        faults.append(f"{len(flops)} scan flops but {len(set(named))} in chains")
+    for clock in set(scan["clocks"]):
+        lengths = [len(members) for members in chains.values() if members[0][2] == clock]
+        if lengths and max(lengths) - min(lengths) > 1:
+            faults.append(f"chains on {clock} are not balanced: {lengths}")
+
+    for chain, members in sorted(chains.items()):
+        order = [flop for _, flop, _ in sorted(members)]
+        first = trace_driver(net_of.get((order[0], "SI")), nets, net_of, components, ports)
+        if first[:2] != ("port", f"scan_in[{chain}]"):
+            faults.append(f"chain {chain} starts from {first[1]}, not scan_in[{chain}]")
+        for before, after in zip(order, order[1:]):
+            source = trace_driver(net_of.get((after, "SI")), nets, net_of, components, ports)
+            if source[:2] != ("cell", (before, "QN")):
+                faults.append(f"chain {chain}: {after}/SI is not fed by {before}/QN")
+                break
+        port = f"scan_out[{chain}]"
+        tail = trace_driver(net_of.get(("PIN", port)), nets, net_of, components, ports, skip=port)
+        if tail[:2] != ("cell", (order[-1], "QN")):
+            faults.append(f"chain {chain} ends at {tail[1]}, not at its last flop {order[-1]}")
+
+    enables = [flop for flop in sorted(flops)
+               if trace_driver(net_of.get((flop, "SE")), nets, net_of, components, ports)[:2]
+               != ("port", "scan_en")]
+    if enables:
+        faults.append(f"{len(enables)} scan flops have SE off the scan_en tree, first {enables[0]}")
+    return faults
+
+
+def report(faults, utilization=None):
+    for fault in faults:
+        print(f"FAIL {fault}")
+    if faults:
+        print(f"check_floorplan: {len(faults)} rules broken")
+        return 1
+    print(f"check_floorplan: floorplan and scan rules hold (utilization {utilization:.3f})")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,90 @@
+# ============================================================================
+# common.tcl : libraries, settings and stage files of the layout
+# ============================================================================
+
+set level    $::env(FLOW_LEVEL)
+set flow_dir $::env(FLOW_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+
+set_thread_count $::env(THREADS)
+source $flow_dir/settings.tcl
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+# Layout repairs at the slow corner with RVT and LVT cells. SLVT stays out, so
+# its share of the cells stays under the 25% limit.
+proc read_libraries {corner} {
+    global lib_dir
+    foreach vt {RVT LVT} {
+        read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    read_liberty $lib_dir/fakeram7_256x32.lib
+    read_liberty $lib_dir/fakeram_256x128.lib
+    foreach view [split [string map [list CORNER $corner] $::env(FLOW_BLOCK_LIBS)]] {
+        read_liberty $view
+    }
+}
+
+proc read_physical {} {
+    global platform
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+    read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+    read_lef $platform/lef/fakeram7_256x32.lef
+    read_lef $platform/lef/fakeram_256x128.lef
+    foreach view $::env(FLOW_BLOCK_LEFS) {
+        read_lef $view
+    }
+}
+
+# Cells that repair may not pick. Flops stay DFFHQN or their SDFH twins.
+proc set_flow_dont_use {} {
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+}
+
+# A query in the constraints that finds nothing stops the run.
+foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename ::$query {}
+    proc ::$query {args} [string map [list QUERY $query] {
+        set found [::sta::QUERY {*}$args]
+        if {![llength $found] && "-quiet" ni $args} {
+            error "QUERY $args matches nothing"
+        }
+        return $found
+    }]
+}
+
+proc read_constraints {} {
+    global platform
+    read_sdc $::env(FLOW_SDC)
+    source $platform/setRC.tcl
+}
+
+proc set_layers {} {
+    set_routing_layers -signal $::settings(routing.signal_layers) \
+                       -clock $::settings(routing.clock_layers)
+}
+
+# ----------------------------------------------------------------------------
+# Stage files
+# ----------------------------------------------------------------------------
+proc load_stage {name} {
+    global flow_dir
+    read_libraries SS
+    read_db $flow_dir/$name.odb
+    set_flow_dont_use
+    read_constraints
+    set_layers
+}
+
+proc save_stage {name} {
+    global flow_dir
+    write_db $flow_dir/$name.odb
+    write_def $flow_dir/$name.def
+}

@@ -1,0 +1,196 @@
+# ============================================================================
+# flow.mk : layout stages of both levels through placement
+# ============================================================================
+# The Makefile includes tools/tools.mk first, which names the tools, then this
+# file. Every stage runs from the repository root and writes below
+# $(FLOW_BUILD)/LEVEL. A stage runs again only when the content of one of its
+# inputs changes (flow/stamp.py).
+
+FLOW_BUILD  ?= build/flow
+THREADS     ?= 8
+STAGE_TIME  ?= 3600
+PYTHON      ?= python3
+STAMP       := $(PYTHON) flow/stamp.py
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+LANE_RTL     ?= rtl/nts_pkg.sv $(sort $(wildcard rtl/nts_lane*.sv)) \
+                rtl/nts_sram_latent.sv rtl/nts_sram_weight.sv rtl/nts_clock_gate.sv
+BLOCK_RTL    ?= rtl/nts_pkg.sv $(filter-out rtl/nts_pkg.sv,$(sort $(wildcard rtl/nts*.sv)))
+LANE_DEFINES ?=
+
+SPINE_WEST  ?= 0 85 140 155
+
+LANE_DIR    := $(FLOW_BUILD)/nts_lane
+BLOCK_DIR   := $(FLOW_BUILD)/nts
+LANE_VIEWS  := $(LANE_DIR)/views/nts_lane.lef \
+               $(foreach corner,SS TT FF,$(LANE_DIR)/views/nts_lane_$(corner).lib)
+
+# Hardened blocks that each level reads, as LEF and as Liberty by corner
+BLOCK_LEFS_nts_lane :=
+BLOCK_LIBS_nts_lane :=
+BLOCK_LEFS_nts      := $(LANE_DIR)/views/nts_lane.lef
+BLOCK_LIBS_nts      := $(LANE_DIR)/views/nts_lane_CORNER.lib
+
+FLOW_COMMON = flow/common.tcl $(FLOW_BUILD)/%/settings.tcl constraints/%_func.sdc constraints/%_common.sdc
+
+# ----------------------------------------------------------------------------
+# Stage runner
+# ----------------------------------------------------------------------------
+# $(call router_env,LEVEL,SDC)
+router_env = FLOW_LEVEL=$1 FLOW_DIR=$(FLOW_BUILD)/$1 THREADS=$(THREADS) \
+             FLOW_SETTINGS=flow/settings/$1.toml FLOW_NETLIST=$(FLOW_BUILD)/$1/synth.v \
+             FLOW_SDC=$2 FLOW_BLOCK_LEFS="$(BLOCK_LEFS_$1)" FLOW_BLOCK_LIBS="$(BLOCK_LIBS_$1)"
+
+# $(call run_stage,STAGE,LEVEL)
+define run_stage
+@$(STAMP) check $@ $^ || { \
+    echo "flow: $2 $1"; \
+    $(call router_env,$2,constraints/$2_func.sdc) timeout $(STAGE_TIME) \
+        $(ROUTER) flow/$1.tcl > $(@D)/$1.log 2>&1 \
+        || { tail -20 $(@D)/$1.log; echo "flow: $2 $1 failed, see $(@D)/$1.log"; exit 1; }; \
+    $(STAMP) write $@ $^; }
+endef
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+FLOW_STAGES := floorplan taps power scan_swap global_place scan_stitch place detail_place
+
+.PRECIOUS: $(foreach stage,$(FLOW_STAGES) synth,$(FLOW_BUILD)/%/$(stage).stamp) \
+           $(foreach stage,$(FLOW_STAGES),$(FLOW_BUILD)/%/$(stage).odb) \
+           $(FLOW_BUILD)/%/settings.tcl $(FLOW_BUILD)/%/synth.v \
+           $(FLOW_BUILD)/%/scan_stitch.v $(FLOW_BUILD)/%/detail_place.def
+
+$(FLOW_BUILD)/%/settings.tcl: flow/settings/%.toml flow/settings.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/settings.py $< $@
+
+$(FLOW_BUILD)/%/floorplan.stamp: $(FLOW_BUILD)/%/synth.v flow/floorplan.tcl flow/floorplan.py $(FLOW_COMMON)
+	$(call run_stage,floorplan,$*)
+
+$(FLOW_BUILD)/%/taps.stamp: $(FLOW_BUILD)/%/floorplan.odb flow/taps.tcl $(FLOW_COMMON)
+	$(call run_stage,taps,$*)
+
+$(FLOW_BUILD)/%/power.stamp: $(FLOW_BUILD)/%/taps.odb flow/power.tcl flow/power_%.tcl $(FLOW_COMMON)
+	$(call run_stage,power,$*)
+
+$(FLOW_BUILD)/%/scan_swap.stamp: $(FLOW_BUILD)/%/power.odb flow/scan_swap.tcl $(FLOW_COMMON)
+	$(call run_stage,scan_swap,$*)
+
+$(FLOW_BUILD)/%/global_place.stamp: $(FLOW_BUILD)/%/scan_swap.odb flow/global_place.tcl $(FLOW_COMMON)
+	$(call run_stage,global_place,$*)
+
+$(FLOW_BUILD)/%/scan_stitch.stamp: $(FLOW_BUILD)/%/global_place.odb flow/scan_stitch.tcl flow/scan_chains.py $(FLOW_COMMON)
+	$(call run_stage,scan_stitch,$*)
+
+$(FLOW_BUILD)/%/place.stamp: $(FLOW_BUILD)/%/scan_stitch.odb flow/place.tcl $(FLOW_COMMON)
+	$(call run_stage,place,$*)
+
+$(FLOW_BUILD)/%/detail_place.stamp: $(FLOW_BUILD)/%/place.odb flow/detail_place.tcl $(FLOW_COMMON)
+	$(call run_stage,detail_place,$*)
+
+# Each stage reads the database of the stage before, so a stage whose
+# database comes out the same leaves the later stages as they are.
+$(FLOW_BUILD)/%/floorplan.odb: $(FLOW_BUILD)/%/floorplan.stamp ;
+$(FLOW_BUILD)/%/taps.odb: $(FLOW_BUILD)/%/taps.stamp ;
+$(FLOW_BUILD)/%/power.odb: $(FLOW_BUILD)/%/power.stamp ;
+$(FLOW_BUILD)/%/scan_swap.odb: $(FLOW_BUILD)/%/scan_swap.stamp ;
+$(FLOW_BUILD)/%/global_place.odb: $(FLOW_BUILD)/%/global_place.stamp ;
+$(FLOW_BUILD)/%/scan_stitch.odb: $(FLOW_BUILD)/%/scan_stitch.stamp ;
+$(FLOW_BUILD)/%/place.odb: $(FLOW_BUILD)/%/place.stamp ;
+$(FLOW_BUILD)/%/detail_place.odb: $(FLOW_BUILD)/%/detail_place.stamp ;
+$(FLOW_BUILD)/%/scan_stitch.v: $(FLOW_BUILD)/%/scan_stitch.stamp ;
+$(FLOW_BUILD)/%/detail_place.def: $(FLOW_BUILD)/%/detail_place.stamp ;
+
+# The block reads the placed lane views.
+$(BLOCK_DIR)/floorplan.stamp: $(LANE_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Checks of a placed level
+# ----------------------------------------------------------------------------
+# Constraints in both modes, macros and supplies, then the floorplan rules.
+# $(call run_checks,LEVEL,STAGE)
+define run_checks
+@mkdir -p $(FLOW_BUILD)/$1/checks
+@for mode in func shift; do \
+    echo "flow: $1 checks in $$mode after $2"; \
+    $(call router_env,$1,constraints/$1_$$mode.sdc) FLOW_CHECK_STAGE=$2 timeout $(STAGE_TIME) \
+        $(ROUTER) flow/checks.tcl > $(FLOW_BUILD)/$1/checks/$$mode.log 2>&1 \
+        || { tail -20 $(FLOW_BUILD)/$1/checks/$$mode.log; echo "flow: $1 checks failed in $$mode"; exit 1; }; \
+done
+$(PYTHON) flow/check_floorplan.py --settings flow/settings/$1.toml \
+    --def $(FLOW_BUILD)/$1/$2.def --chains $(FLOW_BUILD)/$1/scan_chains.tsv \
+    $(foreach lef,$(BLOCK_LEFS_$1),--lef $(lef))
+endef
+
+.PHONY: flow-lane-checks flow-block-checks
+flow-lane-checks: $(LANE_DIR)/scan_stitch.stamp flow/checks.tcl flow/check_floorplan.py
+	$(call run_checks,nts_lane,scan_stitch)
+
+flow-block-checks: $(BLOCK_DIR)/detail_place.stamp flow/checks.tcl flow/check_floorplan.py
+	$(call run_checks,nts,detail_place)
+
+# The floorplan check must fail on a floorplan that breaks its rules.
+.PHONY: flow-check-selftest
+flow-check-selftest:
+	@mkdir -p $(FLOW_BUILD)
+	@if $(PYTHON) flow/check_floorplan.py --settings flow/settings/nts_lane.toml \
+	        --def tests/cases/floorplan_interior_column.def > $(FLOW_BUILD)/check_selftest.log 2>&1; then \
+	    echo "flow: the floorplan check passed a floorplan with an interior macro column"; exit 1; \
+	else \
+	    grep -q "block every east-west route" $(FLOW_BUILD)/check_selftest.log \
+	        || { echo "flow: the floorplan check failed for another reason"; exit 1; }; \
+	    grep "FAIL" $(FLOW_BUILD)/check_selftest.log; echo "flow: the floorplan check failed as it must"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Views of the placed lane for the block
+# ----------------------------------------------------------------------------
+# One session for each corner, from constraints without driving cells.
+$(LANE_DIR)/views/nts_lane.lef: $(LANE_DIR)/views.stamp ;
+$(LANE_DIR)/views/nts_lane_%.lib: $(LANE_DIR)/views.stamp ;
+
+$(LANE_DIR)/views.stamp: $(LANE_DIR)/detail_place.odb flow/views.tcl flow/views_sdc.py \
+        constraints/nts_lane_func.sdc constraints/nts_lane_common.sdc
+	@mkdir -p $(LANE_DIR)/views
+	@$(STAMP) check $@ $^ || { \
+	    $(PYTHON) flow/views_sdc.py constraints/nts_lane_func.sdc $(LANE_DIR)/views/nts_lane_views.sdc && \
+	    for corner in SS TT FF; do \
+	        echo "flow: nts_lane views at $$corner"; \
+	        $(call router_env,nts_lane,$(LANE_DIR)/views/nts_lane_views.sdc) FLOW_CORNER=$$corner \
+	            timeout $(STAGE_TIME) $(ROUTER) flow/views.tcl > $(LANE_DIR)/views/$$corner.log 2>&1 \
+	            || { tail -20 $(LANE_DIR)/views/$$corner.log; exit 1; }; \
+	    done && $(STAMP) write $@ $^; }
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# The router draws no picture, so openroad draws them. A full view of the
+# block is too coarse to show its cells, so the west end of the spine has a
+# picture of its own. Widths keep each file under 300 kB.
+# $(call draw,DEF,PNG,LEFS,WIDTH,AREA)
+define draw
+QT_QPA_PLATFORM=offscreen PICTURE_DEF=$1 PICTURE_PNG=$2 PICTURE_LEFS="$3" PICTURE_WIDTH=$4 \
+    PICTURE_LAYERS="" $(if $5,PICTURE_AREA="$5") \
+    timeout 600 openroad -no_init -threads 1 -exit flow/picture.tcl > $(FLOW_BUILD)/$(notdir $(basename $2)).log 2>&1
+endef
+
+.PHONY: flow-pictures
+flow-pictures: $(LANE_DIR)/detail_place.stamp $(BLOCK_DIR)/detail_place.stamp flow/picture.tcl
+	@mkdir -p doc/images
+	$(call draw,$(LANE_DIR)/detail_place.def,doc/images/nts_lane_placed.png,,560)
+	$(call draw,$(BLOCK_DIR)/detail_place.def,doc/images/nts_placed.png,$(BLOCK_LEFS_nts),900)
+	$(call draw,$(BLOCK_DIR)/detail_place.def,doc/images/nts_spine_west.png,$(BLOCK_LEFS_nts),700,$(SPINE_WEST))
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+.PHONY: flow-lane flow-block flow-ci
+flow-lane: $(LANE_DIR)/detail_place.stamp
+flow-block: $(BLOCK_DIR)/detail_place.stamp
+
+# CI: the lane through global placement and stitching, its checks, then the
+# equivalence of that netlist with the RTL.
+flow-ci: flow-check-selftest flow-lane-checks lane-equivalence

@@ -1,0 +1,17 @@
+run,level,mac_columns,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow_tracks,drc_count,cell_area_um2,cells,record
+lane-1,nts_lane,16,detail_place,37.7,0.0,39.3,3,not routed,3015.7,18995,lane_first_layout.rst
+lane-2,nts_lane,16,detail_place,35.5,0.0,35.8,3,not routed,3009.7,18873,lane_first_layout.rst
+lane-3,nts_lane,16,detail_place,47.0,0.0,36.0,3,not routed,3011.8,18845,lane_first_layout.rst
+lane-n8-1,nts_lane,8,detail_place,33.9,0.0,36.7,0,not routed,2381.6,14721,lane_first_synthesis.rst
+lane-4,nts_lane,16,detail_place,59.5,0.0,38.5,2,not routed,3009.0,18834,lane_first_layout.rst
+lane-n8-2,nts_lane,8,detail_place,50.9,0.0,39.6,5,not routed,2386.4,14729,lane_first_synthesis.rst
+block-1,nts,16,detail_place,-27.5,-497.5,45.6,-,not routed,2471.9,16123,block_scan_ports.rst
+block-2,nts,16,detail_place,19.2,0.0,46.1,-,not routed,2290.3,16039,block_scan_ports.rst
+block-3,nts,16,detail_place,16.7,0.0,51.7,-,not routed,2325.1,16246,block_scan_ports.rst
+block-4,nts,16,detail_place,-5.6,-140.1,37.9,0,not routed,2362.9,16539,block_scan_ports.rst
+block-5,nts,16,detail_place,2.6,0.0,44.2,0,not routed,2324.7,16220,block_scan_ports.rst
+block-6,nts,16,detail_place,40.6,0.0,46.4,1,not routed,2360.8,16848,block_scan_ports.rst
+block-7,nts,16,detail_place,23.7,0.0,43.8,1,not routed,2327.3,16224,block_collector_region.rst
+block-8,nts,16,detail_place,-420.9,-420.9,40.8,7356,not routed,2496.0,18074,block_collector_region.rst
+block-9,nts,16,detail_place,-106.7,-13603.4,42.5,10519,not routed,2427.7,17543,block_collector_region.rst
+block-10,nts,16,detail_place,72.4,0.0,37.1,1,not routed,2312.6,16191,block_collector_region.rst
