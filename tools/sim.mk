@@ -1,0 +1,152 @@
+# ============================================================================
+# sim.mk : testbench runs in Verilator and poppy, model tests
+# ============================================================================
+# Included by the Makefile. Every output goes under $(SIM_BUILD).
+
+SIM_BUILD   ?= build/tb
+SIM_THREADS ?= 3
+SIM_TIME    ?= 600
+PYTHON      ?= python3
+VERILATOR   ?= verilator
+POPPY       ?= poppy
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+SIM_RTL := rtl/nts_pkg.sv $(filter-out rtl/nts_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_MODELS := sim/fakeram7_256x32.sv sim/fakeram_256x128.sv
+
+# The clock gate cell comes from the project's model where there is one,
+# else from the kit's cell library, read as a library so that only the
+# cells in use are compiled.
+ifneq ($(wildcard sim/ICGx1_ASAP7_75t_R.sv),)
+SIM_MODELS += sim/ICGx1_ASAP7_75t_R.sv
+SIM_CELL_LIBRARY :=
+else
+SIM_CELL_LIBRARY := -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+endif
+
+SIM_BENCH := tb/nts_tb.sv
+SIM_XCHECK_BENCH := tb/nts_xcheck_tb.sv
+SIM_CASES := $(wildcard tests/cases/*.hex)
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+# A run name is a test, or a test and a seed joined by a dash
+SIM_RUNS := workload latency fills errors backpressure enable core_reset \
+            axi_reset registers random-1 random-2 random-3
+
+sim_plusargs = +test=$(word 1,$(subst -, ,$1)) \
+               $(if $(word 2,$(subst -, ,$1)),+seed=$(word 2,$(subst -, ,$1)))
+
+# The last line that the bench prints must be BENCH PASS. The simulator's
+# own report lines start with "- " and are skipped.
+define sim_verdict
+awk '/^- /{next} {last=$$0} /%Error|^ERROR|BENCH FAIL/{bad=1} \
+     END{exit !(last=="BENCH PASS" && !bad)}' $1
+endef
+
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+                   --timescale 1ns/1ps -j $(SIM_THREADS) --top-module nts_tb
+
+# ----------------------------------------------------------------------------
+# Verilator, N = 16 and N = 8
+# ----------------------------------------------------------------------------
+# Verilator leaves its binary untouched when the sources have not changed, so
+# the rules touch it to keep make from building it again.
+.PHONY: sim sim-n8 sim-poppy xcheck model-test cases-check
+
+sim: $(SIM_RUNS:%=$(SIM_BUILD)/verilator/%.log)
+	@$(PYTHON) -c "print('sim: $(words $(SIM_RUNS)) runs passed')"
+
+sim-n8: $(SIM_RUNS:%=$(SIM_BUILD)/verilator_n8/%.log)
+	@$(PYTHON) -c "print('sim-n8: $(words $(SIM_RUNS)) runs passed')"
+
+$(SIM_BUILD)/verilator/nts_tb: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+	@mkdir -p $(@D)
+	timeout $(SIM_TIME) $(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(@D)/obj -o ../nts_tb \
+	    $(SIM_RTL) $(SIM_MODELS) $(SIM_CELL_LIBRARY) $(SIM_BENCH) > $(@D)/build.log 2>&1 \
+	    || { tail -30 $(@D)/build.log; exit 1; }
+	@touch $@
+
+$(SIM_BUILD)/verilator_n8/nts_tb: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+	@mkdir -p $(@D)
+	timeout $(SIM_TIME) $(VERILATOR) $(VERILATOR_FLAGS) +define+NTS_MAC_COLUMNS=8 \
+	    -Mdir $(@D)/obj -o ../nts_tb \
+	    $(SIM_RTL) $(SIM_MODELS) $(SIM_CELL_LIBRARY) $(SIM_BENCH) > $(@D)/build.log 2>&1 \
+	    || { tail -30 $(@D)/build.log; exit 1; }
+	@touch $@
+
+# Run rules, one set for each build
+define sim_run_rule
+$(SIM_BUILD)/$1/%.log: $(SIM_BUILD)/$1/nts_tb $(SIM_CASES)
+	@start=$$$$(date +%s.%N); \
+	timeout 120 $(SIM_BUILD)/$1/nts_tb $$(call sim_plusargs,$$*) +period_ns=1 > $$@.tmp 2>&1; \
+	end=$$$$(date +%s.%N); \
+	if $$(call sim_verdict,$$@.tmp); then \
+	    mv $$@.tmp $$@; \
+	    $(PYTHON) -c "print('$1 $$*: pass in %.1f s' % ($$$$end - $$$$start))"; \
+	else \
+	    mv $$@.tmp $$@.failed; tail -8 $$@.failed; echo "$1 $$*: FAIL"; exit 1; \
+	fi
+endef
+$(eval $(call sim_run_rule,verilator))
+$(eval $(call sim_run_rule,verilator_n8))
+
+# ----------------------------------------------------------------------------
+# poppy, four states
+# ----------------------------------------------------------------------------
+$(SIM_BUILD)/poppy/files.f: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(SIM_RTL) $(SIM_MODELS) $(SIM_CELL_LIBRARY) > $@
+
+sim-poppy: $(SIM_BUILD)/poppy/files.f
+	@for run in $(SIM_RUNS); do \
+	    plusargs="+test=$${run%%-*}"; \
+	    case $$run in *-*) plusargs="$$plusargs +seed=$${run#*-}";; esac; \
+	    timeout $(SIM_TIME) $(POPPY) sim -f $(SIM_BUILD)/poppy/files.f $(SIM_BENCH) \
+	        --timescale 1ns/1ps --top nts_tb --seed 1 --threads $(SIM_THREADS) \
+	        $$plusargs +period_ns=1 > $(SIM_BUILD)/poppy/$$run.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && $(call sim_verdict,$(SIM_BUILD)/poppy/$$run.log); then \
+	        echo "poppy $$run: pass"; \
+	    else \
+	        tail -8 $(SIM_BUILD)/poppy/$$run.log; echo "poppy $$run: FAIL (exit $$status)"; exit 1; \
+	    fi; \
+	done
+
+# Both resets from an unknown state, and no control output left unknown.
+# XCHECK_ARGS=+core_reset_cycles=0 leaves the core reset out, which must fail.
+XCHECK_ARGS ?=
+
+xcheck: $(SIM_BUILD)/poppy/files.f $(SIM_XCHECK_BENCH)
+	@timeout $(SIM_TIME) $(POPPY) sim -f $(SIM_BUILD)/poppy/files.f $(SIM_XCHECK_BENCH) \
+	    --timescale 1ns/1ps --top nts_xcheck_tb --seed 1 --threads $(SIM_THREADS) \
+	    $(XCHECK_ARGS) > $(SIM_BUILD)/poppy/xcheck.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] && $(call sim_verdict,$(SIM_BUILD)/poppy/xcheck.log); then \
+	    echo "xcheck: pass"; \
+	else \
+	    tail -20 $(SIM_BUILD)/poppy/xcheck.log; echo "xcheck: FAIL (exit $$status)"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Reference model and generated cases
+# ----------------------------------------------------------------------------
+model-test:
+	@mkdir -p $(SIM_BUILD)
+	$(PYTHON) model/nts_model.py
+	cd model && $(PYTHON) -m pytest -q -p no:cacheprovider test_model.py
+
+# The committed cases must be what the generator writes now. Other files in
+# tests/cases belong to other tests and are not compared.
+cases-check:
+	@rm -rf $(SIM_BUILD)/cases && mkdir -p $(SIM_BUILD)/cases/tests $(SIM_BUILD)/cases/model
+	@cp tests/gen_cases.py $(SIM_BUILD)/cases/tests/
+	@cp model/nts_model.py $(SIM_BUILD)/cases/model/
+	$(PYTHON) $(SIM_BUILD)/cases/tests/gen_cases.py > $(SIM_BUILD)/cases/gen.log
+	@for file in $(SIM_BUILD)/cases/tests/cases/*; do \
+	    cmp $$file tests/cases/$$(basename $$file) || exit 1; \
+	done
+	@echo "cases-check: tests/cases is up to date"
