@@ -75,14 +75,14 @@
   "model": "model/nts_model.py",
   "macros": [
     "fakeram7_256x32",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "nts_lane"
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/flow.mk",
+    "config": "flow/settings/nts.toml",
     "sdc": [
-      "constraints/nts_func.sdc",
-      "constraints/nts_shift.sdc"
+      "constraints/nts_func.sdc"
     ]
   },
   "goal": {

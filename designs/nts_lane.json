@@ -71,8 +71,7 @@
   "flow": {
     "config": "flow/settings/nts_lane.toml",
     "sdc": [
-      "constraints/nts_lane_func.sdc",
-      "constraints/nts_lane_shift.sdc"
+      "constraints/nts_lane_func.sdc"
     ]
   },
   "goal": {

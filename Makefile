@@ -1,0 +1,40 @@
+# ============================================================================
+# Makefile : build, test and sign-off of Ashburton-NTS
+# ============================================================================
+SHELL   := /bin/bash
+PYTHON  ?= python3
+THREADS ?= 8
+
+include tools/tools.mk
+include tools/sim.mk
+include flow/flow.mk
+
+CI_BUILD := build/ci
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+# The lock, design.json, every bench run and the mutants, by the sign-off
+# command. The lane is tested where it stands, by the block's bench.
+.PHONY: function
+function:
+	@mkdir -p $(CI_BUILD)
+	signoff run signoff/nts.toml --only lock,design,bench,mutants --out $(CI_BUILD)/nts-function
+	signoff run signoff/nts_lane.toml --only lock,design --out $(CI_BUILD)/nts_lane-function
+
+# ----------------------------------------------------------------------------
+# Early sign-off
+# ----------------------------------------------------------------------------
+# Constraints and taps of each level before routing: the lane on its placed
+# DEF, the block on its synthesized netlist.
+.PHONY: early
+early: $(LANE_DIR)/scan_stitch.stamp $(BLOCK_DIR)/synth.stamp
+	@mkdir -p $(CI_BUILD)
+	signoff run signoff/nts_lane.toml --early $(LANE_DIR)/scan_stitch.def --out $(CI_BUILD)/nts_lane-early
+	signoff run signoff/nts.toml --early $(BLOCK_DIR)/synth.v --out $(CI_BUILD)/nts-early
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+.PHONY: test
+test: model-test cases-check function flow-ci early xcheck

@@ -1,0 +1,145 @@
+# ============================================================================
+# test_model.py : unit tests of the reference model
+# ============================================================================
+
+import random
+
+import pytest
+
+import nts_model as model
+
+
+# FP16 rounding
+@pytest.mark.parametrize("value, exponent, code", [
+    (0, 0, 0x0000),
+    (1, 0, 0x3C00),
+    (-2, 0, 0xC000),
+    (2049, 0, 0x6800),          # tie, rounds down to even
+    (2051, 0, 0x6802),          # tie, rounds up to even
+    (65519, 0, 0x7BFF),
+    (65520, 0, 0x7C00),         # rounds above 65504
+    (-65520, 0, 0xFC00),
+    (1, 40, 0x7C00),
+    (1, -24, 0x0001),           # smallest subnormal
+    (1, -25, 0x0000),           # tie with zero, rounds to even
+    (-1, -25, 0x8000),
+    (3, -26, 0x0001),
+    (1023, -24, 0x03FF),
+    (2047, -25, 0x0400),        # subnormal rounds up to the smallest normal
+    (1, -128, 0x0000),
+    (-(1 << 23), -8, 0xF800),
+])
+def test_fp16_rounding(value, exponent, code):
+    assert model.fp16_from_scaled(value, exponent) == code
+
+
+def test_fp16_against_numpy():
+    generator = random.Random(7)
+    for _ in range(3000):
+        value = generator.randint(-(1 << 23), (1 << 23) - 1)
+        exponent = generator.randint(-45, 20)
+        expected = model.fp16_reference(value, exponent) if value else 0
+        assert model.fp16_from_scaled(value, exponent) == expected
+
+
+# Interpolation
+def test_interpolation_half_way():
+    # 0.5 * 7 + 0.5 * (-8) = -0.5, times 16 is exactly -8
+    assert model.interpolate(7, -8, 0, 0, 128, 0) == -8
+    assert model.interpolate(7, 7, 7, 7, 255, 255) == 112
+    assert model.interpolate(-8, -8, -8, -8, 0, 0) == -128
+
+
+# Hand-computed texel
+def hand_images():
+    latent = [[0] * 256 for _ in range(4)]
+    weights = [0] * 256
+    for bank in range(4):
+        for address in range(80):
+            latent[bank][address] = 0x11111111
+    parameters = model.pack_parameters([0, -1, 3, 0], hidden_shift=4,
+                                       bias_shift=2, out_exponent=-9)
+    latent[0][252] = parameters & 0xFFFF_FFFF
+    latent[1][252] = parameters >> 32
+    for word in range(32):
+        weights[word] = int.from_bytes(bytes([1] * 16), "little")
+    for word in range(32, 40):
+        weights[word] = int.from_bytes(bytes([1, 1, 1, 0xFE] * 4), "little")
+    return latent, weights
+
+
+def test_hand_computed_texel():
+    # Every latent is 1, so every feature is 16, every a[n] is 256 and every
+    # h[n] is 256 >> 4 = 16. Outputs 0 to 2 sum 32 x 16 = 512 plus the bias
+    # shifted by 2, output 3 sums -2 x 512. With E = -9 the channels are
+    # 512, 508, 524 and -1024 over 512.
+    latent, weights = hand_images()
+    query = model.make_query(0x1234, 0xABCD, 0, 0, 0x5A)
+    info = model.evaluate(latent, weights, query)
+    assert info["features"] == [16] * 16
+    assert info["h"] == [16] * 32
+    assert info["y"] == [512, 508, 524, -1024]
+    assert info["channels"] == [0x3C00, 0x3BF0, 0x3C18, 0xC000]
+    assert model.result_word(latent, weights, query) == 0x5A_C000_3C18_3BF0_3C00
+
+
+def test_invalid_queries():
+    latent, weights = hand_images()
+    nan_result = 0x7E00_7E00_7E00_7E00
+    for query in (model.make_query(0, 0, 6, 0, 3),
+                  model.make_query(0, 0, 0, 3, 3),
+                  model.make_query(0, 0, 0, 0, 3, reserved=0x80)):
+        assert model.result_word(latent, weights, query) == 3 << 64 | nan_result
+
+
+# Gather rows
+def test_footprint_banks_differ():
+    generator = random.Random(3)
+    for _ in range(500):
+        u, v = generator.getrandbits(16), generator.getrandbits(16)
+        for level in ("fine", "coarse"):
+            _, _, corners = model.footprint(level, 2, u, v)
+            assert sorted(bank for bank, _ in corners.values()) == [0, 1, 2, 3]
+            assert all(160 <= address < 240 for _, address in corners.values())
+
+
+# MAC schedules
+def test_schedule_shape():
+    for columns in (16, 8):
+        schedule = model.mac_schedule(columns)
+        assert len(schedule) == 640 // columns
+        used = sorted((cycle["word"], byte) for cycle in schedule
+                      for _, byte, _ in cycle["lanes"])
+        assert used == sorted((word, byte) for word in range(40)
+                              for byte in range(16))
+
+
+def test_schedules_equal():
+    generator = random.Random(11)
+    for _ in range(40):
+        latent, weights = model.random_images(generator)
+        query = model.make_query(generator.getrandbits(16),
+                                 generator.getrandbits(16),
+                                 generator.randrange(6), generator.randrange(3),
+                                 generator.getrandbits(8))
+        direct = model.evaluate(latent, weights, query)
+        wide = model.evaluate(latent, weights, query, columns=16)
+        narrow = model.evaluate(latent, weights, query, columns=8)
+        assert wide["a"] == narrow["a"] == direct["a"]
+        assert wide["y"] == narrow["y"] == direct["y"]
+        assert wide["result"] == narrow["result"] == direct["result"]
+
+
+# Fill beats
+def test_fill_masks_and_targets():
+    memories = model.Memories()
+    memories.fill(model.make_fill_user(7, 2, 0x0F), 0x1_2345_6789)
+    memories.fill(model.make_fill_user(9, 4, 0x80), 1 << 127)
+    memories.fill(model.make_fill_user(7, 2, 0x00), 0xFFFF_FFFF)
+    assert memories.lanes[0]["latent"][2][7] == 0x2345_6789
+    assert memories.lanes[4]["latent"][2][7] == 0
+    assert memories.lanes[7]["weights"][9] == 1 << 127
+    assert not memories.fill_target_error
+    memories.fill(model.make_fill_user(1, 5, 0xFF), 1)
+    assert memories.fill_target_error
+    assert memories.fill_count == 4

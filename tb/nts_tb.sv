@@ -1,0 +1,1899 @@
+// ============================================================================
+// nts_tb.sv : self-checking testbench of the whole sampler
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module nts_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam logic [11:0] ADDRESS_ID           = 12'h000;
+  localparam logic [11:0] ADDRESS_CONTROL      = 12'h004;
+  localparam logic [11:0] ADDRESS_STATUS       = 12'h008;
+  localparam logic [11:0] ADDRESS_ERROR        = 12'h00C;
+  localparam logic [11:0] ADDRESS_QUERY_COUNT  = 12'h010;
+  localparam logic [11:0] ADDRESS_RESULT_COUNT = 12'h014;
+  localparam logic [11:0] ADDRESS_FILL_COUNT   = 12'h018;
+  localparam logic [11:0] ADDRESS_STALL_COUNT  = 12'h01C;
+
+  localparam logic [1:0] OKAY   = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+
+  localparam int INVALID_QUERY  = 0;
+  localparam int QUEUE_OVERFLOW = 1;
+  localparam int FILL_TARGET    = 2;
+
+  localparam logic [63:0] NAN_DATA = 64'h7E00_7E00_7E00_7E00;
+
+  localparam int POOL_DEPTH = 48;
+  localparam int IMAGE_A = 0;
+  localparam int IMAGE_T = 1;
+  localparam int IMAGE_W = 2;
+
+  localparam int QUEUE_DEPTH = 8;
+  localparam int COLLECTOR_DEPTH = 16;
+
+  // A credit returns at most 3 cycles after its query leaves the queue. In
+  // an idle block a query leaves the queue at most two edges after the edge
+  // that samples it, so its credit is expected within 5 cycles.
+  localparam int CREDIT_RETURN_BOUND = 5;
+
+  localparam longint RUN_LIMIT_CYCLES = 400_000;
+  localparam int PROGRESS_LIMIT_CYCLES = 4000;
+  localparam int HANDSHAKE_LIMIT = 400;
+
+  // ==========================================================================
+  // Block ports
+  // ==========================================================================
+
+  logic         clk;
+  logic         rst_n;
+  logic         query_valid;
+  logic [63:0]  query_data;
+  logic         query_credit;
+  logic         s_axi_aclk;
+  logic         s_axi_aresetn;
+  logic         s_axi_awvalid;
+  logic         s_axi_awready;
+  logic [11:0]  s_axi_awaddr;
+  logic         s_axi_wvalid;
+  logic         s_axi_wready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid;
+  logic         s_axi_arready;
+  logic [11:0]  s_axi_araddr;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         fill_tvalid;
+  logic         fill_tready;
+  logic [127:0] fill_tdata;
+  logic [18:0]  fill_tuser;
+  logic         result_valid;
+  logic         result_ready;
+  logic [71:0]  result_data;
+  logic         scan_en;
+  logic [20:0]  scan_in;
+  logic [20:0]  scan_out;
+
+  nts dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .query_valid   (query_valid),
+    .query_data    (query_data),
+    .query_credit  (query_credit),
+    .s_axi_aclk    (s_axi_aclk),
+    .s_axi_aresetn (s_axi_aresetn),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .fill_tvalid   (fill_tvalid),
+    .fill_tready   (fill_tready),
+    .fill_tdata    (fill_tdata),
+    .fill_tuser    (fill_tuser),
+    .result_valid  (result_valid),
+    .result_ready  (result_ready),
+    .result_data   (result_data),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real    period_ns = 1.0;
+  longint cycle = 0;
+
+  // Both clocks come from one process, so that their rising edges fall in
+  // the same time step in every simulator.
+  initial begin : clock_generator
+    bit axi_phase;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    s_axi_aclk = 1'b0;
+    axi_phase = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      s_axi_aclk = !axi_phase;
+      axi_phase = !axi_phase;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Test code acts at 1/8 of a cycle after an edge and the port driver at
+  // 1/4, so every test decision is visible to the driver in the same cycle.
+  task automatic next_cycle();
+    @(posedge clk);
+    #(period_ns / 8.0);
+  endtask
+
+  task automatic next_axi_cycle();
+    @(posedge s_axi_aclk);
+    #(period_ns / 8.0);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) next_cycle();
+  endtask
+
+  // ==========================================================================
+  // Failure reporting and random numbers
+  // ==========================================================================
+
+  int     error_count = 0;
+  string  test_name = "workload";
+  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  task automatic fail(input string message);
+    error_count++;
+    $display("[cycle %0d] %s: %s", cycle, test_name, message);
+    $display("BENCH FAIL");
+    $error("%s", message);
+    $finish;
+  endtask
+
+  function automatic longint unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(next_random() % longint'(limit));
+  endfunction
+
+  function automatic logic [127:0] random_wide();
+    return {next_random(), next_random()};
+  endfunction
+
+  // ==========================================================================
+  // Memory images and query pools
+  // ==========================================================================
+
+  logic [31:0]  latent_a [0:1023];
+  logic [31:0]  latent_t [0:1023];
+  logic [31:0]  latent_w [0:1023];
+  logic [127:0] weight_a [0:255];
+  logic [127:0] weight_w [0:255];
+  logic [135:0] pool_a [0:6*3*POOL_DEPTH-1];
+  logic [135:0] pool_t [0:6*POOL_DEPTH-1];
+  logic [135:0] pool_w [0:3*POOL_DEPTH-1];
+
+  initial begin : load_cases
+    $readmemh("tests/cases/latent_a.hex", latent_a);
+    $readmemh("tests/cases/latent_t.hex", latent_t);
+    $readmemh("tests/cases/latent_w.hex", latent_w);
+    $readmemh("tests/cases/weight_a.hex", weight_a);
+    $readmemh("tests/cases/weight_w.hex", weight_w);
+    $readmemh("tests/cases/pool_a.hex", pool_a);
+    $readmemh("tests/cases/pool_t.hex", pool_t);
+    $readmemh("tests/cases/pool_w.hex", pool_w);
+  end
+
+  function automatic logic [31:0] latent_word(input int image, input int bank,
+                                               input int address);
+    case (image)
+      IMAGE_T: return latent_t[256 * bank + address];
+      IMAGE_W: return latent_w[256 * bank + address];
+      default: return latent_a[256 * bank + address];
+    endcase
+  endfunction
+
+  function automatic logic [127:0] weight_word(input int image, input int address);
+    return (image == IMAGE_W) ? weight_w[address] : weight_a[address];
+  endfunction
+
+  // Contents of tile 2 and set 5, which some runs replace
+  int tile2_image = IMAGE_A;
+  int set5_image = IMAGE_A;
+
+  // ==========================================================================
+  // Port driver state
+  // ==========================================================================
+
+  typedef struct {
+    logic [63:0] query;
+    logic [63:0] expected;
+    longint      at_cycle;
+    bit          no_credit;
+    bit          expect_drop;
+    bit          after_fill;
+    bit          check_latency;
+  } send_t;
+
+  typedef struct {
+    logic [71:0] expected;
+    logic [63:0] query;
+    longint      sample_cycle;
+    bit          check_latency;
+  } expect_t;
+
+  typedef struct {
+    logic [18:0]  user;
+    logic [127:0] data;
+    longint       at_cycle;
+    bit           mark;
+  } beat_t;
+
+  send_t   send_queue[$];
+  expect_t scoreboard[$];
+  beat_t   fill_queue[$];
+
+  // Reset edges, as indices of clk edges: reset_begin is the first edge that
+  // samples rst_n low, reset_end the first that samples it high again.
+  longint reset_begin = -20;
+  longint reset_end = -10;
+  bit     rst_at_edge = 1'b1;
+  bit     checks_on = 1'b0;
+
+  int     credits = 0;
+  longint queries_in = 0;
+  longint results_out = 0;
+  longint fills_in = 0;
+  int     next_tag = 0;
+  longint last_sample_cycle = 0;
+  longint last_credit_cycle = 0;
+  bit     first_credit_seen = 1'b0;
+  bit     tready_seen = 1'b0;
+
+  int     ready_mode = 1;
+  int     ready_percent = 100;
+  bit     prev_valid = 1'b0;
+  bit     prev_ready = 1'b0;
+  logic [71:0] prev_data = '0;
+  bit     front_offered = 1'b0;
+  longint front_offer_cycle = 0;
+  int     latency_bound = 68;
+  int     max_latency = 0;
+  bit     record_results = 1'b0;
+  longint result_cycles[$];
+  longint fill_cycles[$];
+  int     progress_cycles = 0;
+
+  logic [2:0] error_expected = 3'b000;
+
+  function automatic bit query_is_valid(input logic [63:0] query);
+    return query[39:32] <= 8'd5 && query[47:40] <= 8'd2 && query[63:56] == 8'd0;
+  endfunction
+
+  function automatic bit core_in_reset();
+    return reset_begin > reset_end;
+  endfunction
+
+  // ==========================================================================
+  // Port driver: query, fill and result ports, once per clk cycle
+  // ==========================================================================
+
+  task automatic check_result(input logic [71:0] seen);
+    expect_t expected;
+    int      latency;
+    expected = scoreboard.pop_front();
+    latency = int'(front_offer_cycle - expected.sample_cycle);
+
+    if (seen[71:64] !== expected.expected[71:64]) begin
+      foreach (scoreboard[i]) begin
+        if (scoreboard[i].expected[71:64] === seen[71:64]) begin
+          fail($sformatf("result out of order: tag %02h arrived before tag %02h",
+                         seen[71:64], expected.expected[71:64]));
+        end
+      end
+      fail($sformatf("result with tag %02h, expected tag %02h", seen[71:64],
+                     expected.expected[71:64]));
+    end
+
+    if (seen !== expected.expected) begin
+      fail($sformatf("query %016h: result %018h, expected %018h", expected.query,
+                     seen, expected.expected));
+    end
+
+    if (expected.check_latency) begin
+      if (latency > max_latency) max_latency = latency;
+      if (latency > latency_bound) begin
+        fail($sformatf("query %016h: latency %0d cycles, bound %0d", expected.query,
+                       latency, latency_bound));
+      end
+    end
+  endtask
+
+  task automatic port_cycle();
+    longint edge_index;
+    bit     rst_next;
+    bit     quiet;
+    bit     fill_mark;
+    bit     ready;
+    bit     send;
+    bit     dropped;
+    send_t  item;
+    beat_t  beat;
+    logic [63:0] query;
+    expect_t entry;
+
+    edge_index = cycle;
+    rst_next = (rst_n === 1'b1);
+    fill_mark = 1'b0;
+
+    // reset edges
+    if (!rst_next && rst_at_edge) reset_begin = edge_index + 1;
+    if (rst_next && !rst_at_edge) reset_end = edge_index + 1;
+
+    // A core reset clears everything in flight from its second cycle on
+    if (edge_index == reset_begin + 1) begin
+      scoreboard.delete();
+      queries_in = 0;
+      results_out = 0;
+      fills_in = 0;
+      error_expected = 3'b000;
+      first_credit_seen = 1'b0;
+      tready_seen = 1'b0;
+      front_offered = 1'b0;
+      prev_valid = 1'b0;
+      checks_on = 1'b1;
+    end
+    if (!rst_next) credits = 0;
+
+    quiet = core_in_reset() ? (edge_index >= reset_begin + 1)
+                            : (edge_index >= reset_begin + 1 && edge_index <= reset_end);
+
+    // port outputs during and after a core reset
+    if (checks_on) begin
+      if (quiet) begin
+        if (query_credit !== 1'b0) fail("query_credit is not low during a core reset");
+        if (fill_tready !== 1'b0) fail("fill_tready is not low during a core reset");
+        if (result_valid !== 1'b0) fail("result_valid is not low during a core reset");
+      end else if (!core_in_reset()) begin
+        if (edge_index == reset_end + 1 && query_credit !== 1'b0) begin
+          fail("initial credit before the cycle after edge R+2");
+        end
+        if (edge_index >= reset_end + 4 && fill_tready !== 1'b1) begin
+          fail("fill_tready is not high 4 cycles after a core reset");
+        end
+        if (tready_seen && fill_tready !== 1'b1) fail("fill_tready fell outside a core reset");
+        if (edge_index == reset_end + 6 && !first_credit_seen && query_credit !== 1'b1) begin
+          fail("no initial credit by the cycle after edge R+6");
+        end
+      end
+    end
+    if (fill_tready === 1'b1 && !core_in_reset()) tready_seen = 1'b1;
+
+    // credits
+    if (checks_on && !quiet && rst_next && query_credit === 1'b1) begin
+      credits++;
+      first_credit_seen = 1'b1;
+      last_credit_cycle = edge_index;
+      if (credits > QUEUE_DEPTH) fail("more than 8 credits returned to the sender");
+    end
+
+    // result port: a held result keeps its data
+    if (checks_on && !quiet && prev_valid && !prev_ready) begin
+      if (result_valid !== 1'b1) fail("result_valid fell without a transfer");
+      else if (result_data !== prev_data) fail("result_data changed while result_ready was low");
+    end
+
+    if (checks_on && !quiet && result_valid === 1'b1) begin
+      if (scoreboard.size() == 0) begin
+        fail($sformatf("result %018h offered with no query outstanding", result_data));
+      end
+      if (!front_offered) begin
+        front_offered = 1'b1;
+        front_offer_cycle = edge_index + 1;
+      end
+    end
+
+    case (ready_mode)
+      0: ready = 1'b0;
+      1: ready = 1'b1;
+      default: ready = random_below(100) < ready_percent;
+    endcase
+    result_ready = ready;
+
+    if (checks_on && !quiet && result_valid === 1'b1 && ready) begin
+      check_result(result_data);
+      front_offered = 1'b0;
+      results_out++;
+      progress_cycles = 0;
+      if (record_results) result_cycles.push_back(edge_index + 1);
+    end else if (scoreboard.size() != 0 && ready) begin
+      progress_cycles++;
+      if (progress_cycles > PROGRESS_LIMIT_CYCLES) fail("no result for too long");
+    end
+    prev_valid = (result_valid === 1'b1) && !quiet;
+    prev_ready = ready;
+    prev_data = result_data;
+
+    // fill port
+    fill_tvalid = 1'b0;
+    fill_tuser = random_wide();
+    fill_tdata = random_wide();
+    if (fill_queue.size() != 0) begin
+      beat = fill_queue[0];
+      if (beat.at_cycle > 0 && beat.at_cycle < edge_index + 1) begin
+        fail("a fill beat missed its edge");
+      end
+      // A marked beat waits until the query that must share its edge is
+      // first in line with a credit
+      if (beat.mark && !(send_queue.size() != 0 && send_queue[0].after_fill && credits > 0
+                         && rst_next)) begin
+        beat.at_cycle = -1;
+      end
+      if (beat.at_cycle == 0 || beat.at_cycle == edge_index + 1) begin
+        fill_tvalid = 1'b1;
+        fill_tuser = beat.user;
+        fill_tdata = beat.data;
+        if (fill_tready === 1'b1) begin
+          void'(fill_queue.pop_front());
+          fills_in++;
+          fill_cycles.push_back(edge_index + 1);
+          fill_mark = beat.mark;
+          if (beat.user[10:8] > 3'd4) error_expected[FILL_TARGET] = 1'b1;
+        end else if (beat.at_cycle > 0) begin
+          fail("fill_tready was low at the edge of a scheduled beat");
+        end
+      end
+    end
+
+    // query port
+    query_valid = 1'b0;
+    query_data = random_wide();
+    if (send_queue.size() != 0) begin
+      item = send_queue[0];
+      send = 1'b1;
+      if (item.at_cycle != 0 && item.at_cycle < edge_index + 1) fail("a query missed its edge");
+      if (item.at_cycle != 0 && item.at_cycle != edge_index + 1) send = 1'b0;
+      if (item.after_fill && !fill_mark) send = 1'b0;
+      if (send && !item.no_credit && (credits == 0 || !rst_next)) begin
+        if (item.at_cycle != 0 || item.after_fill) fail("no credit for a scheduled query");
+        send = 1'b0;
+      end
+
+      if (send) begin
+        void'(send_queue.pop_front());
+        query = item.query;
+        query[55:48] = next_tag[7:0];
+        next_tag = (next_tag + 1) % 256;
+        query_valid = 1'b1;
+        query_data = query;
+        if (!item.no_credit) credits--;
+        last_sample_cycle = edge_index + 1;
+
+        dropped = item.expect_drop || !rst_next || !rst_at_edge;
+        if (!dropped) begin
+          entry.query = query;
+          entry.expected = {query[55:48], query_is_valid(query) ? item.expected : NAN_DATA};
+          entry.sample_cycle = edge_index + 1;
+          entry.check_latency = item.check_latency;
+          scoreboard.push_back(entry);
+          queries_in++;
+          if (!query_is_valid(query)) error_expected[INVALID_QUERY] = 1'b1;
+        end
+        if (item.expect_drop && item.no_credit && rst_next && rst_at_edge) begin
+          error_expected[QUEUE_OVERFLOW] = 1'b1;
+        end
+      end
+    end
+
+    rst_at_edge = rst_next;
+  endtask
+
+  initial begin : port_driver
+    query_valid = 1'b0;
+    query_data = '0;
+    fill_tvalid = 1'b0;
+    fill_tdata = '0;
+    fill_tuser = '0;
+    result_ready = 1'b0;
+    forever begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      port_cycle();
+    end
+  end
+
+  initial begin : watchdog
+    wait (cycle >= RUN_LIMIT_CYCLES);
+    fail("watchdog: the run did not finish");
+  end
+
+  // ==========================================================================
+  // AXI4-Lite monitor
+  // ==========================================================================
+
+  bit     aresetn_at_edge = 1'b1;
+  bit     axi_checks_on = 1'b0;
+  longint writes_accepted = 0;
+  longint writes_answered = 0;
+  longint reads_accepted = 0;
+  longint reads_answered = 0;
+
+  initial begin : axi_monitor
+    forever begin
+      @(posedge s_axi_aclk);
+      #(3.0 * period_ns / 8.0);
+
+      if (!aresetn_at_edge) begin
+        axi_checks_on = 1'b1;
+        writes_accepted = 0;
+        writes_answered = 0;
+        reads_accepted = 0;
+        reads_answered = 0;
+      end
+
+      if (axi_checks_on) begin
+        if (!aresetn_at_edge) begin
+          if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0
+              || s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
+            fail("an AXI valid or ready output is high during a register reset");
+          end
+        end else begin
+          if (s_axi_bvalid === 1'b1 && writes_answered >= writes_accepted) begin
+            fail("s_axi_bvalid without an accepted write");
+          end
+          if (s_axi_rvalid === 1'b1 && reads_answered >= reads_accepted) begin
+            fail("s_axi_rvalid without an accepted read");
+          end
+          if (s_axi_awvalid && s_axi_wvalid && (s_axi_awready !== s_axi_wready)) begin
+            fail("write address and write data are not accepted in the same cycle");
+          end
+        end
+      end
+
+      // transfers at the next edge
+      if (s_axi_aresetn === 1'b1) begin
+        if (s_axi_awvalid && s_axi_wvalid && s_axi_awready === 1'b1 && s_axi_wready === 1'b1) begin
+          writes_accepted++;
+        end
+        if (s_axi_bvalid === 1'b1 && s_axi_bready) writes_answered++;
+        if (s_axi_arvalid && s_axi_arready === 1'b1) reads_accepted++;
+        if (s_axi_rvalid === 1'b1 && s_axi_rready) reads_answered++;
+      end
+      aresetn_at_edge = (s_axi_aresetn === 1'b1);
+    end
+  end
+
+  // ==========================================================================
+  // AXI4-Lite driver
+  // ==========================================================================
+
+  // Each task starts at the test point of an axi_clk cycle and returns at
+  // the test point of the cycle after its last transfer.
+  task automatic axi_idle_inputs();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_awaddr = next_random();
+    s_axi_wdata = next_random();
+    s_axi_wstrb = next_random();
+    s_axi_araddr = next_random();
+  endtask
+
+  task automatic axi_address_phase(input bit is_write, output longint handshake);
+    int waited;
+    waited = 0;
+    forever begin
+      if (is_write && s_axi_awready === 1'b1 && s_axi_wready === 1'b1) break;
+      if (!is_write && s_axi_arready === 1'b1) break;
+      next_axi_cycle();
+      waited++;
+      if (waited > HANDSHAKE_LIMIT) fail("AXI address handshake timed out");
+    end
+    handshake = cycle + 2;
+  endtask
+
+  task automatic axi_write_response(input logic [1:0] expected_response, input logic [11:0] address);
+    int waited;
+    waited = 0;
+    while (s_axi_bvalid !== 1'b1) begin
+      next_axi_cycle();
+      waited++;
+      if (waited > HANDSHAKE_LIMIT) fail("AXI write response timed out");
+    end
+    if (s_axi_bresp !== expected_response) begin
+      fail($sformatf("write to %03h: bresp %0d, expected %0d", address, s_axi_bresp,
+                     expected_response));
+    end
+    next_axi_cycle();
+  endtask
+
+  task automatic axi_read_response(input logic [1:0] expected_response, input logic [11:0] address,
+                                   output logic [31:0] data);
+    int waited;
+    waited = 0;
+    while (s_axi_rvalid !== 1'b1) begin
+      next_axi_cycle();
+      waited++;
+      if (waited > HANDSHAKE_LIMIT) fail("AXI read response timed out");
+    end
+    if (s_axi_rresp !== expected_response) begin
+      fail($sformatf("read of %03h: rresp %0d, expected %0d", address, s_axi_rresp,
+                     expected_response));
+    end
+    data = s_axi_rdata;
+    next_axi_cycle();
+  endtask
+
+  task automatic axi_write_full(input logic [11:0] address, input logic [31:0] data,
+                                input logic [3:0] strobes, input logic [1:0] expected_response,
+                                output longint handshake);
+    next_axi_cycle();
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = address;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobes;
+    axi_address_phase(1'b1, handshake);
+    next_axi_cycle();
+    axi_idle_inputs();
+    axi_write_response(expected_response, address);
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data);
+    longint handshake;
+    axi_write_full(address, data, 4'hF, address < 12'h020 ? OKAY : SLVERR, handshake);
+  endtask
+
+  task automatic axi_read_full(input logic [11:0] address, input logic [1:0] expected_response,
+                               output logic [31:0] data, output longint handshake);
+    next_axi_cycle();
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = address;
+    axi_address_phase(1'b0, handshake);
+    next_axi_cycle();
+    axi_idle_inputs();
+    axi_read_response(expected_response, address, data);
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+    longint handshake;
+    axi_read_full(address, address < 12'h020 ? OKAY : SLVERR, data, handshake);
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected,
+                                 input string what);
+    logic [31:0] data;
+    axi_read(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, data,
+                     expected));
+    end
+  endtask
+
+  // Clears ERROR flags and keeps the bench's copy in step
+  task automatic clear_errors(input logic [2:0] flags);
+    axi_write(ADDRESS_ERROR, {29'd0, flags});
+    error_expected &= ~flags;
+  endtask
+
+  // ==========================================================================
+  // Queries and fills
+  // ==========================================================================
+
+  function automatic logic [135:0] pool_entry(input int material, input int tile,
+                                              input int index);
+    index = index % POOL_DEPTH;
+    if (tile == 2 && tile2_image == IMAGE_T) return pool_t[POOL_DEPTH * material + index];
+    if (material == 5 && set5_image == IMAGE_W) return pool_w[POOL_DEPTH * tile + index];
+    return pool_a[POOL_DEPTH * (3 * material + tile) + index];
+  endfunction
+
+  function automatic send_t make_send(input logic [135:0] entry);
+    send_t item;
+    item.query = entry[63:0];
+    item.expected = entry[127:64];
+    item.at_cycle = 0;
+    item.no_credit = 1'b0;
+    item.expect_drop = 1'b0;
+    item.after_fill = 1'b0;
+    item.check_latency = 1'b0;
+    return item;
+  endfunction
+
+  task automatic send_query(input int material, input int tile, input int index);
+    if (tile == 2 && tile2_image == IMAGE_T && material == 5 && set5_image == IMAGE_W) begin
+      fail("bench error: no pool for tile 2 of image T with set 5 of image W");
+    end
+    send_queue.push_back(make_send(pool_entry(material, tile, index)));
+  endtask
+
+  task automatic send_random_query(input int tile_limit, input int material_limit);
+    send_query(random_below(material_limit), random_below(tile_limit), random_below(POOL_DEPTH));
+  endtask
+
+  // Invalid query of one kind: 0 material, 1 tile, 2 reserved bits
+  function automatic send_t make_invalid(input int kind);
+    send_t item;
+    item = make_send(pool_a[random_below(18 * POOL_DEPTH)]);
+    case (kind)
+      0: item.query[39:32] = 8'd6 + 8'(random_below(250));
+      1: item.query[47:40] = 8'd3 + 8'(random_below(253));
+      default: item.query[63:56] = 8'd1 << random_below(8);
+    endcase
+    item.expected = NAN_DATA;
+    return item;
+  endfunction
+
+  function automatic beat_t make_beat(input int target, input int address,
+                                      input logic [127:0] data, input logic [7:0] mask);
+    beat_t beat;
+    beat.user = {mask, 3'(target), 8'(address)};
+    beat.data = data;
+    beat.at_cycle = 0;
+    beat.mark = 1'b0;
+    return beat;
+  endfunction
+
+  // A latent beat carries noise above bit 31, which the lanes must ignore
+  task automatic fill_latent(input int image, input int bank, input int address,
+                             input logic [7:0] mask);
+    logic [127:0] data;
+    data = random_wide();
+    data[31:0] = latent_word(image, bank, address);
+    fill_queue.push_back(make_beat(bank, address, data, mask));
+  endtask
+
+  task automatic fill_weight(input int image, input int address, input logic [7:0] mask);
+    fill_queue.push_back(make_beat(4, address, weight_word(image, address), mask));
+  endtask
+
+  task automatic load_image(input int image);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int address = 0; address < 256; address++) fill_latent(image, bank, address, 8'hFF);
+    end
+    for (int address = 0; address < 256; address++) fill_weight(image, address, 8'hFF);
+  endtask
+
+  // Tile t occupies words 80t to 80t+79 of every bank
+  task automatic fill_tile(input int image, input int tile);
+    for (int offset = 0; offset < 80; offset++) begin
+      for (int bank = 0; bank < 4; bank++) fill_latent(image, bank, 80 * tile + offset, 8'hFF);
+    end
+  endtask
+
+  // Set s: weight words 40s to 40s+39, biases in words 240+2s and 241+2s of
+  // every bank, and parameters in word 252+s/2 of two banks
+  task automatic fill_set(input int image, input int material);
+    for (int offset = 0; offset < 40; offset++) fill_weight(image, 40 * material + offset, 8'hFF);
+    for (int bank = 0; bank < 4; bank++) begin
+      fill_latent(image, bank, 240 + 2 * material, 8'hFF);
+      fill_latent(image, bank, 241 + 2 * material, 8'hFF);
+    end
+    fill_latent(image, 2 * (material % 2), 252 + material / 2, 8'hFF);
+    fill_latent(image, 2 * (material % 2) + 1, 252 + material / 2, 8'hFF);
+  endtask
+
+  task automatic mark_last_beat();
+    fill_queue[fill_queue.size() - 1].mark = 1'b1;
+  endtask
+
+  task automatic wait_fills();
+    int waited;
+    waited = 0;
+    while (fill_queue.size() != 0) begin
+      next_cycle();
+      waited++;
+      if (waited > 20000) fail("fill queue did not drain");
+    end
+  endtask
+
+  // Waits until every query is answered and every credit is back
+  task automatic wait_idle();
+    int waited;
+    waited = 0;
+    while (send_queue.size() != 0 || scoreboard.size() != 0 || fill_queue.size() != 0
+           || credits != QUEUE_DEPTH) begin
+      next_cycle();
+      waited++;
+      if (waited > 60000) begin
+        fail($sformatf("block did not go idle: %0d to send, %0d outstanding, %0d credits",
+                       send_queue.size(), scoreboard.size(), credits));
+      end
+    end
+    wait_cycles(4);
+    if (credits != QUEUE_DEPTH) fail("credits changed after the block went idle");
+  endtask
+
+  task automatic wait_results(input longint count);
+    int waited;
+    waited = 0;
+    while (results_out < count) begin
+      next_cycle();
+      waited++;
+      if (waited > 60000) fail("results did not arrive");
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic core_reset_begin();
+    next_cycle();
+    rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset_end();
+    next_cycle();
+    rst_n = 1'b1;
+  endtask
+
+  // Holds rst_n low for exactly the given number of edges
+  task automatic core_reset(input int edges);
+    core_reset_begin();
+    wait_cycles(edges - 1);
+    core_reset_end();
+  endtask
+
+  task automatic register_reset(input int axi_edges);
+    next_axi_cycle();
+    s_axi_aresetn = 1'b0;
+    repeat (axi_edges) next_axi_cycle();
+    s_axi_aresetn = 1'b1;
+  endtask
+
+  // Waits for the 8 initial credits after a core reset
+  task automatic wait_initial_credits();
+    int waited;
+    waited = 0;
+    while (credits < QUEUE_DEPTH || cycle < reset_end + 12) begin
+      next_cycle();
+      waited++;
+      if (waited > 200) fail($sformatf("only %0d initial credits after a core reset", credits));
+    end
+  endtask
+
+  // ==========================================================================
+  // Common start and end of a run
+  // ==========================================================================
+
+  int columns = 16;
+
+  task automatic read_columns();
+    logic [31:0] id;
+    axi_read(ADDRESS_ID, id);
+    if (id[31:8] !== 24'h4E5453) fail($sformatf("ID reads %08h", id));
+    columns = int'(id[7:0]);
+    if (columns != 8 && columns != 16) fail($sformatf("MAC_COLUMNS %0d in ID", columns));
+`ifdef NTS_MAC_COLUMNS
+    if (columns != `NTS_MAC_COLUMNS) begin
+      fail($sformatf("ID gives %0d MAC columns, the build %0d", columns, `NTS_MAC_COLUMNS));
+    end
+`endif
+    latency_bound = 28 + 640 / columns;
+    $display("FIGURE mac_columns %0d", columns);
+  endtask
+
+  task automatic start_run(input bit load);
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    axi_idle_inputs();
+    wait_cycles(4);
+    s_axi_aresetn = 1'b1;
+    wait_cycles(8);
+    rst_n = 1'b1;
+    wait_initial_credits();
+    read_columns();
+    if (load) begin
+      load_image(IMAGE_A);
+      wait_fills();
+    end
+  endtask
+
+  // Counters, STATUS and ERROR against the traffic since the last core reset
+  task automatic check_counters(input string what);
+    expect_register(ADDRESS_QUERY_COUNT, 32'(queries_in), {what, ", QUERY_COUNT"});
+    expect_register(ADDRESS_RESULT_COUNT, 32'(results_out), {what, ", RESULT_COUNT"});
+    expect_register(ADDRESS_FILL_COUNT, 32'(fills_in), {what, ", FILL_COUNT"});
+    expect_register(ADDRESS_STATUS, 32'd0, {what, ", STATUS"});
+    expect_register(ADDRESS_ERROR, {29'd0, error_expected}, {what, ", ERROR"});
+  endtask
+
+  task automatic end_run();
+    wait_idle();
+    check_counters("end of run");
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  task automatic run_workload();
+    int   total;
+    int   first;
+    int   steps;
+    real  cycles_per_texel;
+    logic [31:0] status;
+
+    start_run(1'b1);
+    total = 480;
+    ready_mode = 1;
+    record_results = 1'b1;
+    result_cycles.delete();
+    fill_cycles.delete();
+
+    // materials alternate from one query to the next
+    for (int i = 0; i < total; i++) send_query(i % 6, (i / 6) % 3, i / 18);
+
+    wait_results(total / 2);
+    axi_read(ADDRESS_STATUS, status);
+    if (status[3:0] > 4'd8 || status[8:4] > 5'd16 || status[31:9] != 0) begin
+      fail($sformatf("STATUS reads %08h under load", status));
+    end
+    wait_idle();
+
+    // window of 8k + 1 results in steady state, clear of the ramps
+    first = 48;
+    steps = (total - first - 32) / 8 * 8;
+    foreach (fill_cycles[i]) begin
+      if (fill_cycles[i] >= result_cycles[first] && fill_cycles[i] <= result_cycles[first + steps]) begin
+        fail("a fill lies in the throughput window");
+      end
+    end
+    cycles_per_texel = real'(result_cycles[first + steps] - result_cycles[first]) / real'(steps);
+    $display("FIGURE cycles_per_texel %0.3f", cycles_per_texel);
+    if (cycles_per_texel > 80.0 / real'(columns) + 1.0e-9) begin
+      fail($sformatf("%0.3f cycles per texel, the limit is %0.3f", cycles_per_texel,
+                     80.0 / real'(columns)));
+    end
+    end_run();
+  endtask
+
+  // ==========================================================================
+  // Run: latency
+  // ==========================================================================
+
+  task automatic run_latency();
+    send_t item;
+
+    start_run(1'b1);
+    ready_mode = 1;
+    for (int i = 0; i < 48; i++) begin
+      if (i % 12 == 11) item = make_invalid(i % 3);
+      else item = make_send(pool_entry(i % 6, i % 3, i));
+      item.check_latency = 1'b1;
+      send_queue.push_back(item);
+      wait_idle();
+      if (last_credit_cycle - last_sample_cycle > CREDIT_RETURN_BOUND) begin
+        fail($sformatf("credit returned %0d cycles after its query was sampled",
+                       last_credit_cycle - last_sample_cycle));
+      end
+      wait_cycles(i % 5);
+    end
+    $display("FIGURE latency_cycles %0d", max_latency);
+    clear_errors(3'b001);
+    end_run();
+  endtask
+
+  // ==========================================================================
+  // Run: fills
+  // ==========================================================================
+
+  // One query into an idle block, and a burst of beats that starts a given
+  // number of cycles from the edge that samples it. The burst rewrites
+  // words of another tile or set with their own contents.
+  task automatic burst_against_query(input int target, input int offset, input int length);
+    send_t  item;
+    longint query_edge;
+    int     address;
+
+    query_edge = cycle + 12;
+    item = make_send(pool_entry(target == 4 ? 0 : random_below(6), 0, random_below(POOL_DEPTH)));
+    item.at_cycle = query_edge;
+    send_queue.push_back(item);
+    for (int i = 0; i < length; i++) begin
+      beat_t beat;
+      if (target == 4) begin
+        address = 40 + random_below(160);
+        beat = make_beat(4, address, weight_word(IMAGE_A, address), 8'hFF);
+      end else begin
+        address = 80 + random_below(80);
+        beat = make_beat(target, address, {random_wide()} << 32 | 128'(latent_word(IMAGE_A, target, address)),
+                         8'hFF);
+      end
+      beat.at_cycle = query_edge + offset + i;
+      fill_queue.push_back(beat);
+    end
+    wait_idle();
+  endtask
+
+  task automatic run_fills();
+    logic [7:0] mask;
+    send_t      item;
+
+    start_run(1'b0);
+
+    // image A in two halves with complementary lane masks, then noise with
+    // an empty mask over part of it
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int address = 0; address < 256; address++) begin
+        mask = 8'(random_below(254) + 1);
+        fill_latent(IMAGE_A, bank, address, mask);
+        fill_latent(IMAGE_A, bank, address, ~mask);
+      end
+    end
+    for (int address = 0; address < 256; address++) begin
+      mask = 8'(1 << (address % 8));
+      fill_weight(IMAGE_A, address, mask);
+      fill_weight(IMAGE_A, address, ~mask);
+    end
+    for (int address = 0; address < 80; address++) begin
+      fill_queue.push_back(make_beat(address % 4, address, random_wide(), 8'h00));
+    end
+    for (int address = 0; address < 240; address += 3) begin
+      fill_queue.push_back(make_beat(4, address, random_wide(), 8'h00));
+    end
+    wait_fills();
+    ready_mode = 2;
+    ready_percent = 70;
+    for (int i = 0; i < 144; i++) send_query(i % 6, (i / 6) % 3, i / 18 + 8);
+    wait_idle();
+
+    // tile 2 replaced under traffic on tiles 0 and 1, and a tile 2 query
+    // sampled at the edge of the last beat
+    ready_mode = 1;
+    for (int i = 0; i < 72; i++) send_random_query(2, 6);
+    fill_tile(IMAGE_T, 2);
+    mark_last_beat();
+    tile2_image = IMAGE_T;
+    item = make_send(pool_entry(3, 2, 5));
+    item.after_fill = 1'b1;
+    send_queue.push_back(item);
+    for (int i = 0; i < 48; i++) send_random_query(3, 5);
+    wait_idle();
+
+    // set 5 replaced under traffic on sets 0 to 4, with weight writes in
+    // mid-MLP, and a set 5 query at the edge of the last beat
+    for (int i = 0; i < 40; i++) send_random_query(2, 5);
+    fill_set(IMAGE_W, 5);
+    mark_last_beat();
+    set5_image = IMAGE_W;
+    item = make_send(pool_entry(5, 1, 7));
+    item.after_fill = 1'b1;
+    send_queue.push_back(item);
+    for (int i = 0; i < 48; i++) send_query(5, random_below(2), random_below(POOL_DEPTH));
+    wait_idle();
+
+    // weight rewrites with unchanged contents while the same sets are in use
+    for (int i = 0; i < 64; i++) send_random_query(2, 5);
+    for (int round = 0; round < 6; round++) begin
+      for (int offset = 0; offset < 16; offset++) fill_weight(IMAGE_A, 40 * (round % 5) + offset + 8 * (round / 5), 8'hFF);
+    end
+    wait_idle();
+
+    // latent and weight bursts at every offset from a query
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int offset = -6; offset <= 24; offset++) burst_against_query(bank, offset, 12);
+    end
+    for (int offset = -4; offset <= 40 + 640 / columns; offset += 3) burst_against_query(4, offset, 12);
+
+    // tile 2 and set 5 back to image A, queried at the last beat again
+    set5_image = IMAGE_A;
+    fill_set(IMAGE_A, 5);
+    fill_tile(IMAGE_A, 2);
+    mark_last_beat();
+    tile2_image = IMAGE_A;
+    item = make_send(pool_entry(5, 2, 9));
+    item.after_fill = 1'b1;
+    send_queue.push_back(item);
+    for (int i = 0; i < 36; i++) send_random_query(3, 6);
+    end_run();
+  endtask
+
+  // ==========================================================================
+  // Run: errors
+  // ==========================================================================
+
+  // Disables dispatch and fills the queue with 8 queries
+  task automatic fill_queue_disabled();
+    wait_idle();
+    axi_write(ADDRESS_CONTROL, 32'd0);
+    wait_cycles(8);
+    for (int i = 0; i < QUEUE_DEPTH; i++) send_random_query(3, 6);
+    while (send_queue.size() != 0) next_cycle();
+    wait_cycles(8);
+    expect_register(ADDRESS_STATUS, 32'd8, "queue full with dispatch disabled");
+  endtask
+
+  // Writes 1 to one ERROR flag, while that flag's event is placed so that it
+  // sets the flag one edge before, at, or one edge after the clearing edge.
+  // The clearing edge follows the handshake edge by one clk cycle.
+  task automatic clear_against_event(input int flag, input int offset);
+    longint handshake;
+    longint event_edge;
+    send_t  item;
+    beat_t  beat;
+    logic [31:0] data;
+    bit     expect_set;
+
+    next_axi_cycle();
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = ADDRESS_ERROR;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = 32'(1 << flag);
+    s_axi_wstrb = 4'hF;
+    axi_address_phase(1'b1, handshake);
+
+    // The event is sampled one edge before it sets the flag
+    event_edge = handshake + 1 + offset - 1;
+    case (flag)
+      INVALID_QUERY: begin
+        item = make_invalid(offset + 1);
+        item.at_cycle = event_edge;
+        send_queue.push_back(item);
+      end
+      QUEUE_OVERFLOW: begin
+        item = make_send(pool_a[random_below(18 * POOL_DEPTH)]);
+        item.at_cycle = event_edge;
+        item.no_credit = 1'b1;
+        item.expect_drop = 1'b1;
+        send_queue.push_back(item);
+      end
+      default: begin
+        beat = make_beat(5 + random_below(3), random_below(256), random_wide(), 8'hFF);
+        beat.at_cycle = event_edge;
+        fill_queue.push_back(beat);
+      end
+    endcase
+
+    next_axi_cycle();
+    axi_idle_inputs();
+    axi_write_response(OKAY, ADDRESS_ERROR);
+    wait_cycles(6);
+
+    expect_set = offset >= 0;
+    axi_read(ADDRESS_ERROR, data);
+    if (data[flag] !== expect_set) begin
+      fail($sformatf("ERROR bit %0d reads %0d after a clear with its event %0d cycles from the clearing edge",
+                     flag, data[flag], offset));
+    end
+    if (expect_set) clear_errors(3'(1 << flag));
+    else error_expected[flag] = 1'b0;
+    if (flag != QUEUE_OVERFLOW) wait_idle();
+  endtask
+
+  task automatic run_errors();
+    send_t item;
+    logic [31:0] data;
+    longint count_before;
+
+    start_run(1'b1);
+    ready_mode = 2;
+    ready_percent = 80;
+
+    // invalid queries of every field among valid ones
+    for (int i = 0; i < 60; i++) begin
+      if (i % 4 == 1) send_queue.push_back(make_invalid((i / 4) % 3));
+      else send_random_query(3, 6);
+    end
+    item = make_send(pool_a[0]);
+    item.query[39:32] = 8'd6;
+    send_queue.push_back(item);
+    item = make_send(pool_a[0]);
+    item.query[47:40] = 8'd3;
+    send_queue.push_back(item);
+    item = make_send(pool_a[POOL_DEPTH * 17]);
+    item.query[63:56] = 8'h80;
+    send_queue.push_back(item);
+    wait_idle();
+    expect_register(ADDRESS_ERROR, 32'd1, "after invalid queries");
+    clear_errors(3'b001);
+    expect_register(ADDRESS_ERROR, 32'd0, "after clearing INVALID_QUERY");
+
+    // invalid fill targets write nothing
+    for (int i = 0; i < 32; i++) begin
+      fill_queue.push_back(make_beat(5 + i % 3, (i * 37) % 256, random_wide(), 8'hFF));
+    end
+    for (int i = 0; i < 48; i++) send_random_query(3, 6);
+    wait_idle();
+    expect_register(ADDRESS_ERROR, 32'd4, "after invalid fill targets");
+    clear_errors(3'b100);
+
+    // queue overflow from a sender that breaks the credit rule
+    fill_queue_disabled();
+    count_before = queries_in;
+    item = make_send(pool_a[7]);
+    item.no_credit = 1'b1;
+    item.expect_drop = 1'b1;
+    send_queue.push_back(item);
+    wait_cycles(6);
+    expect_register(ADDRESS_ERROR, 32'd2, "after an overflow");
+    expect_register(ADDRESS_QUERY_COUNT, 32'(count_before), "dropped query counted");
+    expect_register(ADDRESS_STATUS, 32'd8, "queue after an overflow");
+    axi_write(ADDRESS_CONTROL, 32'd1);
+    wait_idle();
+    clear_errors(3'b010);
+
+    // a clear at the edge of a new event keeps the flag, and a clear after
+    // the event removes it
+    for (int offset = -1; offset <= 1; offset++) clear_against_event(INVALID_QUERY, offset);
+    for (int offset = -1; offset <= 1; offset++) clear_against_event(FILL_TARGET, offset);
+    fill_queue_disabled();
+    for (int offset = -1; offset <= 1; offset++) clear_against_event(QUEUE_OVERFLOW, offset);
+    axi_write(ADDRESS_CONTROL, 32'd1);
+    wait_idle();
+
+    // flags stay until cleared, and each clears alone
+    fill_queue.push_back(make_beat(7, 3, random_wide(), 8'hFF));
+    send_queue.push_back(make_invalid(2));
+    wait_idle();
+    expect_register(ADDRESS_ERROR, 32'd5, "two flags set");
+    axi_write(ADDRESS_ERROR, 32'h0000_0002);
+    expect_register(ADDRESS_ERROR, 32'd5, "clearing a flag that is not set");
+    clear_errors(3'b001);
+    expect_register(ADDRESS_ERROR, 32'd4, "one of two flags cleared");
+    clear_errors(3'b100);
+
+    // ERROR read in the same cycle as its clear returns the old value
+    send_queue.push_back(make_invalid(0));
+    wait_idle();
+    axi_write_read_same(ADDRESS_ERROR, 32'h0000_0007, 32'd1, data);
+    error_expected = 3'b000;
+    expect_register(ADDRESS_ERROR, 32'd0, "after a clear with a read in the same cycle");
+    end_run();
+  endtask
+
+  // Write and read presented together: both must be accepted at one edge,
+  // and the read returns the value before the write
+  task automatic axi_write_read_same(input logic [11:0] address, input logic [31:0] write_data,
+                                     input logic [31:0] old_value, output logic [31:0] read_data);
+    int waited;
+    longint write_edge;
+    longint read_edge;
+    next_axi_cycle();
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = address;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = write_data;
+    s_axi_wstrb = 4'hF;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = address;
+    write_edge = 0;
+    read_edge = 0;
+    waited = 0;
+    while (write_edge == 0 || read_edge == 0) begin
+      if (write_edge == 0 && s_axi_awready === 1'b1 && s_axi_wready === 1'b1) write_edge = cycle + 2;
+      if (read_edge == 0 && s_axi_arready === 1'b1) read_edge = cycle + 2;
+      next_axi_cycle();
+      if (write_edge != 0 && write_edge <= cycle) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+      end
+      if (read_edge != 0 && read_edge <= cycle) s_axi_arvalid = 1'b0;
+      waited++;
+      if (waited > HANDSHAKE_LIMIT) fail("write and read in one cycle timed out");
+    end
+    axi_idle_inputs();
+    if (write_edge != read_edge) begin
+      fail($sformatf("a write and a read presented together were accepted %0d cycles apart",
+                     write_edge - read_edge));
+    end
+    fork
+      axi_write_response(OKAY, address);
+      axi_read_response(OKAY, address, read_data);
+    join
+    if (read_data !== old_value) begin
+      fail($sformatf("read in the cycle of a write to %03h returned %08h, expected the old %08h",
+                     address, read_data, old_value));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: backpressure
+  // ==========================================================================
+
+  task automatic stall_count_rate(input int rate, input string what);
+    logic [31:0] first;
+    logic [31:0] second;
+    longint first_edge;
+    longint second_edge;
+    axi_read_full(ADDRESS_STALL_COUNT, OKAY, first, first_edge);
+    repeat (10) next_axi_cycle();
+    axi_read_full(ADDRESS_STALL_COUNT, OKAY, second, second_edge);
+    if (second - first != 32'(rate * (second_edge - first_edge))) begin
+      fail($sformatf("%s: STALL_COUNT rose by %0d over %0d cycles", what, second - first,
+                     second_edge - first_edge));
+    end
+  endtask
+
+  task automatic run_backpressure();
+    int quiet_cycles;
+    logic [31:0] status;
+
+    start_run(1'b1);
+
+    // result_ready low until every buffer is full
+    ready_mode = 0;
+    for (int i = 0; i < 64; i++) send_query(i % 6, i % 3, i);
+    quiet_cycles = 0;
+    while (quiet_cycles < 200) begin
+      next_cycle();
+      quiet_cycles = (credits == 0 && cycle - last_sample_cycle > 2) ? quiet_cycles + 1 : 0;
+      if (cycle > RUN_LIMIT_CYCLES / 2) fail("credits did not stop");
+    end
+    if (results_out != 0) fail("results transferred with result_ready low");
+    expect_register(ADDRESS_STATUS, {23'd0, 5'(COLLECTOR_DEPTH), 4'(QUEUE_DEPTH)},
+                    "every buffer full");
+    expect_register(ADDRESS_QUERY_COUNT, 32'(queries_in), "every buffer full");
+    stall_count_rate(1, "every buffer full");
+    if (result_valid !== 1'b1) fail("no result offered with every buffer full");
+
+    // released: nothing lost, order kept, credits resume
+    ready_mode = 1;
+    wait_idle();
+
+    // ready toggling at random, and single-cycle pulses
+    ready_mode = 2;
+    ready_percent = 35;
+    for (int i = 0; i < 120; i++) send_random_query(3, 6);
+    wait_idle();
+    ready_mode = 0;
+    for (int i = 0; i < 40; i++) send_random_query(3, 6);
+    for (int i = 0; i < 40; i++) begin
+      while (result_valid !== 1'b1) next_cycle();
+      wait_cycles(random_below(4));
+      ready_mode = 1;
+      next_cycle();
+      ready_mode = 0;
+    end
+    ready_mode = 1;
+    axi_read(ADDRESS_STATUS, status);
+    end_run();
+  endtask
+
+  // ==========================================================================
+  // Run: enable
+  // ==========================================================================
+
+  task automatic run_enable();
+    longint held_results;
+    logic [31:0] data;
+
+    start_run(1'b1);
+    ready_mode = 1;
+    for (int i = 0; i < 360; i++) send_query(i % 6, (i / 6) % 3, i / 18);
+    wait_results(60);
+
+    // dispatch stopped in mid-traffic: what was dispatched completes
+    axi_write(ADDRESS_CONTROL, 32'd0);
+    expect_register(ADDRESS_CONTROL, 32'd0, "CONTROL after clearing ENABLE");
+    wait_cycles(300);
+    held_results = results_out;
+    wait_cycles(200);
+    if (results_out != held_results) fail("results kept coming with ENABLE clear");
+    if (results_out != queries_in - QUEUE_DEPTH) begin
+      fail($sformatf("%0d results for %0d queries with 8 held in the queue", results_out,
+                     queries_in));
+    end
+    expect_register(ADDRESS_STATUS, 32'd8, "queue held with ENABLE clear");
+    stall_count_rate(1, "queue held with ENABLE clear");
+
+    // resumed
+    axi_write(ADDRESS_CONTROL, 32'd1);
+    wait_results(held_results + 40);
+
+    // cleared and set again at once, then cleared through a byte strobe
+    axi_write(ADDRESS_CONTROL, 32'd0);
+    axi_write(ADDRESS_CONTROL, 32'd1);
+    wait_results(results_out + 30);
+    axi_write(ADDRESS_CONTROL, 32'hFFFF_FFFE);
+    wait_cycles(120);
+    axi_read(ADDRESS_CONTROL, data);
+    if (data !== 32'd0) fail($sformatf("CONTROL reads %08h after writing FFFFFFFE", data));
+    axi_write(ADDRESS_CONTROL, 32'hFFFF_FFFF);
+    expect_register(ADDRESS_CONTROL, 32'd1, "CONTROL after writing FFFFFFFF");
+    end_run();
+  endtask
+
+  // ==========================================================================
+  // Run: core reset
+  // ==========================================================================
+
+  task automatic run_core_reset();
+    send_t       item;
+    logic [31:0] data;
+    longint      handshake;
+
+    start_run(1'b1);
+    ready_mode = 2;
+    ready_percent = 60;
+
+    // rst_n alone at its minimum width in mid-traffic, while tile 2 is
+    // rewritten, with invalid queries in every cycle around the reset
+    for (int i = 0; i < 400; i++) send_random_query(2, 6);
+    fill_tile(IMAGE_T, 2);
+    wait_cycles(150);
+    // one invalid query at every edge from the first that samples rst_n low
+    // to the first that samples it high
+    for (int i = 8; i >= 0; i--) begin
+      item = make_invalid(i % 3);
+      item.no_credit = 1'b1;
+      item.expect_drop = 1'b1;
+      item.at_cycle = cycle + 2 + i;
+      send_queue.push_front(item);
+    end
+    next_cycle();
+    rst_n = 1'b0;
+    if (fill_queue.size() < 40) fail("bench error: the refill ended before the reset");
+
+    // ID and CONTROL complete during the reset, a clk register after it
+    fork
+      begin
+        axi_read_full(ADDRESS_ID, OKAY, data, handshake);
+        if (data[31:8] !== 24'h4E5453) fail("ID read during a core reset");
+        axi_read_full(ADDRESS_QUERY_COUNT, OKAY, data, handshake);
+        if (handshake <= reset_end || core_in_reset()) begin
+          fail($sformatf("QUERY_COUNT read accepted at edge %0d, during a core reset", handshake));
+        end
+        if (data > 32'(queries_in)) fail($sformatf("QUERY_COUNT %0d read after a core reset", data));
+      end
+      begin
+        wait_cycles(8);
+        rst_n = 1'b1;
+      end
+    join
+    tile2_image = IMAGE_T;
+    wait_idle();
+    expect_register(ADDRESS_ERROR, 32'd0, "after queries sent during a core reset");
+
+    // tile 2 must hold the beats accepted as the reset began and the first
+    // beat after it, and its pools read every word of it
+    for (int i = 0; i < 6 * POOL_DEPTH; i++) send_query(i % 6, 2, i / 6);
+    wait_idle();
+    check_counters("after the first core reset");
+
+    // a longer reset with the result port stalled, and a read of CONTROL
+    // that completes inside it
+    ready_mode = 0;
+    for (int i = 0; i < 60; i++) send_random_query(3, 6);
+    wait_cycles(200);
+    next_cycle();
+    rst_n = 1'b0;
+    fork
+      begin
+        axi_read_full(ADDRESS_CONTROL, OKAY, data, handshake);
+        if (data !== 32'd1) fail("CONTROL read during a core reset");
+        axi_write_full(ADDRESS_CONTROL, 32'd1, 4'hF, OKAY, handshake);
+        axi_read_full(ADDRESS_ID, OKAY, data, handshake);
+        if (data[31:8] !== 24'h4E5453) fail("ID read during a core reset");
+        if (!core_in_reset()) fail("CONTROL and ID accesses did not complete during a core reset");
+        axi_write_full(ADDRESS_ERROR, 32'd7, 4'hF, OKAY, handshake);
+        if (handshake <= reset_end || core_in_reset()) fail("ERROR write accepted during a core reset");
+      end
+      begin
+        wait_cycles(29);
+        send_queue.delete();
+        rst_n = 1'b1;
+      end
+    join
+    ready_mode = 1;
+    for (int i = 0; i < 40; i++) send_random_query(3, 6);
+    wait_idle();
+
+    // a fill beat waiting at the release is accepted in the first cycle
+    // that fill_tready is high
+    core_reset_begin();
+    wait_cycles(3);
+    fill_tile(IMAGE_A, 2);
+    tile2_image = IMAGE_A;
+    wait_cycles(4);
+    core_reset_end();
+
+    // a register read in the first axi_clk cycle after the reset
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = ADDRESS_RESULT_COUNT;
+    axi_address_phase(1'b0, handshake);
+    next_axi_cycle();
+    axi_idle_inputs();
+    axi_read_response(OKAY, ADDRESS_RESULT_COUNT, data);
+    if (data !== 32'd0) fail($sformatf("RESULT_COUNT reads %0d after a core reset", data));
+    wait_fills();
+
+    // the tile 2 pool of every material covers every grid cell of the tile
+    for (int i = 0; i < 6 * POOL_DEPTH; i++) send_query(i % 6, 2, i / 6);
+    wait_idle();
+
+    // resets at random points of random traffic, with fills that rewrite
+    // tile 1 with its own contents
+    ready_mode = 2;
+    ready_percent = 85;
+    for (int round = 0; round < 12; round++) begin
+      for (int i = 0; i < 40; i++) send_random_query(3, 6);
+      if (round % 3 == 0) fill_tile(IMAGE_A, 1);
+      wait_cycles(30 + random_below(200));
+      core_reset(8 + random_below(5));
+      wait_cycles(random_below(60));
+    end
+    ready_mode = 1;
+    wait_idle();
+    check_counters("after repeated core resets");
+    end_run();
+  endtask
+
+  // ==========================================================================
+  // Run: register reset
+  // ==========================================================================
+
+  task automatic run_axi_reset();
+    logic [31:0] data;
+    longint      held_results;
+    longint      handshake;
+    longint      credit_count;
+
+    start_run(1'b1);
+    ready_mode = 2;
+    ready_percent = 75;
+    for (int i = 0; i < 600; i++) send_random_query(3, 6);
+    wait_results(40);
+
+    // s_axi_aresetn alone for one axi_clk cycle while a write response is
+    // held, then a read in the first cycle after it
+    next_axi_cycle();
+    s_axi_bready = 1'b0;
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = ADDRESS_CONTROL;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = 32'd1;
+    s_axi_wstrb = 4'hF;
+    axi_address_phase(1'b1, handshake);
+    next_axi_cycle();
+    axi_idle_inputs();
+    while (s_axi_bvalid !== 1'b1) next_axi_cycle();
+    s_axi_aresetn = 1'b0;
+    next_axi_cycle();
+    s_axi_aresetn = 1'b1;
+    s_axi_bready = 1'b1;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = ADDRESS_ID;
+    axi_address_phase(1'b0, handshake);
+    next_axi_cycle();
+    axi_idle_inputs();
+    axi_read_response(OKAY, ADDRESS_ID, data);
+    if (data[31:8] !== 24'h4E5453) fail("ID read after a register reset");
+    if (s_axi_bvalid !== 1'b0) fail("write response kept across a register reset");
+
+    // the flags live in the core domain and survive a register reset, also
+    // after an odd number of writes to ERROR
+    fill_queue.push_back(make_beat(5, 9, random_wide(), 8'hFF));
+    send_queue.push_front(make_invalid(0));
+    wait_results(results_out + 30);
+    expect_register(ADDRESS_ERROR, 32'd5, "flags before a register reset");
+    for (int writes = 1; writes <= 2; writes++) begin
+      repeat (writes) begin
+        clear_errors(3'b001);
+        send_queue.push_front(make_invalid(writes));
+        wait_results(results_out + 20);
+      end
+      register_reset(writes);
+      expect_register(ADDRESS_ERROR, 32'd5, "flags after a register reset");
+    end
+    axi_write_full(ADDRESS_ERROR, 32'd7, 4'h0, OKAY, handshake);
+    axi_write_full(ADDRESS_ERROR, 32'd7, 4'hE, OKAY, handshake);
+    register_reset(1);
+    expect_register(ADDRESS_ERROR, 32'd5, "flags after writes without byte 0");
+    clear_errors(3'b101);
+
+    // CONTROL returns to 1 and releases a held queue
+    axi_write(ADDRESS_CONTROL, 32'd0);
+    wait_cycles(200);
+    held_results = results_out;
+    register_reset(1);
+    wait_results(held_results + 20);
+    expect_register(ADDRESS_CONTROL, 32'd1, "CONTROL after a register reset");
+
+    // queries keep flowing through a long register reset, and a write in
+    // the first cycle after it
+    held_results = results_out;
+    credit_count = last_credit_cycle;
+    next_axi_cycle();
+    s_axi_aresetn = 1'b0;
+    repeat (100) next_axi_cycle();
+    if (results_out < held_results + 100 * columns / 80) fail("results stopped during a register reset");
+    if (last_credit_cycle == credit_count) fail("credits stopped during a register reset");
+    s_axi_aresetn = 1'b1;
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = ADDRESS_CONTROL;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = 32'd1;
+    s_axi_wstrb = 4'hF;
+    axi_address_phase(1'b1, handshake);
+    next_axi_cycle();
+    axi_idle_inputs();
+    axi_write_response(OKAY, ADDRESS_CONTROL);
+    wait_idle();
+    check_counters("after register resets");
+
+    // both resets together, then a query on the first credit
+    ready_mode = 1;
+    for (int i = 0; i < 30; i++) send_random_query(3, 6);
+    wait_results(results_out + 10);
+    fork
+      core_reset(8);
+      register_reset(3);
+    join
+    end_run();
+  endtask
+
+  // ==========================================================================
+  // Run: registers
+  // ==========================================================================
+
+  task automatic run_registers();
+    logic [31:0] data;
+    longint      handshake;
+    logic [11:0] address;
+
+    start_run(1'b0);
+
+    // reset values
+    expect_register(ADDRESS_CONTROL, 32'd1, "reset value");
+    expect_register(ADDRESS_STATUS, 32'd0, "reset value");
+    expect_register(ADDRESS_ERROR, 32'd0, "reset value");
+    expect_register(ADDRESS_QUERY_COUNT, 32'd0, "reset value");
+    expect_register(ADDRESS_RESULT_COUNT, 32'd0, "reset value");
+    expect_register(ADDRESS_FILL_COUNT, 32'd0, "reset value");
+    expect_register(ADDRESS_STALL_COUNT, 32'd0, "reset value");
+    expect_register(ADDRESS_ID, {24'h4E5453, 8'(columns)}, "ID");
+
+    // address bits 1:0 are ignored
+    expect_register(ADDRESS_ID | 12'h3, {24'h4E5453, 8'(columns)}, "ID at byte 3");
+    expect_register(ADDRESS_CONTROL | 12'h1, 32'd1, "CONTROL at byte 1");
+    axi_write(ADDRESS_CONTROL | 12'h2, 32'd0);
+    expect_register(ADDRESS_CONTROL, 32'd0, "CONTROL written at byte 2");
+    axi_write(ADDRESS_CONTROL | 12'h3, 32'd1);
+
+    // unmapped addresses answer SLVERR, read 0 and change nothing
+    for (int i = 0; i < 12; i++) begin
+      case (i)
+        0: address = 12'h020;
+        1: address = 12'h024;
+        2: address = 12'h03C;
+        3: address = 12'h040;
+        4: address = 12'h080;
+        5: address = 12'h100;
+        6: address = 12'h200;
+        7: address = 12'h400;
+        8: address = 12'h800;
+        9: address = 12'hFFC;
+        10: address = 12'h804;
+        default: address = 12'h00C | 12'h800;
+      endcase
+      axi_read_full(address, SLVERR, data, handshake);
+      if (data !== 32'd0) fail($sformatf("unmapped %03h reads %08h", address, data));
+      axi_write_full(address, 32'h0, 4'hF, SLVERR, handshake);
+    end
+    expect_register(ADDRESS_CONTROL, 32'd1, "CONTROL after unmapped writes");
+
+    // read-only registers ignore writes
+    axi_write(ADDRESS_ID, 32'h0);
+    axi_write(ADDRESS_STATUS, 32'hFFFF_FFFF);
+    axi_write(ADDRESS_QUERY_COUNT, 32'h1234_5678);
+    axi_write(ADDRESS_RESULT_COUNT, 32'h1234_5678);
+    axi_write(ADDRESS_FILL_COUNT, 32'h1234_5678);
+    axi_write(ADDRESS_STALL_COUNT, 32'h1234_5678);
+    expect_register(ADDRESS_ID, {24'h4E5453, 8'(columns)}, "ID after a write");
+    expect_register(ADDRESS_STATUS, 32'd0, "STATUS after a write");
+    expect_register(ADDRESS_QUERY_COUNT, 32'd0, "QUERY_COUNT after a write");
+    expect_register(ADDRESS_RESULT_COUNT, 32'd0, "RESULT_COUNT after a write");
+    expect_register(ADDRESS_FILL_COUNT, 32'd0, "FILL_COUNT after a write");
+    expect_register(ADDRESS_STALL_COUNT, 32'd0, "STALL_COUNT after a write");
+
+    // write strobes
+    axi_write_full(ADDRESS_CONTROL, 32'd0, 4'h0, OKAY, handshake);
+    expect_register(ADDRESS_CONTROL, 32'd1, "CONTROL after a write without strobes");
+    axi_write_full(ADDRESS_CONTROL, 32'd0, 4'hE, OKAY, handshake);
+    expect_register(ADDRESS_CONTROL, 32'd1, "CONTROL after a write without byte 0");
+    axi_write_full(ADDRESS_CONTROL, 32'hFFFF_FF00, 4'h1, OKAY, handshake);
+    expect_register(ADDRESS_CONTROL, 32'd0, "CONTROL after a write of byte 0");
+    axi_write_full(ADDRESS_CONTROL, 32'hFFFF_FFFF, 4'hF, OKAY, handshake);
+    expect_register(ADDRESS_CONTROL, 32'd1, "CONTROL after writing ones");
+
+    // a read and a write of one register in the same cycle
+    axi_write_read_same(ADDRESS_CONTROL, 32'd0, 32'd1, data);
+    expect_register(ADDRESS_CONTROL, 32'd0, "CONTROL after a write with a read");
+    axi_write_read_same(ADDRESS_CONTROL, 32'd1, 32'd0, data);
+    expect_register(ADDRESS_CONTROL, 32'd1, "CONTROL after a write with a read");
+
+    // image through the fill port, counted beat by beat
+    load_image(IMAGE_A);
+    fill_queue.push_back(make_beat(0, 7, random_wide(), 8'h00));
+    fill_queue.push_back(make_beat(6, 7, random_wide(), 8'hFF));
+    wait_fills();
+    expect_register(ADDRESS_FILL_COUNT, 32'd1282, "after the image");
+    expect_register(ADDRESS_ERROR, 32'd4, "after an invalid target");
+    send_queue.push_back(make_invalid(1));
+    wait_idle();
+    axi_write_full(ADDRESS_ERROR, 32'd7, 4'h0, OKAY, handshake);
+    expect_register(ADDRESS_ERROR, 32'd5, "after a clear without strobes");
+    axi_write_full(ADDRESS_ERROR, 32'd7, 4'hE, OKAY, handshake);
+    expect_register(ADDRESS_ERROR, 32'd5, "after a clear without byte 0");
+    clear_errors(3'b101);
+
+    // STATUS and STALL_COUNT with dispatch disabled
+    axi_write(ADDRESS_CONTROL, 32'd0);
+    wait_cycles(8);
+    stall_count_rate(0, "empty queue");
+    for (int i = 0; i < 3; i++) send_random_query(3, 6);
+    wait_cycles(12);
+    expect_register(ADDRESS_STATUS, 32'd3, "3 queries held");
+    expect_register(ADDRESS_QUERY_COUNT, 32'(queries_in), "3 queries held");
+    stall_count_rate(1, "3 queries held");
+    for (int i = 0; i < 5; i++) send_random_query(3, 6);
+    wait_cycles(12);
+    expect_register(ADDRESS_STATUS, 32'd8, "8 queries held");
+    ready_mode = 0;
+    axi_write(ADDRESS_CONTROL, 32'd1);
+    wait_cycles(150);
+    // an entry whose result has reached the output registers may count as
+    // free, so up to two of the eight can be missing from STATUS
+    axi_read(ADDRESS_STATUS, data);
+    if (data[3:0] !== 4'd0 || data[8:4] < 5'd6 || data[8:4] > 5'd8 || data[31:9] !== 0) begin
+      fail($sformatf("STATUS reads %08h with 8 results held", data));
+    end
+    expect_register(ADDRESS_RESULT_COUNT, 32'(results_out), "8 results held");
+    ready_mode = 1;
+    wait_idle();
+    stall_count_rate(0, "idle");
+
+    // counters against mixed traffic
+    ready_mode = 2;
+    ready_percent = 50;
+    for (int i = 0; i < 80; i++) begin
+      if (i % 9 == 4) send_queue.push_back(make_invalid(i % 3));
+      else send_random_query(3, 6);
+      if (i % 10 == 0) fill_latent(IMAGE_A, i % 4, 255, 8'(i));
+    end
+    wait_idle();
+    check_counters("after mixed traffic");
+    clear_errors(3'b001);
+    end_run();
+  endtask
+
+  // ==========================================================================
+  // Run: random
+  // ==========================================================================
+
+  task automatic run_random();
+    int     phase_length;
+    int     choice;
+    logic [31:0] data;
+    bit     tile2_free;
+
+    start_run(1'b1);
+    tile2_free = 1'b1;
+    for (int phase = 0; phase < 12; phase++) begin
+      ready_mode = 2;
+      ready_percent = 20 + random_below(81);
+      phase_length = 40 + random_below(60);
+
+      // tile 2 out of use for this phase: noise, then its contents again
+      tile2_free = random_below(3) != 0;
+      if (!tile2_free) begin
+        wait_idle();
+        for (int i = 0; i < 60; i++) begin
+          fill_queue.push_back(make_beat(random_below(4), 160 + random_below(80), random_wide(),
+                                         8'(next_random())));
+        end
+        fill_tile(IMAGE_A, 2);
+      end
+
+      for (int i = 0; i < phase_length; i++) begin
+        choice = random_below(100);
+        if (choice < 6) send_queue.push_back(make_invalid(random_below(3)));
+        else send_random_query(tile2_free ? 3 : 2, 6);
+        if (random_below(8) == 0) begin
+          fill_queue.push_back(make_beat(random_below(5), 255, random_wide(), 8'(next_random())));
+        end
+        if (random_below(4) == 0) wait_cycles(random_below(12));
+      end
+
+      case (random_below(4))
+        0: begin
+          axi_read(ADDRESS_STATUS, data);
+          if (data[3:0] > 4'd8 || data[8:4] > 5'd16 || data[31:9] != 0) begin
+            fail($sformatf("STATUS reads %08h", data));
+          end
+        end
+        1: begin
+          axi_read(ADDRESS_QUERY_COUNT, data);
+          if (data > 32'(queries_in)) fail("QUERY_COUNT ahead of the queries sent");
+        end
+        2: begin
+          axi_write(ADDRESS_CONTROL, 32'd0);
+          wait_cycles(random_below(80));
+          axi_write(ADDRESS_CONTROL, 32'd1);
+        end
+        default: wait_cycles(random_below(40));
+      endcase
+      if (!tile2_free) begin
+        wait_fills();
+        tile2_free = 1'b1;
+      end
+    end
+    ready_mode = 1;
+    wait_idle();
+    check_counters("after random traffic");
+    clear_errors(3'b001);
+    end_run();
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  initial begin : run_selection
+    int seed;
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
+    void'(next_random());
+
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "fills": run_fills();
+      "errors": run_errors();
+      "backpressure": run_backpressure();
+      "enable": run_enable();
+      "core_reset": run_core_reset();
+      "axi_reset": run_axi_reset();
+      "registers": run_registers();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule
