@@ -14,12 +14,12 @@ CI_BUILD := build/ci
 # ----------------------------------------------------------------------------
 # Function
 # ----------------------------------------------------------------------------
-# The lock, design.json, every bench run and the mutants, by the sign-off
+# The lock, design.json, every bench run, coverage and the mutants, by the sign-off
 # command. The lane is tested where it stands, by the block's bench.
 .PHONY: function
 function:
 	@mkdir -p $(CI_BUILD)
-	signoff run signoff/nts.toml --only lock,design,bench,mutants --out $(CI_BUILD)/nts-function
+	signoff run signoff/nts.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/nts-function
 	signoff run signoff/nts_lane.toml --only lock,design --out $(CI_BUILD)/nts_lane-function
 
 # ----------------------------------------------------------------------------
