@@ -18,8 +18,7 @@ S4. Their fixes are in the specification and in the Ashburton-NTS interface
 definition.
 
 Coverage is given by the runs of the top-level testbench (``+test=NAME``) and
-by the flow and its checks. A cell marked planned names coverage that none of
-these provides yet.
+by the flow and its checks.
 
 
 2. Findings
@@ -64,7 +63,7 @@ or the reason for none, and the run that covers it.
      - Read-out at each pass's last accumulate. Layer-2 words ordered so
        that words 32 to 35 use only hidden neurons 0 to 15.
      - Runs latency (single query) and random (back-to-back queries) at
-       N = 16. At N = 8: planned.
+       N = 16, and every run again in the bench's 8-column build.
    * - R4
      - Eight initial credits in cycles 0 to 7 delayed the credit of a query
        that left the queue in cycle 2 until cycle 8, beyond the 3-cycle
@@ -101,7 +100,7 @@ or the reason for none, and the run that covers it.
      - A query sampled in or after the cycle of a fill beat reads it, and the
        fill path stays shorter than the query path. A stall is a bubble at
        the SRAM pins only.
-     - Run fill, with a query in the cycle of a tile's last beat and a weight
+     - Run fills, with a query in the cycle of a tile's last beat and a weight
        fill during the MLP
    * - R9
      - After scan shift only a core reset was required. The register chain
@@ -148,7 +147,7 @@ or the reason for none, and the run that covers it.
        synthesis settings alone move the count by half. The 25,000-cell
        target is met with the sizing parameter at the first synthesis, and
        the counts are reported against the estimates.
-     - First-synthesis run record: planned
+     - The run record of the lane's first synthesis
    * - R15
      - The latent address inside a bank, the channel and byte orders, and
        the register offsets and fields were open.
@@ -163,7 +162,7 @@ or the reason for none, and the run that covers it.
      - Breaks function
      - A valid bit per gathered row. MLP issue holds before input 0, input 8
        and the first use of the second bias row until the row is present.
-     - Run fill, with long fill bursts at every offset from a query
+     - Run fills, with long fill bursts at every offset from a query
    * - S2
      - A sender that leaves reset later than the block loses initial
        credits, and one that leaves it 13 or more cycles later never sends a

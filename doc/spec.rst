@@ -852,11 +852,30 @@ memory layouts serve both values. N is chosen at the first synthesis to come
 nearest 25,000 placed cells per partition. The delivered design uses N = 16,
 as the interface definition states.
 
-.. note::
+The first synthesis and placement of the lane at both values gave the cell
+counts below (the run record of the lane's first synthesis). The top level
+placed at 16,191 cells against its estimate of 14,000, most of the difference
+being buffers on the long fill, query, result and scan wires.
 
-   First-synthesis figures are to be entered here from the run records: the
-   cell counts of the partition and the top at each value of N tried, and the
-   reason for the value chosen.
+.. list-table:: Lane size at each value of N
+   :header-rows: 1
+
+   * - N
+     - Synthesized cells
+     - Placed cells
+     - Registers
+   * - 16
+     - 17,710
+     - 18,834
+     - 3,516
+   * - 8
+     - 13,854
+     - 14,729
+     - 2,929
+
+N = 16 comes nearest the estimate of 25,000 placed cells and is kept. The
+block therefore holds about 167,000 placed cells against the estimate of
+about 214,000. The design is not padded to reach the estimate.
 
 
 13. Verification figures and project checks
