@@ -5,6 +5,10 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 THREADS ?= 8
 
+# Kit and flow locations of this machine, where the environment lacks them
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT  ?= /opt/pdk
+
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk

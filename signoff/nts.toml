@@ -23,6 +23,34 @@ model = ["sim/fakeram7_256x32.sv"]
 name  = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+[[macro]]
+name  = "nts_lane"
+lef   = "build/flow/nts_lane/views/nts_lane.lef"
+lib   = { slow = "build/flow/nts_lane/views/nts_lane_SS.lib", typical = "build/flow/nts_lane/views/nts_lane_TT.lib", fast = "build/flow/nts_lane/views/nts_lane_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+# The reset is a synchronous input from the texture unit's reset tree.
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.50]
+
+# Scan ports are static in the functional mode.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.10]
+output_ns = [0.0, 0.10]
+
+# The tester drives and samples every port 4 ns from its 10 ns shift edges.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

@@ -45,6 +45,24 @@ driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5.0
 
 [[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.60]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.60]
+output_ns = [0.0, 0.60]
+
+# Scan shift runs at 100 MHz, and the tester's edges stand as at the block.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.60]
+output_ns = [0.0, 0.60]
+
+[[timing.port]]
 name      = "lane_*"
 modes     = ["func"]
 input_ns  = [0.0, 0.60]
