@@ -287,8 +287,18 @@ module nts_lane (
   // Assertions
   // ==========================================================================
 
+  // Armed by the first reset, because a random start state need not meet the
+  // invariants before the reset has reached the lane
+  logic assertions_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   // Readers wait for a fill, so no SRAM sees a read and a write together
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(latent_stall && (|latent_read)));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(weight_stall && weight_read));
+  assert property (@(posedge clk) disable iff (!assertions_armed || reset_n !== 1'b1) !(latent_stall && (|latent_read)));
+  assert property (@(posedge clk) disable iff (!assertions_armed || reset_n !== 1'b1) !(weight_stall && weight_read));
 
 endmodule

@@ -201,10 +201,20 @@ module nts_lane_addr (
     query_coarse_fy      <= stage1_coarse_fy;
   end
 
+  // Armed by the first reset, because a random start state need not meet the
+  // invariants before the reset has reached the lane
+  logic assertions_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   // A lane holds two queries, so stage 1 is free whenever a query arrives
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) input_valid |-> (!stage1_valid || stage1_advance));
+  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) input_valid |-> (!stage1_valid || stage1_advance));
 
   // The top sends valid queries only
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) input_valid |-> ((input_data[34:32] <= 3'd5) && (input_data[36:35] <= 2'd2)));
+  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) input_valid |-> ((input_data[34:32] <= 3'd5) && (input_data[36:35] <= 2'd2)));
 
 endmodule

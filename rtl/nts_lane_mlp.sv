@@ -56,6 +56,16 @@ module nts_lane_mlp
   localparam int ROW_COARSE    = 3;
   localparam int ROW_BIAS_HIGH = 4;
 
+  // Armed by the first reset, because a random start state need not meet the
+  // invariants before the reset has reached the lane
+  logic assertions_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Query slots
   // ==========================================================================
@@ -154,7 +164,7 @@ module nts_lane_mlp
       assign slot_rows[slot]         = row_valid;
 
       // A row is written once per query
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (row_write & row_valid) == '0);
+      assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) (row_write & row_valid) == '0);
     end
   endgenerate
 
@@ -546,8 +556,8 @@ module nts_lane_mlp
   assign sum_slot = readout_slot;
 
   // Every feature and bias is taken from a row of its own query
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (issue_valid && !issued_layer2) |-> slot_rows[issued_slot][issued_input[3] ? ROW_COARSE : ROW_FINE]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (product_valid && product_first && !product_layer2) |-> slot_rows[product_slot][ROW_PARAMETER]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (product_valid && product_first && !product_layer2) |-> slot_rows[product_slot][(product_pass < PASS_BITS'(PASSES / 2)) ? ROW_BIAS_LOW : ROW_BIAS_HIGH]);
+  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) (issue_valid && !issued_layer2) |-> slot_rows[issued_slot][issued_input[3] ? ROW_COARSE : ROW_FINE]);
+  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) (product_valid && product_first && !product_layer2) |-> slot_rows[product_slot][ROW_PARAMETER]);
+  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) (product_valid && product_first && !product_layer2) |-> slot_rows[product_slot][(product_pass < PASS_BITS'(PASSES / 2)) ? ROW_BIAS_LOW : ROW_BIAS_HIGH]);
 
 endmodule
