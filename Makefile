@@ -12,6 +12,8 @@ export PDK_ROOT  ?= /opt/pdk
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
+include checks/checks.mk
+include tools/checks.mk
 
 CI_BUILD := build/ci
 

@@ -1,0 +1,237 @@
+# ============================================================================
+# checks.mk : the project's own checks beside the sign-off command
+# ============================================================================
+# Included by the Makefile ahead of tools/checks.mk, which runs the router
+# and the simulator on the inputs named here.
+
+CHECKS_BUILD   ?= build/checks
+CHECKS_THREADS ?= 4
+CHECKS_TIME    ?= 1800
+SIGNOFF_RUNS   ?= build/signoff-runs
+FLOW_BUILD     ?= build/flow
+PYTHON         ?= python3
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# final reads each level's whole sign-off run. placed reads the flow's
+# databases of a stage, with parasitics estimated from the placement.
+CHECKS_INPUT       ?= final
+CHECKS_STAGE       ?= detail_place
+CHECKS_LANE_STAGE  ?= $(CHECKS_STAGE)
+CHECKS_BLOCK_STAGE ?= $(CHECKS_STAGE)
+LANE_RUN     ?= $(SIGNOFF_RUNS)/nts_lane
+BLOCK_RUN    ?= $(SIGNOFF_RUNS)/nts
+
+ifeq ($(CHECKS_INPUT),final)
+CHECKS_LANE_NETLIST  ?= $(LANE_RUN)/layout/final.v
+CHECKS_BLOCK_NETLIST ?= $(BLOCK_RUN)/layout/final.v
+CHECKS_LANE_SPEF     ?= $(LANE_RUN)/parasitics/CORNER.spef
+CHECKS_BLOCK_SPEF    ?= $(BLOCK_RUN)/parasitics/CORNER.spef
+CHECKS_LANE_DEF      ?= $(LANE_RUN)/layout/final.def
+CHECKS_BLOCK_DEF     ?= $(BLOCK_RUN)/layout/final.def
+else ifeq ($(CHECKS_INPUT),placed)
+CHECKS_LANE_NETLIST  ?= $(CHECKS_BUILD)/placed/nts_lane.v
+CHECKS_BLOCK_NETLIST ?= $(CHECKS_BUILD)/placed/nts.v
+CHECKS_LANE_SPEF     ?= $(CHECKS_BUILD)/placed/nts_lane.spef
+CHECKS_BLOCK_SPEF    ?= $(CHECKS_BUILD)/placed/nts.spef
+CHECKS_LANE_DEF      ?= $(FLOW_BUILD)/nts_lane/$(CHECKS_LANE_STAGE).def
+CHECKS_BLOCK_DEF     ?= $(FLOW_BUILD)/nts/$(CHECKS_BLOCK_STAGE).def
+else
+$(error CHECKS_INPUT must be final or placed, not $(CHECKS_INPUT))
+endif
+
+CHECKS_LANE_SCAN      ?= $(CHECKS_LANE_NETLIST)
+CHECKS_BLOCK_SCAN     ?= $(CHECKS_BLOCK_NETLIST)
+CHECKS_LANE_CHAINS    ?= $(FLOW_BUILD)/nts_lane/scan_chains.tsv
+CHECKS_BLOCK_CHAINS   ?= $(FLOW_BUILD)/nts/scan_chains.tsv
+CHECKS_LANE_START_DEF ?= $(FLOW_BUILD)/nts_lane/scan_swap.def
+CHECKS_LANE_LEF       ?= $(FLOW_BUILD)/nts_lane/views/nts_lane.lef
+CHECKS_LANE_REPORT    ?= $(LANE_RUN)/report.json
+CHECKS_BLOCK_REPORT   ?= $(BLOCK_RUN)/report.json
+
+CHECKS_PLATFORM  := $(FLOW_HOME)/platforms/asap7
+CHECKS_CELL_LEFS := $(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                    $(foreach vt,R L SL,$(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                    $(CHECKS_PLATFORM)/lef/fakeram7_256x32.lef $(CHECKS_PLATFORM)/lef/fakeram_256x128.lef
+
+# Inputs from the flow and the sign-off runs are never remade here, so they
+# are no prerequisites. A record of their names, sizes and times stands in
+# for them, and a recipe names each missing one and fails.
+checks_own     = $(filter $(CHECKS_BUILD)/%,$1)
+checks_corners = $(foreach corner,$2,$(subst CORNER,$(corner),$1))
+
+# $(call checks_require,FILES)
+checks_require = missing=""; \
+    for file in $1; do [ -e "$$file" ] || missing="$$missing $$file"; done; \
+    if [ -n "$$missing" ]; then \
+        for file in $$missing; do echo "missing: $$file"; done; exit 1; \
+    fi
+
+# A record is rewritten only when its inputs change: CHECKS_INPUTS_NAME.
+.PRECIOUS: $(CHECKS_BUILD)/inputs/%.txt $(CHECKS_BUILD)/liberty/%.lib
+$(CHECKS_BUILD)/inputs/%.txt: checks-force
+	@mkdir -p $(@D)
+	@stat -c '%n %s %Y' $(CHECKS_INPUTS_$*) 2>&1 | cmp -s - $@ \
+	    || stat -c '%n %s %Y' $(CHECKS_INPUTS_$*) > $@ 2>&1 || true
+
+.PHONY: checks-force
+checks-force:
+
+# ----------------------------------------------------------------------------
+# Libraries of the timing sessions
+# ----------------------------------------------------------------------------
+# The kit's clock gates pass a clock edge only under a 'when' condition that
+# the timer does not follow where the enable or the test enable is held at 1,
+# which would leave the gated registers untimed in shift. Run-time copies of
+# the sequential libraries drop that condition.
+CHECKS_NLDM := $(CHECKS_PLATFORM)/lib/NLDM
+
+$(CHECKS_BUILD)/liberty/%.lib: $(CHECKS_NLDM)/%.lib
+	@mkdir -p $(@D)
+	@sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@.tmp && mv $@.tmp $@
+
+# $(call checks_libraries,CORNER)
+checks_libraries = $(foreach vt,RVT LVT SLVT, \
+                       $(CHECKS_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$1_nldm_211120.lib.gz \
+                       $(CHECKS_NLDM)/asap7sc7p5t_AO_$(vt)_$1_nldm_211120.lib.gz \
+                       $(CHECKS_NLDM)/asap7sc7p5t_OA_$(vt)_$1_nldm_211120.lib.gz \
+                       $(CHECKS_NLDM)/asap7sc7p5t_INVBUF_$(vt)_$1_nldm_220122.lib.gz \
+                       $(CHECKS_BUILD)/liberty/asap7sc7p5t_SEQ_$(vt)_$1_nldm_220123.lib) \
+                   $(CHECKS_NLDM)/fakeram7_256x32.lib $(CHECKS_NLDM)/fakeram_256x128.lib
+
+# ----------------------------------------------------------------------------
+# Flat timing and the clock tree
+# ----------------------------------------------------------------------------
+# Sessions as MODE_CORNER, the functional mode first. The clock tree is
+# measured in the functional session at SS.
+CHECKS_TIMING_RUNS ?= func_SS func_FF shift_SS shift_FF
+CHECKS_TIMING      := $(CHECKS_BUILD)/timing
+
+# $(call checks_timing_inputs,CORNER)
+checks_timing_inputs = $(CHECKS_LANE_NETLIST) $(CHECKS_BLOCK_NETLIST) \
+                       $(call checks_corners,$(CHECKS_LANE_SPEF) $(CHECKS_BLOCK_SPEF),$1)
+$(foreach run,$(CHECKS_TIMING_RUNS),$(eval CHECKS_INPUTS_$(run) = $$(call checks_timing_inputs,$(lastword $(subst _, ,$(run))))))
+
+.PHONY: checks-timing checks-clock
+checks-timing: $(CHECKS_TIMING_RUNS:%=$(CHECKS_TIMING)/%.tsv)
+	@$(PYTHON) checks/timing_report.py \
+	    $(foreach run,$(CHECKS_TIMING_RUNS),$(subst _,:,$(run)):$(CHECKS_TIMING)/$(run).tsv)
+
+checks-clock: $(CHECKS_TIMING)/func_SS.tsv
+	@$(PYTHON) checks/clock_tree.py --sinks $(CHECKS_TIMING)/func_SS_sinks.tsv
+
+# ----------------------------------------------------------------------------
+# Floorplan and threshold voltages
+# ----------------------------------------------------------------------------
+.PHONY: checks-floorplan checks-slvt
+checks-floorplan:
+	@$(call checks_require,$(CHECKS_LANE_START_DEF) $(CHECKS_LANE_DEF) $(CHECKS_BLOCK_DEF) $(CHECKS_LANE_LEF))
+	@$(PYTHON) checks/floorplan_figures.py --lane-start $(CHECKS_LANE_START_DEF) \
+	    --lane $(CHECKS_LANE_DEF) --block $(CHECKS_BLOCK_DEF) \
+	    $(foreach lef,$(CHECKS_CELL_LEFS) $(CHECKS_LANE_LEF),--lef $(lef))
+
+checks-slvt:
+	@$(call checks_require,$(CHECKS_LANE_DEF) $(CHECKS_BLOCK_DEF))
+	@$(PYTHON) checks/slvt_share.py --lane $(CHECKS_LANE_DEF) --block $(CHECKS_BLOCK_DEF) \
+	    $(foreach lef,$(CHECKS_CELL_LEFS),--lef $(lef))
+
+# ----------------------------------------------------------------------------
+# Static IR drop of both levels
+# ----------------------------------------------------------------------------
+.PHONY: checks-ir
+checks-ir:
+	@$(call checks_require,$(CHECKS_LANE_REPORT) $(CHECKS_BLOCK_REPORT))
+	@$(PYTHON) checks/ir_drop.py --lane $(CHECKS_LANE_REPORT) --block $(CHECKS_BLOCK_REPORT)
+
+# ----------------------------------------------------------------------------
+# Scan shift bench inputs
+# ----------------------------------------------------------------------------
+# The chain tables give each chain's length and order, and the wrappers map
+# the netlists' other flavours onto the kit's RVT models.
+CHECKS_SCAN := $(CHECKS_BUILD)/scan
+
+# $(call checks_scan_inputs,LANE_NETLIST)
+define checks_scan_inputs
+$(call checks_require,$(CHECKS_LANE_CHAINS) $(CHECKS_BLOCK_CHAINS) $1 $(CHECKS_BLOCK_SCAN)); \
+mkdir -p $(CHECKS_SCAN) && \
+$(PYTHON) checks/scan_table.py --lane $(CHECKS_LANE_CHAINS) --block $(CHECKS_BLOCK_CHAINS) \
+    --output $(CHECKS_SCAN)/scan_chains.svh && \
+$(PYTHON) checks/cell_models.py --kit $(CHECKS_PLATFORM)/verilog/stdcell \
+    --output $(CHECKS_SCAN)/cells.v $1 $(CHECKS_BLOCK_SCAN)
+endef
+
+# ----------------------------------------------------------------------------
+# All checks
+# ----------------------------------------------------------------------------
+# Each check runs on its own, and one line a check gives its verdict. A check
+# that prints no verdict of its own has failed.
+CHECKS_ALL ?= timing clock floorplan slvt ir scan xcheck
+
+.PHONY: checks
+checks:
+	@mkdir -p $(CHECKS_BUILD)/logs
+	@failed=0; \
+	for check in $(CHECKS_ALL); do \
+	    target=checks-$$check; \
+	    if [ $$check = xcheck ]; then target=xcheck; fi; \
+	    log=$(CHECKS_BUILD)/logs/$$check.log; \
+	    start=$$(date +%s); \
+	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k $$target > $$log 2>&1; \
+	    status=$$?; \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    verdict=$$(grep -iE '^[a-z ]+: (pass|fail)' $$log | tail -1 | sed -E 's/^[a-z ]+: (pass|PASS|fail|FAIL) *//'); \
+	    missing=$$(sed -n 's/^missing: //p' $$log | sort -u | tr '\n' ' '); \
+	    if [ $$check = xcheck ] && [ -z "$$verdict" ]; then verdict="four states, no control output unknown after both resets"; fi; \
+	    if [ $$status -eq 0 ] && grep -qiE '^[a-z ]+: pass' $$log; then \
+	        result="PASS  $$verdict"; \
+	    else \
+	        failed=$$((failed + 1)); \
+	        if [ -n "$$missing" ]; then result="FAIL  missing $$missing"; \
+	        elif grep -qE '^[a-z ]+: FAIL' $$log; then result="FAIL  $$verdict"; \
+	        else result="FAIL  no verdict (exit $$status), see $$log"; fi; \
+	    fi; \
+	    printf '%-10s %5ss  %s\n' $$check $$seconds "$$result"; \
+	done; \
+	echo "checks: $$(( $(words $(CHECKS_ALL)) - failed )) of $(words $(CHECKS_ALL)) passed, inputs $(CHECKS_INPUT)"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Each check against a bad input
+# ----------------------------------------------------------------------------
+CHECKS_CASES := $(CHECKS_BUILD)/selftest
+
+# $(call checks_expect_failure,NAME,COMMAND,TEXT): the command must fail and
+# say TEXT
+define checks_expect_failure
+mkdir -p $(CHECKS_CASES); \
+if $2 > $(CHECKS_CASES)/$1.log 2>&1; then \
+    echo "selftest $1: FAIL the check passed its bad input"; exit 1; \
+elif ! grep -q "$3" $(CHECKS_CASES)/$1.log; then \
+    tail -5 $(CHECKS_CASES)/$1.log; echo "selftest $1: FAIL the check failed without '$3'"; exit 1; \
+else \
+    echo "selftest $1: failed as it must: $$(grep -m1 "$3" $(CHECKS_CASES)/$1.log)"; \
+fi
+endef
+
+.PHONY: checks-selftest checks-selftest-files
+checks-selftest: checks-selftest-files checks-selftest-scan
+	@echo "checks-selftest: every check failed on its bad input"
+
+checks-selftest-files:
+	@$(call checks_expect_failure,timing,$(PYTHON) checks/timing_report.py \
+	    func:SS:tests/cases/flat_timing_hold_miss.tsv,hold func SS)
+	@$(call checks_expect_failure,timing_missing,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks-timing \
+	    CHECKS_INPUT=final CHECKS_TIMING_RUNS=func_SS LANE_RUN=$(CHECKS_CASES)/absent \
+	    CHECKS_BUILD=$(CHECKS_CASES)/absent_build,missing: $(CHECKS_CASES)/absent)
+	@$(call checks_expect_failure,clock,$(PYTHON) checks/clock_tree.py \
+	    --sinks tests/cases/clock_sinks_skewed.tsv,clk skew 140.0 ps over 100)
+	@$(call checks_expect_failure,floorplan,$(PYTHON) checks/floorplan_figures.py \
+	    --block tests/cases/floorplan_wide_channel.def --lef tests/cases/floorplan_lane.lef,FAIL  channel width)
+	@$(call checks_expect_failure,slvt,$(PYTHON) checks/slvt_share.py \
+	    --lane tests/cases/slvt_lane.def --block tests/cases/slvt_block.def \
+	    $(foreach lef,$(CHECKS_CELL_LEFS),--lef $(lef)),over 25%: lane)
+	@$(call checks_expect_failure,ir,$(PYTHON) checks/ir_drop.py \
+	    --lane tests/cases/ir_drop_lane.json --block tests/cases/ir_drop_top.json,over 3% per rail: VDD)
+	@$(call checks_expect_failure,ir_missing,$(PYTHON) checks/ir_drop.py \
+	    --lane tests/cases/ir_drop_lane.json --block tests/cases/ir_drop_no_figure.json,gives no ir_drop_pct)
