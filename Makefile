@@ -43,4 +43,4 @@ early: $(LANE_DIR)/scan_stitch.stamp $(BLOCK_DIR)/synth.stamp
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: test
-test: model-test cases-check function flow-ci early xcheck
+test: model-test cases-check checks-selftest-files function flow-ci early xcheck
