@@ -188,7 +188,8 @@ def main():
 
     faults = []
     margin = settings["floorplan"]["core_margin"]
-    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    north_rows = settings["floorplan"].get("north_rows", 0.0)
+    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin + north_rows)
     halo = settings["macros"]["halo"]
 
     unplaced = [name for name, comp in components.items() if comp["x"] is None]

@@ -15,19 +15,36 @@ source $flow_dir/settings.tcl
 # ----------------------------------------------------------------------------
 # Layout repairs at the slow corner with RVT and LVT cells. SLVT stays out, so
 # its share of the cells stays under the 25% limit.
-proc read_libraries {corner} {
+proc library_files {corner} {
     global lib_dir
+    set files {}
     foreach vt {RVT LVT} {
-        read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     }
-    read_liberty $lib_dir/fakeram7_256x32.lib
-    read_liberty $lib_dir/fakeram_256x128.lib
+    lappend files $lib_dir/fakeram7_256x32.lib $lib_dir/fakeram_256x128.lib
     foreach view [split [string map [list CORNER $corner] $::env(FLOW_BLOCK_LIBS)]] {
-        read_liberty $view
+        lappend files $view
+    }
+    return $files
+}
+
+proc read_libraries {corner} {
+    foreach file [library_files $corner] {
+        read_liberty $file
+    }
+}
+
+# Timing repair after the clock tree sees the slow and the fast corner at once.
+proc read_corner_libraries {corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach file [library_files $corner] {
+            read_liberty -corner $corner $file
+        }
     }
 }
 
@@ -74,9 +91,13 @@ proc set_layers {} {
 # ----------------------------------------------------------------------------
 # Stage files
 # ----------------------------------------------------------------------------
-proc load_stage {name} {
+proc load_stage {name {corners SS}} {
     global flow_dir
-    read_libraries SS
+    if {[llength $corners] > 1} {
+        read_corner_libraries $corners
+    } else {
+        read_libraries $corners
+    }
     read_db $flow_dir/$name.odb
     set_flow_dont_use
     read_constraints
@@ -87,4 +108,19 @@ proc save_stage {name} {
     global flow_dir
     write_db $flow_dir/$name.odb
     write_def $flow_dir/$name.def
+}
+
+# Markers in a report of the router's checker, one "violation type" each
+proc count_markers {report} {
+    set count 0
+    if {[file exists $report]} {
+        set stream [open $report]
+        foreach line [split [read $stream] \n] {
+            if {[string match "violation type:*" $line]} {
+                incr count
+            }
+        }
+        close $stream
+    }
+    return $count
 }

@@ -138,14 +138,15 @@ def lane_floorplan(settings, macros, ports, cell_area, flops):
     if weight_x - (bank3_x + bank_width) < least_mlp:
         raise SystemExit("floorplan: the core is too narrow for the MAC array")
 
-    # Banks 0 and 1 stack at the middle of the west edge and the weight SRAM
-    # stands at the middle of the east edge. Bank 2 takes the lower half and
-    # bank 3 the upper half.
-    stack_y = snap_down((core_height - 2 * bank_height) // 2, M4_PITCH)
+    # Banks 0 and 1 stack at the west edge, at the bottom and the top of the
+    # core, and the weight SRAM stands at the middle of the east edge. Bank 2
+    # takes the lower half and bank 3 the upper half. The spare height goes
+    # between banks 0 and 1, because an abutting pair left the lowest pin of
+    # bank 1 too close to bank 0 for M4 spacing.
     weight_y = snap_down((core_height - weight["height"]) // 2, M4_PITCH)
     places = [
-        (banks[0], 0, stack_y, "MY"),
-        (banks[1], 0, stack_y + bank_height, "MY"),
+        (banks[0], 0, 0, "MY"),
+        (banks[1], 0, upper_y, "MY"),
         (banks[2], bank2_x, 0, "R0"),
         (banks[3], bank3_x, upper_y, "R0"),
         (weight, weight_x, weight_y, "R0"),
@@ -173,6 +174,16 @@ def lane_floorplan(settings, macros, ports, cell_area, flops):
             left, right = x - halo - room, x - halo
         lines.append(f"create_blockage -region {{{um(margin + left)} {um(margin + y)} "
                      f"{um(margin + right)} {um(margin + y + macro['height'])}}} -max_density {density}")
+
+    # Every east-west route turns at the staggered corners of banks 2 and 3,
+    # so a corridor from bank 2's pin strip to just past bank 3 is kept thin
+    # of cells, which leaves its tracks to the routes.
+    corridor = nm(macro_settings["corridor_half_height"])
+    middle = core_height // 2
+    lines += ["", "# Route corridor at the staggered banks"]
+    lines.append(f"create_blockage -region {{{um(margin + bank2_x - halo - room)} "
+                 f"{um(margin + middle - corridor)} {um(margin + bank3_x + bank_width + halo + room)} "
+                 f"{um(margin + middle + corridor)}}} -max_density {macro_settings['corridor_density']}")
 
     # Pins on the south edge in data-flow order
     groups = {name: ports_of_group(ports, pin_settings[name]) for name in pin_settings["groups"]}
@@ -285,9 +296,13 @@ def block_floorplan(settings, macros, ports, cell_area, flops):
     die_width = core_width + 2 * margin
     die_height = core_height + 2 * margin
 
+    # Rows above the north lanes give the clock root a place right below its
+    # pin, since the channels between lanes hold no rows.
+    north_rows = snap_up(nm(plan.get("north_rows", 0.0)), ROW_HEIGHT)
     die = [f"initialize_floorplan -site {plan['site']} "
            f"-die_area {{0 0 {um(die_width)} {um(die_height)}}} "
-           f"-core_area {{{um(margin)} {um(margin)} {um(margin + core_width)} {um(margin + core_height)}}}"]
+           f"-core_area {{{um(margin)} {um(margin)} {um(margin + core_width)} "
+           f"{um(margin + core_height + north_rows)}}}"]
 
     # North-row lanes stand R0 and south-row lanes MX, so that every lane's
     # pin edge faces the spine.
@@ -302,6 +317,16 @@ def block_floorplan(settings, macros, ports, cell_area, flops):
             y, orient = margin, "MX"
         lines.append(f"place_macro -macro_name {{{macro['name']}}} "
                      f"-location {{{um(x)} {um(y)}}} -orientation {orient} -exact")
+
+    # The strips of the spine along the lanes' pin edges are kept thin of
+    # cells, so the wires into about 260 pins of each lane find tracks there.
+    strip = nm(macro_settings["pin_strip"])
+    lines += ["", "# Room for the lanes' pin wires"]
+    for column in range(columns):
+        left = margin + column * (lane_width + channel)
+        for low in (margin + lane_height, north_y - strip):
+            lines.append(f"create_blockage -region {{{um(left)} {um(low)} {um(left + lane_width)} "
+                         f"{um(low + strip)}}} -max_density {macro_settings['pin_strip_density']}")
 
     # Pins by interface and edge
     groups = {name: ports_of_group(ports, pin_settings[name]) for name in pin_settings["groups"]}

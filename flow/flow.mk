@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : layout stages of both levels through placement
+# flow.mk : layout stages of both levels, from floorplan to GDS
 # ============================================================================
 # The Makefile includes tools/tools.mk first, which names the tools, then this
 # file. Every stage runs from the repository root and writes below
@@ -32,6 +32,8 @@ BLOCK_LEFS_nts_lane :=
 BLOCK_LIBS_nts_lane :=
 BLOCK_LEFS_nts      := $(LANE_DIR)/views/nts_lane.lef
 BLOCK_LIBS_nts      := $(LANE_DIR)/views/nts_lane_CORNER.lib
+BLOCK_GDS_nts_lane  :=
+BLOCK_GDS_nts       := $(LANE_DIR)/final.gds
 
 FLOW_COMMON = flow/common.tcl $(FLOW_BUILD)/%/settings.tcl constraints/%_func.sdc constraints/%_common.sdc
 
@@ -41,7 +43,8 @@ FLOW_COMMON = flow/common.tcl $(FLOW_BUILD)/%/settings.tcl constraints/%_func.sd
 # $(call router_env,LEVEL,SDC)
 router_env = FLOW_LEVEL=$1 FLOW_DIR=$(FLOW_BUILD)/$1 THREADS=$(THREADS) \
              FLOW_SETTINGS=flow/settings/$1.toml FLOW_NETLIST=$(FLOW_BUILD)/$1/synth.v \
-             FLOW_SDC=$2 FLOW_BLOCK_LEFS="$(BLOCK_LEFS_$1)" FLOW_BLOCK_LIBS="$(BLOCK_LIBS_$1)"
+             FLOW_SDC=$2 FLOW_BLOCK_LEFS="$(BLOCK_LEFS_$1)" FLOW_BLOCK_LIBS="$(BLOCK_LIBS_$1)" \
+             FLOW_BLOCK_GDS="$(BLOCK_GDS_$1)" FLOW_LANE_CLOCK=$(LANE_DIR)/views/nts_lane_clock_SS.txt
 
 # $(call run_stage,STAGE,LEVEL)
 define run_stage
@@ -56,12 +59,14 @@ endef
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-FLOW_STAGES := floorplan taps power scan_swap global_place scan_stitch place detail_place
+FLOW_STAGES := floorplan taps power scan_swap global_place scan_stitch place detail_place \
+               cts route final
 
 .PRECIOUS: $(foreach stage,$(FLOW_STAGES) synth,$(FLOW_BUILD)/%/$(stage).stamp) \
            $(foreach stage,$(FLOW_STAGES),$(FLOW_BUILD)/%/$(stage).odb) \
            $(FLOW_BUILD)/%/settings.tcl $(FLOW_BUILD)/%/synth.v \
-           $(FLOW_BUILD)/%/scan_stitch.v $(FLOW_BUILD)/%/detail_place.def
+           $(FLOW_BUILD)/%/scan_stitch.v $(FLOW_BUILD)/%/detail_place.def \
+           $(FLOW_BUILD)/%/final.def $(FLOW_BUILD)/%/final.gds $(FLOW_BUILD)/%/final.v
 
 $(FLOW_BUILD)/%/settings.tcl: flow/settings/%.toml flow/settings.py
 	@mkdir -p $(@D)
@@ -91,6 +96,15 @@ $(FLOW_BUILD)/%/place.stamp: $(FLOW_BUILD)/%/scan_stitch.odb flow/place.tcl $(FL
 $(FLOW_BUILD)/%/detail_place.stamp: $(FLOW_BUILD)/%/place.odb flow/detail_place.tcl $(FLOW_COMMON)
 	$(call run_stage,detail_place,$*)
 
+$(FLOW_BUILD)/%/cts.stamp: $(FLOW_BUILD)/%/detail_place.odb flow/cts.tcl flow/cts_%.tcl $(FLOW_COMMON)
+	$(call run_stage,cts,$*)
+
+$(FLOW_BUILD)/%/route.stamp: $(FLOW_BUILD)/%/cts.odb flow/route.tcl $(FLOW_COMMON)
+	$(call run_stage,route,$*)
+
+$(FLOW_BUILD)/%/final.stamp: $(FLOW_BUILD)/%/route.odb flow/finish.tcl $(FLOW_COMMON)
+	$(call run_stage,finish,$*)
+
 # Each stage reads the database of the stage before, so a stage whose
 # database comes out the same leaves the later stages as they are.
 $(FLOW_BUILD)/%/floorplan.odb: $(FLOW_BUILD)/%/floorplan.stamp ;
@@ -103,9 +117,18 @@ $(FLOW_BUILD)/%/place.odb: $(FLOW_BUILD)/%/place.stamp ;
 $(FLOW_BUILD)/%/detail_place.odb: $(FLOW_BUILD)/%/detail_place.stamp ;
 $(FLOW_BUILD)/%/scan_stitch.v: $(FLOW_BUILD)/%/scan_stitch.stamp ;
 $(FLOW_BUILD)/%/detail_place.def: $(FLOW_BUILD)/%/detail_place.stamp ;
+$(FLOW_BUILD)/%/cts.odb: $(FLOW_BUILD)/%/cts.stamp ;
+$(FLOW_BUILD)/%/route.odb: $(FLOW_BUILD)/%/route.stamp ;
+$(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/final.stamp ;
+$(FLOW_BUILD)/%/final.def: $(FLOW_BUILD)/%/final.stamp ;
+$(FLOW_BUILD)/%/final.gds: $(FLOW_BUILD)/%/final.stamp ;
+$(FLOW_BUILD)/%/final.v: $(FLOW_BUILD)/%/final.stamp ;
 
-# The block reads the placed lane views.
+# The block reads the routed lane views, its tree allows for the lane's own
+# insertion delay, and its GDS takes in the lane's.
 $(BLOCK_DIR)/floorplan.stamp: $(LANE_VIEWS)
+$(BLOCK_DIR)/cts.stamp: $(LANE_DIR)/views/nts_lane_clock_SS.txt
+$(BLOCK_DIR)/final.stamp: $(LANE_DIR)/final.gds
 
 # ----------------------------------------------------------------------------
 # Checks of a placed level
@@ -146,13 +169,14 @@ flow-check-selftest:
 	fi
 
 # ----------------------------------------------------------------------------
-# Views of the placed lane for the block
+# Views of the routed lane for the block
 # ----------------------------------------------------------------------------
 # One session for each corner, from constraints without driving cells.
 $(LANE_DIR)/views/nts_lane.lef: $(LANE_DIR)/views.stamp ;
 $(LANE_DIR)/views/nts_lane_%.lib: $(LANE_DIR)/views.stamp ;
+$(LANE_DIR)/views/nts_lane_clock_%.txt: $(LANE_DIR)/views.stamp ;
 
-$(LANE_DIR)/views.stamp: $(LANE_DIR)/detail_place.odb flow/views.tcl flow/views_sdc.py \
+$(LANE_DIR)/views.stamp: $(LANE_DIR)/final.odb flow/views.tcl flow/views_sdc.py \
         constraints/nts_lane_func.sdc constraints/nts_lane_common.sdc
 	@mkdir -p $(LANE_DIR)/views
 	@$(STAMP) check $@ $^ || { \
@@ -170,27 +194,51 @@ $(LANE_DIR)/views.stamp: $(LANE_DIR)/detail_place.odb flow/views.tcl flow/views_
 # The router draws no picture, so openroad draws them. A full view of the
 # block is too coarse to show its cells, so the west end of the spine has a
 # picture of its own. Widths keep each file under 300 kB.
-# $(call draw,DEF,PNG,LEFS,WIDTH,AREA)
+# $(call draw,DEF,PNG,LEFS,WIDTH,AREA,LAYERS)
 define draw
 QT_QPA_PLATFORM=offscreen PICTURE_DEF=$1 PICTURE_PNG=$2 PICTURE_LEFS="$3" PICTURE_WIDTH=$4 \
-    PICTURE_LAYERS="" $(if $5,PICTURE_AREA="$5") \
+    PICTURE_LAYERS="$6" $(if $5,PICTURE_AREA="$5") \
     timeout 600 openroad -no_init -threads 1 -exit flow/picture.tcl > $(FLOW_BUILD)/$(notdir $(basename $2)).log 2>&1
 endef
 
 .PHONY: flow-pictures
-flow-pictures: $(LANE_DIR)/detail_place.stamp $(BLOCK_DIR)/detail_place.stamp flow/picture.tcl
+flow-pictures: $(LANE_DIR)/final.stamp $(BLOCK_DIR)/final.stamp flow/picture.tcl
 	@mkdir -p doc/images
 	$(call draw,$(LANE_DIR)/detail_place.def,doc/images/nts_lane_placed.png,,560)
 	$(call draw,$(BLOCK_DIR)/detail_place.def,doc/images/nts_placed.png,$(BLOCK_LEFS_nts),900)
 	$(call draw,$(BLOCK_DIR)/detail_place.def,doc/images/nts_spine_west.png,$(BLOCK_LEFS_nts),700,$(SPINE_WEST))
+	$(call draw,$(LANE_DIR)/final.def,doc/images/nts_lane_routed.png,,520,,M1 M2 M3 M4 M5)
+	$(call draw,$(BLOCK_DIR)/final.def,doc/images/nts_routed.png,$(BLOCK_LEFS_nts),900,,M1 M2 M3 M4 M5 M6 M7)
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: flow-lane flow-block flow-ci
-flow-lane: $(LANE_DIR)/detail_place.stamp
-flow-block: $(BLOCK_DIR)/detail_place.stamp
+.PHONY: flow-lane flow-block flow-lane-placed flow-block-placed flow-ci
+flow-lane-placed: $(LANE_DIR)/detail_place.stamp
+flow-block-placed: $(BLOCK_DIR)/detail_place.stamp
+flow-lane: $(LANE_DIR)/final.stamp $(LANE_DIR)/views.stamp
+flow-block: $(BLOCK_DIR)/final.stamp
 
 # CI: the lane through global placement and stitching, its checks, then the
 # equivalence of that netlist with the RTL.
 flow-ci: flow-check-selftest flow-lane-checks lane-equivalence
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels
+# ----------------------------------------------------------------------------
+# Outside CI: every level from synthesis to GDS, then the sign-off command on
+# the lane and on the block, one whole run at a time. The block's run reads
+# the lane's report. The feed points in the block's configuration must match
+# the block's grid as built.
+SIGNOFF_RUNS ?= build/signoff-runs
+
+.PHONY: signoff signoff-lane signoff-block
+signoff: signoff-lane signoff-block
+
+signoff-lane: flow-lane
+	@mkdir -p $(SIGNOFF_RUNS)
+	signoff run signoff/nts_lane.toml --out $(SIGNOFF_RUNS)/nts_lane
+
+signoff-block: signoff-lane flow-block
+	$(PYTHON) flow/bump_sources.py $(BLOCK_DIR)/final.def --check signoff/nts.toml
+	signoff run signoff/nts.toml --out $(SIGNOFF_RUNS)/nts

@@ -1,0 +1,69 @@
+# ============================================================================
+# finish.tcl : fillers, final checks, netlist, DEF and GDS
+# ============================================================================
+source [file join [file dirname [info script]] common.tcl]
+# Port budgets count from the registers' mean clock arrival on the built tree.
+set ::clock_tree_built 1
+load_stage route $::settings(cts.corners)
+
+set block [ord::get_db_block]
+set reports $flow_dir/reports
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Fillers and supplies
+# ----------------------------------------------------------------------------
+filler_placement $::settings(finish.fillers)
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
+# Final checks
+# ----------------------------------------------------------------------------
+set antennas [check_antennas -report_file $reports/final_antennas.txt]
+detailed_route -check_only -output_drc $reports/final_drc.txt
+set markers [count_markers $reports/final_drc.txt]
+set faults [check_wiring]
+puts "finish: antennas $antennas, router markers $markers, wiring faults $faults"
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_verilog $flow_dir/final.v
+save_stage final
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# Cells stay instances of the kit's layouts. The SRAMs have no layout and
+# stay empty cells.
+set cell_layouts {}
+foreach vt {R L} {
+    lappend cell_layouts $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+foreach layout $::env(FLOW_BLOCK_GDS) {
+    lappend cell_layouts $layout
+}
+write_gds -tech $platform/KLayout/asap7.lyt -cells $cell_layouts \
+    -allow_empty $::settings(finish.empty_cells) $flow_dir/final.gds
+
+# ----------------------------------------------------------------------------
+# Extracted timing at each corner
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set summary [list "antennas $antennas" "router_markers $markers" "wiring_faults $faults"]
+foreach corner $::settings(cts.corners) {
+    report_checks -path_delay max -corner $corner -group_path_count 10 -format full_clock_expanded \
+        > $reports/final_setup_$corner.txt
+    report_checks -path_delay min -corner $corner -group_path_count 10 -format full_clock_expanded \
+        > $reports/final_hold_$corner.txt
+    report_clock_latency -corner $corner > $reports/final_latency_$corner.txt
+    report_clock_skew -corner $corner >> $reports/final_latency_$corner.txt
+    lappend summary "setup_wns_ps_$corner [format %.1f [sta::worst_slack -max -corner $corner]]"
+    lappend summary "setup_tns_ps_$corner [format %.1f [sta::total_negative_slack -max -corner $corner]]"
+    lappend summary "hold_wns_ps_$corner [format %.1f [sta::worst_slack -min -corner $corner]]"
+}
+report_design_area > $reports/final_area.txt
+set stream [open $reports/final_summary.txt w]
+puts $stream [join $summary \n]
+close $stream
+puts [join $summary \n]

@@ -1,0 +1,16 @@
+name,figure,value
+nts_lane,bench_cycles_per_texel,5
+nts_lane,bench_latency_cycles,57
+nts_lane,bench_mac_columns,16
+nts_lane,cell_area_um2,3175.84
+nts_lane,core_area_um2,8329.15
+nts_lane,die_area_um2,11553.9
+nts_lane,excepted_endpoints,0
+nts_lane,exceptions,2
+nts_lane,hold_slack_ns,0.008736
+nts_lane,period_ns,1
+nts_lane,power_mw,35.9458
+nts_lane,setup_slack_ns,0.031166
+nts_lane,synth_cells,17705
+nts_lane,timed_endpoints,14876
+nts_lane,wire_length_um,149595
