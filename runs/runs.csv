@@ -15,3 +15,10 @@ block-7,nts,16,detail_place,23.7,0.0,43.8,1,not routed,2327.3,16224,block_collec
 block-8,nts,16,detail_place,-420.9,-420.9,40.8,7356,not routed,2496.0,18074,block_collector_region.rst
 block-9,nts,16,detail_place,-106.7,-13603.4,42.5,10519,not routed,2427.7,17543,block_collector_region.rst
 block-10,nts,16,detail_place,72.4,0.0,37.1,1,not routed,2312.6,16191,block_collector_region.rst
+lane-5,nts_lane,16,cts,33.1,0.0,10.0,17,not routed,-,-,lane_clock_route.rst
+lane-9,nts_lane,16,final,-37.6,-,-,0,1,-,-,lane_clock_route.rst
+lane-11,nts_lane,16,final,38.3,0.0,9.8,0,1,-,-,lane_clock_route.rst
+lane-12,nts_lane,16,final,25.5,0.0,9.5,0,0,3175.8,17701,lane_clock_route.rst
+block-11,nts,16,final,58.7,0.0,10.9,0,0,-,-,block_clock_route.rst
+block-12,nts,16,final,39.6,0.0,11.9,0,0,-,-,block_clock_route.rst
+block-13,nts,16,final,55.8,0.0,4.6,0,0,2984.9,9484,block_clock_route.rst

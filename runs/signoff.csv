@@ -1,4 +1,21 @@
 name,figure,value
+nts,bench_cycles_per_texel,5
+nts,bench_latency_cycles,57
+nts,bench_mac_columns,16
+nts,cell_area_um2,2984.91
+nts,core_area_um2,73455.2
+nts,die_area_um2,138998
+nts,excepted_endpoints,0
+nts,exceptions,2
+nts,hold_slack_ns,0.005585
+nts,latency_beyond_mlp_cycles,17
+nts,period_ns,1
+nts,power_mw,291.846
+nts,setup_slack_ns,0.057859
+nts,synth_cells,9484
+nts,texel_interval_times_columns,80
+nts,timed_endpoints,12822
+nts,wire_length_um,363432
 nts_lane,bench_cycles_per_texel,5
 nts_lane,bench_latency_cycles,57
 nts_lane,bench_mac_columns,16
