@@ -15,10 +15,15 @@ edge, banks 2 and 3 staggered, the weight SRAM at the east edge.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full size
-and placed on the designed floorplan. Clock trees, routing, GDS and the whole
-sign-off runs are the next work, and every miss that those runs find goes
-into `signoff/pending`.
+The design is **not signed off**. Both levels are routed to GDS. The lane
+partition gave SIGNOFF PASS in a whole run of the sign-off command (both
+modes, SS and FF). The block's whole run passed 27 checks and failed two:
+its static IR drop (VDD 2.27% and VSS 2.53% against its 2.0% share) and the
+levels check, because the lane's RTL assertions changed after the lane's run
+(its netlist did not). The clock skew across the hierarchy (123.8 ps against
+100 ps) misses too. Every open item stands in `signoff/pending` with its
+figure. The figures in the table below are from placement and are kept until
+the next whole runs are recorded.
 
 The table gives each target against its measured figure. The bench figures
 come from `signoff run signoff/nts.toml --only bench` on commit `c4a1e21`,
@@ -36,8 +41,8 @@ only, ideal clocks, SRAM timing from typical-only views, so estimates).
 | Hold at SS and FF | 0 ps or better | +38.5 ps lane and +37.1 ps block at SS, placed; FF not run | `lane-4`, `block-10` |
 | Port budgets (query 650 ps, AXI 900 ps, fill and result 400 ps, 500 ps after the ECO) | constrained | fill and result constrained at 500 ps; not yet signed off | early sign-off in CI |
 | SLVT share | at most 25% of cells | 0% (no SLVT cell in use) | `lane-4`, `block-10` |
-| Clock insertion and skew across the hierarchy | 595 ps and 100 ps | open, no clock tree yet | |
-| Static IR drop | 3% per rail (1.0% lane, 2.0% top) | open | |
+| Clock insertion and skew across the hierarchy | 595 ps and 100 ps | 513.3 ps and 123.8 ps (missed) | `make checks-clock` on the first routed runs |
+| Static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane 0.39%, top 2.27% VDD and 2.53% VSS (missed) | whole sign-off runs |
 | Placed cells | about 214,000 | 166,863 (8 x 18,834 lane, 16,191 top) | `lane-4`, `block-10` |
 | Partition utilization | 54% at the start | 54.8% | `lane-4` |
 
@@ -49,7 +54,7 @@ estimate.
 Closed: the full-size RTL of both levels with all 40 macros, the bench against
 the reference model, coverage and mutants, placement of both levels at
 1.0 GHz within the period, and the equivalence of the lane's stitched netlist
-with its RTL. Open: everything from the clock tree on.
+with its RTL. Open: the items in `signoff/pending`, and RTL freeze, which is not yet declared.
 
 ## Building and testing
 
@@ -57,7 +62,7 @@ The test command is `make test`, which `.ci/run` calls. It runs the model's
 tests, the check that the generated cases are current, the bench with
 coverage and mutants through the sign-off command, the lane through global
 placement and scan stitching with its floorplan checks and equivalence, the
-early sign-off of both levels and the four-state reset check. `make flow-lane`
+early sign-off of both levels, the self-tests of the project's own checks and the four-state reset check. `make checks` runs the project's own checks (`checks/README.rst`). `make flow-lane`
 and `make flow-block` place each level; every result is rebuilt from the
 committed files.
 
