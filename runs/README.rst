@@ -17,16 +17,21 @@ names the record (``.rst``) of what it decided. The columns are given below.
    * - ``stage_reached``
      - Last flow stage that the run finished.
    * - ``setup_wns_ps``, ``setup_tns_ps``, ``hold_wns_ps``
-     - Functional mode at SS, 0.63 V, 100 C, with scan flops, clock gates,
-       OCV derates and uncertainty, ideal clocks and wires estimated from
-       placement.
+     - Functional mode, with scan flops, clock gates, OCV derates and
+       uncertainty. Setup at SS, 0.63 V, 100 C.
    * - ``overflow_tracks``
-     - Tracks over capacity in a global route of the placed level, which is
-       not kept. A dash marks runs made before that probe was added.
+     - Tracks over capacity in a global route of the level. For placed runs
+       that route is a probe and is not kept. A dash marks runs made before
+       that probe was added.
    * - ``drc_count``
-     - Router markers; no run has been routed yet.
+     - Router markers after detailed routing, or ``not routed``.
    * - ``cell_area_um2``, ``cells``
      - Placed standard cells without taps, end caps and macros.
 
-No figure here comes from a routed or extracted layout. The SRAM timing rests
-on their typical-only views with a 10% derate, so every slack is an estimate.
+Rows with the stage ``final`` reached GDS. Their slacks and cell figures are
+those of the level's whole sign-off run where one was made (setup at SS, hold
+the worse of SS and FF, logic cells of the netlist), and otherwise those of
+the flow's last timing report with a dash for the cell figures. The other
+rows are placed layouts with ideal clocks and estimated wires. The SRAM
+timing rests on their typical-only views with a 10% derate, so every slack is
+an estimate.

@@ -22,3 +22,11 @@ lane-12,nts_lane,16,final,25.5,0.0,9.5,0,0,3175.8,17701,lane_clock_route.rst
 block-11,nts,16,final,58.7,0.0,10.9,0,0,-,-,block_clock_route.rst
 block-12,nts,16,final,39.6,0.0,11.9,0,0,-,-,block_clock_route.rst
 block-13,nts,16,final,55.8,0.0,4.6,0,0,2984.9,9484,block_clock_route.rst
+lane-13,nts_lane,16,cts,-,-,-,1,not routed,-,-,block_ir_drop.rst
+lane-14,nts_lane,16,cts,-,-,-,1,not routed,-,-,block_ir_drop.rst
+lane-15,nts_lane,16,final,40.9,0.0,8.6,0,0,3215.8,17701,block_ir_drop.rst
+lane-16,nts_lane,16,final,-,-,-,0,0,-,-,block_ir_drop.rst
+lane-17,nts_lane,16,final,-,-,-,0,0,-,-,block_ir_drop.rst
+block-14,nts,16,final,39.0,0.0,5.7,0,0,3011.2,9476,block_ir_drop.rst
+lane-18,nts_lane,16,final,44.2,0.0,9.6,0,0,3196.1,17701,block_ir_drop.rst
+block-15,nts,16,final,17.8,0.0,12.4,0,0,3102.5,9474,block_ir_drop.rst
