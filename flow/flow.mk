@@ -208,7 +208,7 @@ flow-pictures: $(LANE_DIR)/final.stamp $(BLOCK_DIR)/final.stamp flow/picture.tcl
 	$(call draw,$(BLOCK_DIR)/detail_place.def,doc/images/nts_placed.png,$(BLOCK_LEFS_nts),900)
 	$(call draw,$(BLOCK_DIR)/detail_place.def,doc/images/nts_spine_west.png,$(BLOCK_LEFS_nts),700,$(SPINE_WEST))
 	$(call draw,$(LANE_DIR)/final.def,doc/images/nts_lane_routed.png,,520,,M1 M2 M3 M4 M5)
-	$(call draw,$(BLOCK_DIR)/final.def,doc/images/nts_routed.png,$(BLOCK_LEFS_nts),900,,M1 M2 M3 M4 M5 M6 M7)
+	$(call draw,$(BLOCK_DIR)/final.def,doc/images/nts_routed.png,$(BLOCK_LEFS_nts),780,,M1 M2 M3 M4 M5 M6 M7)
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -227,13 +227,14 @@ flow-ci: flow-check-selftest flow-lane-checks lane-equivalence
 # Sign-off of both levels
 # ----------------------------------------------------------------------------
 # Outside CI: every level from synthesis to GDS, then the sign-off command on
-# the lane and on the block, one whole run at a time. The block's run reads
-# the lane's report. The feed points in the block's configuration must match
-# the block's grid as built.
+# the lane and on the block, one whole run at a time, and the project's own
+# checks on both runs. The block's run reads the lane's report. The feed
+# points in the block's configuration must match the block's grid as built.
 SIGNOFF_RUNS ?= build/signoff-runs
 
 .PHONY: signoff signoff-lane signoff-block
 signoff: signoff-lane signoff-block
+	$(MAKE) --no-print-directory checks
 
 signoff-lane: flow-lane
 	@mkdir -p $(SIGNOFF_RUNS)
