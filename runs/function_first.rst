@@ -37,7 +37,7 @@ The check reported three survivors, and each was read against the RTL.
 
    * - Mutant
      - Reading
-   * - 17: ``nts_lane_mlp.sv:176``, bit 4 of ``count`` stuck at 1 in
+   * - 17: ``nts_lane_mlp.sv:186``, bit 4 of ``count`` stuck at 1 in
        ``count >= LAYER2_START``
      - ``LAYER2_START`` is 32 at 16 columns. Setting bit 4 moves counts 0 to
        15 to 16 to 31, which stay below 32, and leaves the others alone, so
@@ -47,7 +47,7 @@ The check reported three survivors, and each was read against the RTL.
        the right one. The interpolator holds its output for at least two
        more cycles, and the MLP reads a feature row at least one cycle after
        it is written, so the row holds the right features when read.
-   * - 101: ``nts_lane_mlp.sv:186``, ``need_high`` stuck at 1
+   * - 101: ``nts_lane_mlp.sv:196``, ``need_high`` stuck at 1
      - The MLP then waits for the second bias row before every issue, not
        only before its first use. That row is read four cycles after the
        fine row, ahead of the first issue, unless a latent fill burst delays

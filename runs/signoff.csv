@@ -2,32 +2,32 @@ name,figure,value
 nts,bench_cycles_per_texel,5
 nts,bench_latency_cycles,57
 nts,bench_mac_columns,16
-nts,cell_area_um2,2984.91
+nts,cell_area_um2,3102.48
 nts,core_area_um2,73455.2
 nts,die_area_um2,138998
 nts,excepted_endpoints,0
 nts,exceptions,2
-nts,hold_slack_ns,0.005585
+nts,hold_slack_ns,0.012385
 nts,latency_beyond_mlp_cycles,17
 nts,period_ns,1
-nts,power_mw,291.846
-nts,setup_slack_ns,0.057859
-nts,synth_cells,9484
+nts,power_mw,292.928
+nts,setup_slack_ns,0.017774
+nts,synth_cells,9482
 nts,texel_interval_times_columns,80
 nts,timed_endpoints,12822
-nts,wire_length_um,363432
+nts,wire_length_um,361165
 nts_lane,bench_cycles_per_texel,5
 nts_lane,bench_latency_cycles,57
 nts_lane,bench_mac_columns,16
-nts_lane,cell_area_um2,3175.84
+nts_lane,cell_area_um2,3196.07
 nts_lane,core_area_um2,8329.15
 nts_lane,die_area_um2,11553.9
 nts_lane,excepted_endpoints,0
 nts_lane,exceptions,2
-nts_lane,hold_slack_ns,0.008736
+nts_lane,hold_slack_ns,0.00962
 nts_lane,period_ns,1
-nts_lane,power_mw,35.9458
-nts_lane,setup_slack_ns,0.031166
+nts_lane,power_mw,36.0686
+nts_lane,setup_slack_ns,0.044194
 nts_lane,synth_cells,17705
 nts_lane,timed_endpoints,14876
-nts_lane,wire_length_um,149595
+nts_lane,wire_length_um,147188
