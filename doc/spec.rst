@@ -673,6 +673,13 @@ SRAMs and connect to their M4 supply pins. The partition supply pins are on
 M5. The top adds M6 and M7 straps over the whole block and a mesh on M8 and
 M9.
 
+The partition's M5 straps are 0.12 um wide, 2.7 um apart for each rail, so
+each partition has 48 supply pins a rail. Where a top M6 strap crosses a pin,
+the via has only two cuts, and at 5.4 um each via near the middle of a
+partition carried about 2 mA, which alone took most of the top's share of the
+drop. Wider straps would give more cuts, but their M4 to M5 vias leave pads on
+the SRAM pins that break the kit's M4 width rule.
+
 The texture unit feeds the block from bumps above it, 50 um apart for each
 rail, which gives about 44 bumps per rail over the block. The sign-off feed
 points are on the M9 straps under each bump.
@@ -914,3 +921,14 @@ are checked by the project's scripts:
   reset
 
 The 3-cycle credit bound is checked by an assertion in the queue.
+
+
+14. RTL freeze
+==============
+
+The RTL of both levels is frozen at commit ``156ba80``, the last change to
+``rtl/``. The whole sign-off runs of both levels on that RTL found no fault
+that calls for an RTL change, and line and branch coverage of the testbench
+is above 90% and runs in CI with every landing. A later RTL change needs a
+reason from a report, a review or a failing test, which its commit message
+gives.

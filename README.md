@@ -15,46 +15,46 @@ edge, banks 2 and 3 staggered, the weight SRAM at the east edge.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS. The lane
-partition gave SIGNOFF PASS in a whole run of the sign-off command (both
-modes, SS and FF). The block's whole run passed 27 checks and failed two:
-its static IR drop (VDD 2.27% and VSS 2.53% against its 2.0% share) and the
-levels check, because the lane's RTL assertions changed after the lane's run
-(its netlist did not). The clock skew across the hierarchy (123.8 ps against
-100 ps) misses too. Every open item stands in `signoff/pending` with its
-figure. The figures in the table below are from placement and are kept until
-the next whole runs are recorded.
+Both levels are signed off. On the layout of commit `a06eb24` (runs lane-18
+and block-15 in `runs/runs.csv`), the whole runs of the sign-off command gave
+SIGNOFF PASS for the lane partition and for the block, in both modes at SS and
+FF, and the project's own checks (`make checks`) passed on those runs.
+`signoff/pending` is empty. `runs/signoff_whole_runs.rst` holds excerpts of
+the reports and says what the runs leave out. The RTL is frozen at commit
+`156ba80` (specification, section 14).
 
 The table gives each target against its measured figure. The bench figures
-come from `signoff run signoff/nts.toml --only bench` on commit `c4a1e21`,
-and the layout figures from the runs named in `runs/runs.csv` (placement
-only, ideal clocks, SRAM timing from typical-only views, so estimates).
+come from the block's whole run, the lane and block figures from each level's
+whole run, and the figures across the hierarchy from `make checks` on both.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| MAC columns | 8 to 16 | 16 | bench, `runs/function_first.rst` |
-| Cycles per texel times columns | at most 80 | 80 (5.000 x 16) | bench `workload` |
-| Latency beyond the MLP | at most 28 cycles | 17 (57 - 640/16) | bench `latency` |
+| MAC columns | 8 to 16 | 16 | block run, bench |
+| Cycles per texel times columns | at most 80 | 80 (5.000 x 16) | block run, bench `workload` |
+| Latency beyond the MLP | at most 28 cycles | 17 (57 - 640/16) | block run, bench `latency` |
 | Credit after a query leaves the queue | at most 3 cycles | 1 (RTL assertion) | every bench run |
-| Setup at SS with OCV, lane | 0 ps or better | +59.5 ps, placed | `lane-4` |
-| Setup at SS with OCV, block | 0 ps or better | +72.4 ps, placed | `block-10` |
-| Hold at SS and FF | 0 ps or better | +38.5 ps lane and +37.1 ps block at SS, placed; FF not run | `lane-4`, `block-10` |
-| Port budgets (query 650 ps, AXI 900 ps, fill and result 400 ps, 500 ps after the ECO) | constrained | fill and result constrained at 500 ps; not yet signed off | early sign-off in CI |
-| SLVT share | at most 25% of cells | 0% (no SLVT cell in use) | `lane-4`, `block-10` |
-| Clock insertion and skew across the hierarchy | 595 ps and 100 ps | 513.3 ps and 123.8 ps (missed) | `make checks-clock` on the first routed runs |
-| Static IR drop | 3% per rail (1.0% lane, 2.0% top) | lane 0.39%, top 2.27% VDD and 2.53% VSS (missed) | whole sign-off runs |
-| Placed cells | about 214,000 | 166,863 (8 x 18,834 lane, 16,191 top) | `lane-4`, `block-10` |
-| Partition utilization | 54% at the start | 54.8% | `lane-4` |
+| Setup at SS with OCV | 0 ps or better | lane +44.2 ps, block +17.8 ps, flat +11.1 ps | level runs, `checks-timing` |
+| Hold at SS and FF | 0 ps or better | lane +9.6 ps, block +12.4 ps, flat +5.1 ps (FF) | level runs, `checks-timing` |
+| Port budgets (query 650 ps, AXI 900 ps, fill and result 400 ps, 500 ps after the ECO) | met | fill and result constrained at 500 ps, all met | block run, `slack` and `constrained` |
+| Clock insertion and skew of `clk` across the hierarchy | 595 ps and 100 ps | 585.4 ps and 73.8 ps | `checks-clock` |
+| `axi_clk` against `clk` insertion | within 100 ps | +9.6 ps | `checks-clock` |
+| Static IR drop per rail, VDD / VSS | 1.0% lane, 2.0% top, 3% together | lane 0.14% / 0.17%, top 1.40% / 1.70%, together 1.54% / 1.87% | level runs, `checks-ir` |
+| SLVT share | at most 25% of cells | 0% | `checks-slvt` |
+| Scan chains | 21, each shifting | 21 chains, 30,502 flops | `checks-scan` |
+| Line and branch coverage | at least 90% | 100% and 98.9% | block run, `coverage` |
+| Placed cells | about 214,000 | 188,876 (8 x 20,534 lane, 24,604 top) | level runs |
+| Partition utilization at the start | 54% | 53.9% | `checks-floorplan` |
 
-The sizing parameter stays at 16 columns, the value nearest 25,000 placed
-cells a lane (18,834 at 16 columns, 14,729 at 8), as
-`runs/lane_first_synthesis.rst` records. The design is not padded to the
-estimate.
+The sizing parameter stays at 16 columns, the value nearest the planned cell
+count (`runs/lane_first_synthesis.rst`). The design is not padded to the
+estimate of 214,000 placed cells.
 
-Closed: the full-size RTL of both levels with all 40 macros, the bench against
-the reference model, coverage and mutants, placement of both levels at
-1.0 GHz within the period, and the equivalence of the lane's stitched netlist
-with its RTL. Open: the items in `signoff/pending`, and RTL freeze, which is not yet declared.
+Known weaknesses: three mutants survive the bench, one of them equivalent to
+the RTL and two visible only through latency that the interface definition
+leaves open (`runs/function_first.rst`). The DRC of the sign-off command runs
+on a random fifth of each die's windows, the kit has no LVS deck, and the
+SRAMs have typical-only views, so their timing and power are estimates. The
+ECO has not been made.
 
 ## Building and testing
 
@@ -62,9 +62,12 @@ The test command is `make test`, which `.ci/run` calls. It runs the model's
 tests, the check that the generated cases are current, the bench with
 coverage and mutants through the sign-off command, the lane through global
 placement and scan stitching with its floorplan checks and equivalence, the
-early sign-off of both levels, the self-tests of the project's own checks and the four-state reset check. `make checks` runs the project's own checks (`checks/README.rst`). `make flow-lane`
-and `make flow-block` place each level; every result is rebuilt from the
-committed files.
+early sign-off of both levels, the self-tests of the project's own checks and
+the four-state reset check. `make checks` runs the project's own checks
+(`checks/README.rst`). `make flow-lane` and `make flow-block` build each level
+to GDS, and `make signoff` builds both from a clean checkout, runs the
+sign-off command on each and then the project's own checks. It runs outside
+CI. Every result is rebuilt from the committed files.
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off, and the tools listed in `tools/README.rst`, which also says which
