@@ -33,6 +33,14 @@ The project's own checks then ran on both runs (``make checks``)::
     scan     PASS  21 chains, 30502 flops, each shifted through its exact length
     xcheck   PASS  four states, no control output unknown after both resets
 
+``make signoff`` was then run on a clean checkout of commit ``fc66130``. It
+built both levels from synthesis to GDS, ran the sign-off command whole on
+each and the project's own checks, in 31 minutes of wall time. Both levels
+gave SIGNOFF PASS again, the record check found every figure within 2% of
+``runs/signoff.csv``, and the own checks printed the same lines as above. The
+checkout stood apart from the specification's locked files, so its lock check
+had nothing to compare; the runs above compared them and passed.
+
 2. Figures
 ==========
 

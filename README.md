@@ -19,7 +19,9 @@ Both levels are signed off. On the layout of commit `a06eb24` (runs lane-18
 and block-15 in `runs/runs.csv`), the whole runs of the sign-off command gave
 SIGNOFF PASS for the lane partition and for the block, in both modes at SS and
 FF, and the project's own checks (`make checks`) passed on those runs.
-`signoff/pending` is empty. `runs/signoff_whole_runs.rst` holds excerpts of
+`make signoff` on a clean checkout of commit `fc66130` repeated both passes
+and the checks with the same figures in 31 minutes. `signoff/pending` is
+empty. `runs/signoff_whole_runs.rst` holds excerpts of
 the reports and says what the runs leave out. The RTL is frozen at commit
 `156ba80` (specification, section 14).
 
