@@ -1119,6 +1119,13 @@ module nts_tb;
     end
     for (int offset = -4; offset <= 40 + 640 / columns; offset += 3) burst_against_query(4, offset, 12);
 
+    // Eight queries at each offset, so that the round-robin dispatch takes
+    // one to every lane and each lane meets a burst at every row of its
+    // gather, with rows of two earlier queries still in its slots.
+    for (int offset = -6; offset <= 24; offset++) begin
+      for (int lane = 0; lane < 8; lane++) burst_against_query(lane % 4, offset, 12);
+    end
+
     // tile 2 and set 5 back to image A, queried at the last beat again
     set5_image = IMAGE_A;
     fill_set(IMAGE_A, 5);

@@ -42,7 +42,7 @@ SETS = [
     {"hs": 8, "bs": 4, "e": -8, "b1": (-128, 127)},
     {"hs": 5, "bs": 8, "e": -12, "b1": (0, 127)},
     {"hs": 9, "bs": 2, "e": -36, "b1": (-64, 64)},
-    {"hs": 7, "bs": 12, "e": -3, "b1": (-128, 127)},
+    {"hs": 7, "bs": 12, "e": -2, "b1": (-128, 127), "out_bias": {0: -40, 1: 72}},
     {"hs": 10, "bs": 0, "e": -4, "b1": (-128, -40), "zero_output": 2},
     {"hs": 15, "bs": 15, "e": -20, "b1": (-32, 127)},
 ]
@@ -105,6 +105,8 @@ def fill_set(latent, weights, generator, material, settings):
     out_bias = [generator.randint(-128, 127) for _ in range(model.OUTPUTS)]
     if zero_output is not None:
         out_bias[zero_output] = 0
+    for output, value in settings.get("out_bias", {}).items():
+        out_bias[output] = value
     parameters = model.pack_parameters(out_bias, settings["hs"], settings["bs"],
                                        settings["e"])
 
