@@ -30,7 +30,8 @@ branches that no run takes are in ``nts_lane_requant.sv`` (line 122) and
 The mutation check caught 29 of 30 mutants over all modules and 18 of 20 in
 control logic, against bars of 26 and 14. Eleven mutants were set aside by
 the check's own rule (idle RAM pins, unused reads or scan mode) and redrawn.
-The check reported three survivors, and each was read against the RTL.
+The check reported three survivors, and each was read against the RTL. Later
+runs revisit them, with the lane's own, in ``mutant_survivors.rst``.
 
 .. list-table:: Surviving mutants
    :header-rows: 1

@@ -41,6 +41,14 @@ gave SIGNOFF PASS again, the record check found every figure within 2% of
 checkout stood apart from the specification's locked files, so its lock check
 had nothing to compare; the runs above compared them and passed.
 
+Two bench changes then caught two more mutants (``mutant_survivors.rst``).
+The whole runs of both levels were repeated on commit ``c7d71dd`` with the
+same layout, and both gave SIGNOFF PASS, the block's with its record check
+within 2% of ``runs/signoff.csv``::
+
+    SIGNOFF PASS nts_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS nts: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 2. Figures
 ==========
 

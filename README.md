@@ -20,8 +20,10 @@ and block-15 in `runs/runs.csv`), the whole runs of the sign-off command gave
 SIGNOFF PASS for the lane partition and for the block, in both modes at SS and
 FF, and the project's own checks (`make checks`) passed on those runs.
 `make signoff` on a clean checkout of commit `fc66130` repeated both passes
-and the checks with the same figures in 31 minutes. `signoff/pending` is
-empty. `runs/signoff_whole_runs.rst` holds excerpts of
+and the checks with the same figures in 31 minutes. After two bench changes
+that catch two more mutants (`runs/mutant_survivors.rst`), both levels' whole
+runs on commit `c7d71dd` gave SIGNOFF PASS again on the same layout.
+`signoff/pending` is empty. `runs/signoff_whole_runs.rst` holds excerpts of
 the reports and says what the runs leave out. The RTL is frozen at commit
 `156ba80` (specification, section 14).
 
@@ -44,6 +46,7 @@ whole run, and the figures across the hierarchy from `make checks` on both.
 | SLVT share | at most 25% of cells | 0% | `checks-slvt` |
 | Scan chains | 21, each shifting | 21 chains, 30,502 flops | `checks-scan` |
 | Line and branch coverage | at least 90% | 100% and 98.9% | block run, `coverage` |
+| Mutants caught, all and control | the command's bars | block 29/30 and 19/20, lane 29/30 and 17/20 | level runs on `c7d71dd`, `mutants` |
 | Placed cells | about 214,000 | 188,876 (8 x 20,534 lane, 24,604 top) | level runs |
 | Partition utilization at the start | 54% | 53.9% | `checks-floorplan` |
 
@@ -51,9 +54,11 @@ The sizing parameter stays at 16 columns, the value nearest the planned cell
 count (`runs/lane_first_synthesis.rst`). The design is not padded to the
 estimate of 214,000 placed cells.
 
-Known weaknesses: three mutants survive the bench, one of them equivalent to
-the RTL and two visible only through latency that the interface definition
-leaves open (`runs/function_first.rst`). The DRC of the sign-off command runs
+Known weaknesses: six mutants survive the bench, two in the block's run and
+four in the lane's, one mutation appearing in both. They are read in
+`runs/mutant_survivors.rst` as equivalent at the ports or visible only
+through latency that the interface definition leaves open. The readings are
+not proved. The DRC of the sign-off command runs
 on a random fifth of each die's windows, the kit has no LVS deck, and the
 SRAMs have typical-only views, so their timing and power are estimates. The
 ECO has not been made.
