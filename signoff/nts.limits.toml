@@ -80,3 +80,9 @@ max = 80.0
 figure = "latency_beyond_mlp_cycles"
 value = "bench_latency_cycles - 640.0 / bench_mac_columns"
 max = 28.0
+
+# Outline at RTL freeze: eight partitions, 10.4 um channels, the spine and the
+# edge margin, about 575 x 242 um
+[[goal]]
+figure = "die_area_um2"
+max = 139500.0

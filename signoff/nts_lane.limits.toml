@@ -26,3 +26,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 130.464 x 88.560 um die, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11600.0
