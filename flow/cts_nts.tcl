@@ -119,6 +119,81 @@ proc register_pins {net} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+# A gate whose registers spread along the spine gets a clone for each stretch
+# of cts.gate_span, and every gate stands at the middle of its registers. One
+# gated tree across the spine comes out far later than the others, and every
+# group would be delayed to it.
+set gate_span [ord::microns_to_dbu $::settings(cts.gate_span)]
+foreach gate [$block getInsts] {
+    set master [$gate getMaster]
+    if {![string match ICG* [$master getName]]} {
+        continue
+    }
+    set loads {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {![[[$iterm getInst] getMaster] isSequential]} {
+            error "cts: [$gate getName] drives [[$iterm getInst] getName], which is not a register"
+        }
+        lassign [centre [$iterm getInst]] x y
+        lappend loads [list $x $y $iterm]
+    }
+    if {![llength $loads]} {
+        continue
+    }
+
+    set stretches {}
+    set stretch {}
+    foreach load [lsort -integer -index 0 $loads] {
+        if {[llength $stretch] && [lindex $load 0] - [lindex $stretch 0 0] > $gate_span} {
+            lappend stretches $stretch
+            set stretch {}
+        }
+        lappend stretch $load
+    }
+    lappend stretches $stretch
+
+    set index 0
+    foreach stretch $stretches {
+        if {$index == 0} {
+            set target $gate
+        } else {
+            set target [odb::dbInst_create $block $master "[$gate getName]_clone_$index"]
+            foreach iterm [$gate getITerms] {
+                set net [$iterm getNet]
+                set pin [[$iterm getMTerm] getName]
+                if {$net ne "NULL" && $pin ne "GCLK"} {
+                    [$target findITerm $pin] connect $net
+                }
+            }
+            set gated [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_clone_$index"]
+            $gated setSigType CLOCK
+            [$target findITerm GCLK] connect $gated
+            foreach load $stretch {
+                [lindex $load 2] disconnect
+                [lindex $load 2] connect $gated
+            }
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach load $stretch {
+            incr sum_x [lindex $load 0]
+            incr sum_y [lindex $load 1]
+        }
+        $target setLocation [expr {$sum_x / [llength $stretch]}] [expr {$sum_y / [llength $stretch]}]
+        $target setPlacementStatus PLACED
+        incr index
+    }
+    if {$index > 1} {
+        puts "cts: [$gate getName] split into $index gates for [llength $loads] registers"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Sinks of each clock
 # ----------------------------------------------------------------------------
 set core_port [$block findBTerm $::settings(cts.core_port)]

@@ -2,20 +2,20 @@ name,figure,value
 nts,bench_cycles_per_texel,5
 nts,bench_latency_cycles,57
 nts,bench_mac_columns,16
-nts,cell_area_um2,3102.48
+nts,cell_area_um2,2943.83
 nts,core_area_um2,73455.2
 nts,die_area_um2,138998
 nts,excepted_endpoints,0
 nts,exceptions,2
-nts,hold_slack_ns,0.012385
+nts,hold_slack_ns,0.010912
 nts,latency_beyond_mlp_cycles,17
 nts,period_ns,1
-nts,power_mw,292.928
-nts,setup_slack_ns,0.017774
+nts,power_mw,292.642
+nts,setup_slack_ns,0.036782
 nts,synth_cells,9482
 nts,texel_interval_times_columns,80
-nts,timed_endpoints,12822
-nts,wire_length_um,361165
+nts,timed_endpoints,12826
+nts,wire_length_um,361140
 nts_lane,bench_cycles_per_texel,5
 nts_lane,bench_latency_cycles,57
 nts_lane,bench_mac_columns,16
