@@ -535,35 +535,49 @@ below.
 6.4 Block outline
 -----------------
 
-The eight partitions stand in two rows of four, with 10 um channels between
-them (at most 12 um) and a spine of about 40 um between the rows for the top
-logic. North-row partitions are placed R0 and south-row partitions MX, so that
-the pin edge of every partition faces the spine. The outline follows from the
-partition outline, as given below.
+The eight partitions stand in two rows of four, with channels between them
+and a spine between the rows for the top logic. North-row partitions are
+placed R0 and south-row partitions MX, so that the pin edge of every partition
+faces the spine. The outline was set at RTL freeze from the measured partition
+outline of 130.464 x 88.560 um, and is derived below. Placement positions
+snap to a 0.432 um grid across and a 2.16 um grid up the die.
 
 .. list-table:: Block outline
    :header-rows: 1
 
    * - Item
      - Value
-   * - Width, 4 x 132 um + 3 x 10 um
-     - 558 um
-   * - Two partition rows and the spine, 2 x 88 um + 40 um
-     - 216 um
-   * - Height for 5:2, 558 / 2.5
-     - 223 um
-   * - Margin along the north and south edges
-     - about 3.5 um each
-   * - Area
-     - 0.124 mm2
+   * - Four partitions across, 4 x 130.464 um
+     - 521.856 um
+   * - Three channels, 3 x 10.368 um
+     - 31.104 um
+   * - Two partition rows, 2 x 88.560 um
+     - 177.120 um
+   * - Spine
+     - 43.200 um
+   * - Edge margin on each side, 2 x 10.8 um
+     - 21.600 um
+   * - Die, 574.560 x 241.920 um
+     - 138,998 um2
 
-The spine is sized for its wires rather than its cells. The top's 14,000
-cells take about 1,700 um2, under 8% of the spine. Just west of the
-easternmost partitions, about 620 nets cross the spine: the results of six
-lanes (414), the fill bus (140), the lane query bus (41) and the valid and
-free signals. A 40 um spine offers about 1,450 horizontal tracks on M4 and M6.
+Each part has its size for the following reasons.
 
-The outline is set at RTL freeze from the measured partition size.
+* The channels are 10 um rounded up to the placement grid. They carry the
+  fill bus and the clock from the north pins down to the spine, and hold no
+  rows, so they are kept as narrow as those wires allow. The plan allows up
+  to 12 um.
+* The spine is sized for its wires rather than its cells. The top's cells
+  take 3,102 um2 (run block-15), 13% of the spine's 23,900 um2. Just west of the
+  easternmost partitions, about 620 nets cross the spine: the results of six
+  lanes (414), the fill bus (140), the lane query bus (41) and the valid and
+  free signals. 42 um rounded up to the 2.16 um grid gives 43.2 um, about
+  900 horizontal tracks on M4 and 675 on M6.
+* The edge margin is five 2.16 um rows. It holds the block pins and their
+  routes outside the partitions: the result pins on the south edge at the east
+  end, the fill and clock pins on the north edge above the centre channel, and
+  the west pins along the spine.
+
+The locked goal on the die area is at most 139,500 um2.
 
 6.5 Block pins
 --------------
