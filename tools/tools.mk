@@ -3,11 +3,13 @@
 # ============================================================================
 # Included by the Makefile ahead of flow/flow.mk. Synthesis is gatesyn, the
 # router is laypnr, which takes OpenROAD's commands, and equivalence is
-# eqcheck. tools/README.rst gives their versions.
+# eqcheck. tools/README.rst gives their versions. The layout scripts reach
+# laypnr's own commands only through the procs of router_hooks.tcl.
 
 SYNTHESIS   := gatesyn
 ROUTER      := laypnr -no_init -no_splash -exit
 EQUIVALENCE := eqcheck
+FLOW_HOOKS  := tools/router_hooks.tcl
 
 FLOW_BUILD  ?= build/flow
 THREADS     ?= 8
