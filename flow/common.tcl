@@ -10,6 +10,9 @@ set lib_dir  $platform/lib/NLDM
 set_thread_count $::env(THREADS)
 source $flow_dir/settings.tcl
 
+# Router-specific steps
+source $::env(FLOW_HOOKS)
+
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------

@@ -339,8 +339,7 @@ foreach inst [$block getInsts] {
     }
 }
 set_dont_touch [get_cells [lmap inst $built {$inst getName}]]
-clock_tree_synthesis -clk_nets $tree_nets \
-    -max_skew $::settings(cts.max_skew) \
+build_clock_tree $::settings(cts.max_skew) -clk_nets $tree_nets \
     -buf_list $::settings(cts.buffers) \
     -root_buf $::settings(cts.root_buffer) \
     -sink_clustering_size $::settings(cts.cluster_size) \

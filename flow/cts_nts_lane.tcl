@@ -32,7 +32,7 @@ puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
 # ----------------------------------------------------------------------------
 # Register tree
 # ----------------------------------------------------------------------------
-clock_tree_synthesis -max_skew $::settings(cts.max_skew) \
+build_clock_tree $::settings(cts.max_skew) \
     -buf_list $::settings(cts.buffers) \
     -root_buf $::settings(cts.root_buffer) \
     -sink_clustering_size $::settings(cts.cluster_size) \

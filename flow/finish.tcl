@@ -21,9 +21,9 @@ check_placement
 # Final checks
 # ----------------------------------------------------------------------------
 set antennas [check_antennas -report_file $reports/final_antennas.txt]
-detailed_route -check_only -output_drc $reports/final_drc.txt
+check_routes $reports/final_drc.txt
 set markers [count_markers $reports/final_drc.txt]
-set faults [check_wiring]
+set faults [count_wiring_faults]
 puts "finish: antennas $antennas, router markers $markers, wiring faults $faults"
 
 # The database and DEF are written before extraction, which drops the
@@ -43,21 +43,20 @@ foreach vt {R L} {
 foreach layout $::env(FLOW_BLOCK_GDS) {
     lappend cell_layouts $layout
 }
-write_gds -tech $platform/KLayout/asap7.lyt -cells $cell_layouts \
-    -allow_empty $::settings(finish.empty_cells) $flow_dir/final.gds
+write_layout_gds $platform/KLayout/asap7.lyt $cell_layouts $::settings(finish.empty_cells) $flow_dir/final.gds
 
 # ----------------------------------------------------------------------------
 # Extracted timing at each corner
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timing $platform/rcx_patterns.rules
 set summary [list "antennas $antennas" "router_markers $markers" "wiring_faults $faults"]
 foreach corner $::settings(cts.corners) {
-    report_checks -path_delay max -corner $corner -group_path_count 10 -format full_clock_expanded \
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
         > $reports/final_setup_$corner.txt
-    report_checks -path_delay min -corner $corner -group_path_count 10 -format full_clock_expanded \
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -format full_clock_expanded \
         > $reports/final_hold_$corner.txt
-    report_clock_latency -corner $corner > $reports/final_latency_$corner.txt
-    report_clock_skew -corner $corner >> $reports/final_latency_$corner.txt
+    report_clock_latency -scenes $corner > $reports/final_latency_$corner.txt
+    report_clock_skew -scenes $corner >> $reports/final_latency_$corner.txt
     lappend summary "setup_wns_ps_$corner [format %.1f [sta::worst_slack -max -corner $corner]]"
     lappend summary "setup_tns_ps_$corner [format %.1f [sta::total_negative_slack -max -corner $corner]]"
     lappend summary "hold_wns_ps_$corner [format %.1f [sta::worst_slack -min -corner $corner]]"

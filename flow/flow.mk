@@ -35,13 +35,13 @@ BLOCK_LIBS_nts      := $(LANE_DIR)/views/nts_lane_CORNER.lib
 BLOCK_GDS_nts_lane  :=
 BLOCK_GDS_nts       := $(LANE_DIR)/final.gds
 
-FLOW_COMMON = flow/common.tcl $(FLOW_BUILD)/%/settings.tcl constraints/%_func.sdc constraints/%_common.sdc
+FLOW_COMMON = flow/common.tcl $(FLOW_HOOKS) $(FLOW_BUILD)/%/settings.tcl constraints/%_func.sdc constraints/%_common.sdc
 
 # ----------------------------------------------------------------------------
 # Stage runner
 # ----------------------------------------------------------------------------
 # $(call router_env,LEVEL,SDC)
-router_env = FLOW_LEVEL=$1 FLOW_DIR=$(FLOW_BUILD)/$1 THREADS=$(THREADS) \
+router_env = FLOW_LEVEL=$1 FLOW_DIR=$(FLOW_BUILD)/$1 THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS) \
              FLOW_SETTINGS=flow/settings/$1.toml FLOW_NETLIST=$(FLOW_BUILD)/$1/synth.v \
              FLOW_SDC=$2 FLOW_BLOCK_LEFS="$(BLOCK_LEFS_$1)" FLOW_BLOCK_LIBS="$(BLOCK_LIBS_$1)" \
              FLOW_BLOCK_GDS="$(BLOCK_GDS_$1)" FLOW_LANE_CLOCK=$(LANE_DIR)/views/nts_lane_clock_SS.txt
@@ -176,7 +176,7 @@ $(LANE_DIR)/views/nts_lane.lef: $(LANE_DIR)/views.stamp ;
 $(LANE_DIR)/views/nts_lane_%.lib: $(LANE_DIR)/views.stamp ;
 $(LANE_DIR)/views/nts_lane_clock_%.txt: $(LANE_DIR)/views.stamp ;
 
-$(LANE_DIR)/views.stamp: $(LANE_DIR)/final.odb flow/views.tcl flow/views_sdc.py \
+$(LANE_DIR)/views.stamp: $(LANE_DIR)/final.odb flow/views.tcl flow/views_sdc.py flow/common.tcl $(FLOW_HOOKS) \
         constraints/nts_lane_func.sdc constraints/nts_lane_common.sdc
 	@mkdir -p $(LANE_DIR)/views
 	@$(STAMP) check $@ $^ || { \

@@ -60,12 +60,12 @@ puts "route: at global route, setup [format %.1f [sta::worst_slack -max]] ps, ho
 # Antennas and detailed route
 # ----------------------------------------------------------------------------
 check_antennas -report_file $reports/route_antennas_global.txt
-detailed_route -output_drc $reports/route_drc.txt \
+route_in_detail $::settings(route.time_limit) \
+    -output_drc $reports/route_drc.txt \
     -bottom_routing_layer $::settings(routing.bottom_layer) \
     -top_routing_layer $::settings(routing.top_layer) \
-    -droute_time_limit $::settings(route.time_limit) \
     -verbose 1
-detailed_route -check_only -output_drc $reports/route_drc_check.txt
+check_routes $reports/route_drc_check.txt
 set markers [count_markers $reports/route_drc_check.txt]
 puts "route: detailed route markers $markers"
 

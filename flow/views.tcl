@@ -13,7 +13,7 @@ set_flow_dont_use
 read_constraints
 set_layers
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timing $platform/rcx_patterns.rules
 
 set views $flow_dir/views
 if {$corner eq "SS"} {
