@@ -1,5 +1,5 @@
 # ============================================================================
-# finish.tcl : fillers, final checks, netlist, DEF and GDS
+# finish.tcl : fillers, final checks, netlist and DEF
 # ============================================================================
 source [file join [file dirname [info script]] common.tcl]
 # Port budgets count from the registers' mean clock arrival on the built tree.
@@ -30,20 +30,6 @@ puts "finish: antennas $antennas, router markers $markers, wiring faults $faults
 # router's patches.
 write_verilog $flow_dir/final.v
 save_stage final
-
-# ----------------------------------------------------------------------------
-# GDS
-# ----------------------------------------------------------------------------
-# Cells stay instances of the kit's layouts. The SRAMs have no layout and
-# stay empty cells.
-set cell_layouts {}
-foreach vt {R L} {
-    lappend cell_layouts $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
-}
-foreach layout $::env(FLOW_BLOCK_GDS) {
-    lappend cell_layouts $layout
-}
-write_layout_gds $platform/KLayout/asap7.lyt $cell_layouts $::settings(finish.empty_cells) $flow_dir/final.gds
 
 # ----------------------------------------------------------------------------
 # Extracted timing at each corner

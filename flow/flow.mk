@@ -46,14 +46,38 @@ router_env = FLOW_LEVEL=$1 FLOW_DIR=$(FLOW_BUILD)/$1 THREADS=$(THREADS) FLOW_HOO
              FLOW_SDC=$2 FLOW_BLOCK_LEFS="$(BLOCK_LEFS_$1)" FLOW_BLOCK_LIBS="$(BLOCK_LIBS_$1)" \
              FLOW_BLOCK_GDS="$(BLOCK_GDS_$1)" FLOW_LANE_CLOCK=$(LANE_DIR)/views/nts_lane_clock_SS.txt
 
-# $(call run_stage,STAGE,LEVEL)
+# The optional third argument is a command that runs after the router session
+# and before the stamp is written.
+# $(call run_stage,STAGE,LEVEL[,COMMAND])
 define run_stage
 @$(STAMP) check $@ $^ || { \
     echo "flow: $2 $1"; \
     $(call router_env,$2,constraints/$2_func.sdc) timeout $(STAGE_TIME) \
         $(ROUTER) flow/$1.tcl > $(@D)/$1.log 2>&1 \
         || { tail -20 $(@D)/$1.log; echo "flow: $2 $1 failed, see $(@D)/$1.log"; exit 1; }; \
+    $(if $3,$3 || exit 1;) \
     $(STAMP) write $@ $^; }
+endef
+
+# ----------------------------------------------------------------------------
+# GDS merge
+# ----------------------------------------------------------------------------
+# KLayout merges the final DEF with the kit's cell layouts and those of the
+# hardened blocks. The SRAMs have no layout in the kit and stay empty cells.
+ASAP7      := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS  := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+              $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+              $(ASAP7)/lef/fakeram7_256x32.lef $(ASAP7)/lef/fakeram_256x128.lef
+CELL_GDS   := $(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds
+
+# $(call merge_gds,LEVEL,DIR,SETTINGS)
+define merge_gds
+{ echo "flow: $1 GDS merge"; \
+  timeout $(STAGE_TIME) $(PYTHON) flow/merge_gds.py $2/final.def $2/final.gds \
+    --technology $(ASAP7)/KLayout/asap7.lyt --settings $3 \
+    $(foreach lef,$(CELL_LEFS) $(BLOCK_LEFS_$1),--lef $(lef)) \
+    $(foreach gds,$(CELL_GDS) $(BLOCK_GDS_$1),--gds $(gds)) > $2/merge_gds.log 2>&1 \
+  || { tail -20 $2/merge_gds.log; echo "flow: $1 GDS merge failed, see $2/merge_gds.log"; false; }; }
 endef
 
 # ----------------------------------------------------------------------------
@@ -102,8 +126,8 @@ $(FLOW_BUILD)/%/cts.stamp: $(FLOW_BUILD)/%/detail_place.odb flow/cts.tcl flow/ct
 $(FLOW_BUILD)/%/route.stamp: $(FLOW_BUILD)/%/cts.odb flow/route.tcl $(FLOW_COMMON)
 	$(call run_stage,route,$*)
 
-$(FLOW_BUILD)/%/final.stamp: $(FLOW_BUILD)/%/route.odb flow/finish.tcl $(FLOW_COMMON)
-	$(call run_stage,finish,$*)
+$(FLOW_BUILD)/%/final.stamp: $(FLOW_BUILD)/%/route.odb flow/finish.tcl flow/merge_gds.py $(FLOW_COMMON)
+	$(call run_stage,finish,$*,$(call merge_gds,$*,$(FLOW_BUILD)/$*,flow/settings/$*.toml))
 
 # Each stage reads the database of the stage before, so a stage whose
 # database comes out the same leaves the later stages as they are.
