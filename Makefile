@@ -11,6 +11,7 @@ export PDK_ROOT  ?= /opt/pdk
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/proofs.mk
 include flow/flow.mk
 include checks/checks.mk
 include tools/checks.mk

@@ -320,26 +320,57 @@ interface definition, sections 5.1 and 5.2.
      - 241 + 2s
      - Hidden biases of neurons 16 to 31
 
-Fills delay these reads (interface definition, section 4.2), and a burst of
-fills can delay a row past the cycle in which the MLP would use it. Each row
-therefore has a valid bit in the MLP's feature buffer, set when the row is
-written and cleared when the MLP releases the buffer. MLP issue
-holds at the points given below until the row is present.
+Fills delay these reads (interface definition, section 4.2). A latent fill
+beat for the lane takes the banks at the third edge after the edge that
+accepts it, and the gather reads no row at that edge. The rows of a query in
+an idle lane are read in order at the free edges from edge E + 5 on, where E
+is the edge that samples the query at the query port. A burst therefore
+delays the row that it meets, and every later row of the query, by its
+length.
+
+Each row has a valid bit in the MLP's slot, set when the row is written and
+cleared at the query's last issue. A constant row (parameters, bias rows) is
+present for a weight read 2 edges after its latent read, and a latent row 4
+edges after it, because the corner sort and the two interpolation stages lie
+between. MAC cycles are counted from 0 at the first issue of the query. The
+MAC cycles below hold issue until the rows given are present, and no other
+MAC cycle waits for a row.
 
 .. list-table:: MLP issue holds
    :header-rows: 1
 
-   * - Issue step
+   * - MAC cycle
+     - N = 16
+     - N = 8
      - Rows that must be present
    * - Input 0 of the first layer-1 pass
+     - 0
+     - 0
      - Fine level, parameters, first bias row
-   * - First issue of input 8
+   * - Input 8 of every layer-1 pass
+     - 8, 24
+     - 8, 24, 40, 56
      - Coarse level
-   * - First pass over hidden neurons 16 to 31
+   * - Input 0 of the first pass over hidden neurons 16 to 31
+     - 16
+     - 32
      - Second bias row
 
-Without fills none of the holds is taken, because each row arrives before its
-first use.
+A held MAC cycle is issued at the first edge at which its rows are present and
+no weight fill takes the weight SRAM. The coarse level stays present once
+written, so only input 8 of the first pass can hold.
+
+Without fills the weight read of MAC cycle 0 is at E + 9, as soon as the
+fine level and the first bias row are present. The coarse level is present at E + 12 and the
+second bias row at E + 11, both before their first use, so no hold is taken.
+A burst of k latent beats that starts at the read of the coarse level (beats
+accepted from E + 5 on) holds MAC cycle 8 for k - 5 cycles when k is 6 or
+more. A burst of k beats against the second bias row (beats from E + 6 on)
+holds MAC cycle 256/N for k - 256/N + 2 cycles when k is 256/N - 1 or more
+(15 at N = 16). The result is offered at the ninth edge after the last weight
+read, so a hold lengthens the query's latency by exactly the cycles held.
+The reference model gives these edges for any fill beats around a query in
+an idle lane, and the testbench checks them at N = 16 for both rows.
 
 5.2 MAC schedule
 ----------------

@@ -13,7 +13,9 @@ definition, sections 3 to 6). Memory images are plain lists of integers:
 The main entry point is :func:`result_word`, which maps the images and a
 64-bit query word to the 72-bit result word. :class:`Memories` applies fill
 beats as the fill port does, and :func:`expected_stream` gives the results of
-a query stream in order.
+a query stream in order. :func:`query_timing` gives the edge at which the
+result of a query in an idle lane is offered, with fill beats around it
+(Ashburton-NTS specification, section 5.1).
 
 Running the file as a script runs its self-test (FP16 conversion against
 numpy's float16, and the MAC schedules at N = 16 and N = 8 against the
@@ -425,6 +427,101 @@ def mlp_scheduled(latent, weights, material, feature_values, columns):
                 total += accumulators[column]
         y.append(total)
     return a, h, y
+
+
+# ============================================================================
+# Issue timing of one query in an idle lane
+# ============================================================================
+
+# Gathered rows, in gather order (specification, section 5.1)
+ROW_FINE = 0
+ROW_PARAMETER = 1
+ROW_BIAS_LOW = 2
+ROW_COARSE = 3
+ROW_BIAS_HIGH = 4
+ROW_NAMES = ["fine", "parameters", "first bias", "coarse", "second bias"]
+
+# Edges counted from the edge E that samples the query at the query port
+FIRST_LATENT_READ = 5
+FILL_TO_SRAM = 3
+CONSTANT_ROW_DELAY = 2
+FEATURE_ROW_DELAY = 4
+RESULT_DELAY = 9
+
+
+def issue_holds(columns):
+    """MAC cycle of a query mapped to the rows that its issue waits for.
+
+    MAC cycle 0 waits for the fine level, the parameters and the first bias
+    row, MAC cycle 8 of every layer-1 pass for the coarse level, and MAC
+    cycle 256 / N, the first of the passes over hidden neurons 16 to 31, for
+    the second bias row.
+    """
+    holds = {0: {ROW_FINE, ROW_PARAMETER, ROW_BIAS_LOW}}
+    for count in range(512 // columns):
+        if count % 16 == 8:
+            holds.setdefault(count, set()).add(ROW_COARSE)
+    holds.setdefault(256 // columns, set()).add(ROW_BIAS_HIGH)
+    return holds
+
+
+def query_timing(columns, latent_beats=(), weight_beats=()):
+    """Edges of one query that enters an idle lane with fill beats around it.
+
+    ``latent_beats`` and ``weight_beats`` are the edges, counted from E, that
+    accept latent and weight fill beats whose mask selects the lane. A beat
+    accepted at edge F takes its SRAM at edge F + 3, so the gather or the MLP
+    of the lane skips that edge. Returns a dict with ``rows`` (read edge of
+    each row in gather order), ``present`` (first MLP read edge that may use
+    each row), ``issues`` (weight read edge of each MAC cycle) and ``result``
+    (the edge at which the result is first offered at the result port).
+    """
+    latent_taken = {edge + FILL_TO_SRAM for edge in latent_beats}
+    weight_taken = {edge + FILL_TO_SRAM for edge in weight_beats}
+
+    rows = []
+    edge = FIRST_LATENT_READ
+    for _ in ROW_NAMES:
+        while edge in latent_taken:
+            edge += 1
+        rows.append(edge)
+        edge += 1
+
+    present = []
+    for row, read in enumerate(rows):
+        latent_row = row in (ROW_FINE, ROW_COARSE)
+        present.append(read + (FEATURE_ROW_DELAY if latent_row else CONSTANT_ROW_DELAY))
+
+    holds = issue_holds(columns)
+    issues = []
+    edge = 0
+    for count in range(640 // columns):
+        edge = max([edge] + [present[row] for row in holds.get(count, ())])
+        while edge in weight_taken:
+            edge += 1
+        issues.append(edge)
+        edge += 1
+
+    return {"rows": rows, "present": present, "issues": issues,
+            "result": issues[-1] + RESULT_DELAY}
+
+
+def burst_against_row(row, length, columns):
+    """Latent beats that delay one gathered row by ``length`` edges.
+
+    The burst starts so that its first beat takes the edge at which the row
+    would be read without fills, and the rows before it are not moved.
+    Returns the beat edges, counted from E.
+    """
+    start = FIRST_LATENT_READ + row - FILL_TO_SRAM
+    beats = list(range(start, start + length))
+    timing = query_timing(columns, beats)
+    undisturbed = query_timing(columns)
+    for other in range(len(ROW_NAMES)):
+        moved = timing["rows"][other] - undisturbed["rows"][other]
+        if moved != (length if other >= row else 0):
+            raise AssertionError(f"burst moves row {other} by {moved}")
+    return beats
 
 
 # ============================================================================

@@ -143,3 +143,46 @@ def test_fill_masks_and_targets():
     memories.fill(model.make_fill_user(1, 5, 0xFF), 1)
     assert memories.fill_target_error
     assert memories.fill_count == 4
+
+
+# Issue timing under fill bursts
+def test_holds_by_columns():
+    assert model.issue_holds(16) == {0: {0, 1, 2}, 8: {3}, 24: {3}, 16: {4}}
+    assert model.issue_holds(8) == {0: {0, 1, 2}, 8: {3}, 24: {3}, 40: {3},
+                                    56: {3}, 32: {4}}
+
+
+def test_timing_without_fills():
+    for columns in (16, 8):
+        timing = model.query_timing(columns)
+        assert timing["rows"] == [5, 6, 7, 8, 9]
+        assert timing["issues"] == list(range(9, 9 + 640 // columns))
+        assert timing["result"] == 17 + 640 // columns
+
+
+@pytest.mark.parametrize("columns", [16, 8])
+def test_bursts_against_rows(columns):
+    base = 17 + 640 // columns
+    for length in range(0, 40):
+        beats = model.burst_against_row(model.ROW_COARSE, length, columns)
+        timing = model.query_timing(columns, beats)
+        assert timing["rows"][model.ROW_COARSE] == 8 + length
+        assert timing["result"] == base + max(0, length - 5)
+
+        beats = model.burst_against_row(model.ROW_BIAS_HIGH, length, columns)
+        timing = model.query_timing(columns, beats)
+        assert timing["rows"][:4] == [5, 6, 7, 8]
+        assert timing["result"] == base + max(0, length - 256 // columns + 2)
+
+
+def test_fine_row_burst_moves_every_row():
+    beats = model.burst_against_row(model.ROW_FINE, 3, 16)
+    timing = model.query_timing(16, beats)
+    assert timing["rows"] == [8, 9, 10, 11, 12]
+    assert timing["result"] == 60
+
+
+def test_weight_beats_hold_one_cycle_each():
+    timing = model.query_timing(16, weight_beats=[6, 20, 21])
+    assert timing["issues"][:2] == [10, 11]
+    assert timing["result"] == 60

@@ -29,6 +29,7 @@ module nts_tb;
   localparam logic [63:0] NAN_DATA = 64'h7E00_7E00_7E00_7E00;
 
   localparam int POOL_DEPTH = 48;
+  localparam int HOLD_CASES = 16;
   localparam int IMAGE_A = 0;
   localparam int IMAGE_T = 1;
   localparam int IMAGE_W = 2;
@@ -207,6 +208,7 @@ module nts_tb;
   logic [135:0] pool_a [0:6*3*POOL_DEPTH-1];
   logic [135:0] pool_t [0:6*POOL_DEPTH-1];
   logic [135:0] pool_w [0:3*POOL_DEPTH-1];
+  logic [55:0]  hold_bursts [0:HOLD_CASES-1];
 
   initial begin : load_cases
     $readmemh("tests/cases/latent_a.hex", latent_a);
@@ -217,6 +219,7 @@ module nts_tb;
     $readmemh("tests/cases/pool_a.hex", pool_a);
     $readmemh("tests/cases/pool_t.hex", pool_t);
     $readmemh("tests/cases/pool_w.hex", pool_w);
+    $readmemh("tests/cases/hold_bursts.hex", hold_bursts);
   end
 
   function automatic logic [31:0] latent_word(input int image, input int bank,
@@ -248,6 +251,7 @@ module nts_tb;
     bit          expect_drop;
     bit          after_fill;
     bit          check_latency;
+    int          exact_latency;
   } send_t;
 
   typedef struct {
@@ -255,6 +259,7 @@ module nts_tb;
     logic [63:0] query;
     longint      sample_cycle;
     bit          check_latency;
+    int          exact_latency;
   } expect_t;
 
   typedef struct {
@@ -333,6 +338,11 @@ module nts_tb;
     if (seen !== expected.expected) begin
       fail($sformatf("query %016h: result %018h, expected %018h", expected.query,
                      seen, expected.expected));
+    end
+
+    if (expected.exact_latency != 0 && latency != expected.exact_latency) begin
+      fail($sformatf("query %016h: result offered %0d cycles after the query, expected %0d",
+                     expected.query, latency, expected.exact_latency));
     end
 
     if (expected.check_latency) begin
@@ -510,6 +520,7 @@ module nts_tb;
           entry.expected = {query[55:48], query_is_valid(query) ? item.expected : NAN_DATA};
           entry.sample_cycle = edge_index + 1;
           entry.check_latency = item.check_latency;
+          entry.exact_latency = item.exact_latency;
           scoreboard.push_back(entry);
           queries_in++;
           if (!query_is_valid(query)) error_expected[INVALID_QUERY] = 1'b1;
@@ -732,6 +743,7 @@ module nts_tb;
     item.expect_drop = 1'b0;
     item.after_fill = 1'b0;
     item.check_latency = 1'b0;
+    item.exact_latency = 0;
     return item;
   endfunction
 
@@ -1049,6 +1061,32 @@ module nts_tb;
     wait_idle();
   endtask
 
+  // One query into an idle block, and a burst of latent beats to word 255,
+  // which no query reads, that holds back one gathered row. The result must
+  // be offered at the edge that the reference model gives.
+  task automatic burst_against_row(input int index);
+    logic [55:0] entry;
+    send_t       item;
+    longint      query_edge;
+
+    entry = hold_bursts[index];
+    if (entry[31:16] == 16'd0 || entry[15:0] == 16'd0) begin
+      fail($sformatf("bench error: hold_bursts.hex has no line %0d", index));
+    end
+    query_edge = cycle + 12;
+    item = make_send(pool_entry(random_below(6), random_below(2), random_below(POOL_DEPTH)));
+    item.at_cycle = query_edge;
+    item.exact_latency = (columns == 16) ? int'(entry[31:16]) : int'(entry[15:0]);
+    send_queue.push_back(item);
+    for (int i = 0; i < int'(entry[39:32]); i++) begin
+      beat_t beat;
+      beat = make_beat(random_below(4), 255, random_wide(), 8'hFF);
+      beat.at_cycle = query_edge + longint'(entry[47:40]) + i;
+      fill_queue.push_back(beat);
+    end
+    wait_idle();
+  endtask
+
   task automatic run_fills();
     logic [7:0] mask;
     send_t      item;
@@ -1124,6 +1162,12 @@ module nts_tb;
     // gather, with rows of two earlier queries still in its slots.
     for (int offset = -6; offset <= 24; offset++) begin
       for (int lane = 0; lane < 8; lane++) burst_against_query(lane % 4, offset, 12);
+    end
+
+    // Bursts that hold back the coarse row or the second bias row, eight
+    // times each so that every lane meets them
+    for (int index = 0; index < HOLD_CASES; index++) begin
+      for (int lane = 0; lane < 8; lane++) burst_against_row(index);
     end
 
     // tile 2 and set 5 back to image A, queried at the last beat again

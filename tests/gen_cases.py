@@ -48,6 +48,13 @@ SETS = [
 ]
 ALTERNATE_SET = {"hs": 0, "bs": 1, "e": -25, "b1": (-128, 127)}
 
+# Fill bursts against one gathered row, as (row, beats). The coarse row is
+# first needed 8 MAC cycles after the first issue and the second bias row
+# 256 / N cycles after it, so the shorter bursts take no hold and the longer
+# ones do.
+HOLD_BURSTS = [(model.ROW_COARSE, length) for length in (0, 1, 3, 5, 6, 9, 14, 20)]
+HOLD_BURSTS += [(model.ROW_BIAS_HIGH, length) for length in (1, 2, 5, 9, 14, 15, 17, 24)]
+
 # Coordinates that hit the grid edges and the fraction extremes
 EDGE_COORDINATES = [0x0000, 0xFFFF, 0x8000, 0x0001, 0x1111, 0xEEEF,
                     0x4925, 0x2493, 0x7FFF, 0x8889]
@@ -203,6 +210,29 @@ def pool(latent, weights, generator, keys):
 
 
 # ============================================================================
+# Fill bursts against the issue holds
+# ============================================================================
+
+def hold_burst_lines():
+    """One line per burst: row, first beat edge, beats and both latencies.
+
+    The first beat edge is counted from the edge that samples the query, and
+    the latencies at N = 16 and N = 8 are the edges from that edge to the
+    first edge that offers the result.
+    """
+    lines = []
+    for row, length in HOLD_BURSTS:
+        beats = model.burst_against_row(row, length, 16)
+        first = beats[0] if beats else 0
+        wide = model.query_timing(16, beats)["result"]
+        narrow = model.query_timing(8, beats)["result"]
+        lines.append(row << 48 | first << 40 | length << 32 | wide << 16 | narrow)
+        print(f"hold burst against the {model.ROW_NAMES[row]} row, {length} beats: "
+              f"latency {wide} at N = 16, {narrow} at N = 8")
+    return lines
+
+
+# ============================================================================
 # Files
 # ============================================================================
 
@@ -280,6 +310,10 @@ def main():
         if name in ("a", "t") and len(covered_words(infos, 2)) != 4 * 80:
             print(f"pool_{name} leaves latent words of tile 2 unread")
             return 1
+
+    write_hex("hold_bursts.hex", hold_burst_lines(), 14,
+              "one line per burst: row[55:48], first beat[47:40], beats[39:32], "
+              "latency at N = 16 [31:16] and at N = 8 [15:0]")
     return 0
 
 
