@@ -13,7 +13,7 @@ CHECKS_SIMULATOR ?= poppy sim
 # With CHECKS_INPUT=placed, each level's database gives its netlist and an
 # estimate of its parasitics, in one session at SS.
 CHECKS_INPUTS_placed_nts_lane = $(FLOW_BUILD)/nts_lane/$(CHECKS_LANE_STAGE).odb
-CHECKS_INPUTS_placed_nts      = $(FLOW_BUILD)/nts/$(CHECKS_BLOCK_STAGE).odb
+CHECKS_INPUTS_placed_$(BLOCK_LEVEL) = $(FLOW_BUILD)/$(BLOCK_LEVEL)/$(CHECKS_BLOCK_STAGE).odb
 
 $(CHECKS_BUILD)/placed/%.spef: $(CHECKS_BUILD)/placed/%.stamp ;
 $(CHECKS_BUILD)/placed/%.v: $(CHECKS_BUILD)/placed/%.stamp ;

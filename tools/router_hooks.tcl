@@ -40,9 +40,27 @@ proc extract_for_timing {rules} {
 }
 
 # ----------------------------------------------------------------------------
-# GDS
+# Wires
 # ----------------------------------------------------------------------------
-# Cells whose names match empty_cells may lack a layout (the SRAMs).
-proc write_layout_gds {technology cell_layouts empty_cells output} {
-    write_gds -tech $technology -cells $cell_layouts -allow_empty $empty_cells $output
+# A special wire of the net with the shapes and vias of its routed wire, so
+# that the router keeps them while the wire itself is detached.
+proc special_copy_of_wire {net wire} {
+    set copy [odb::dbSWire_create $net ROUTED]
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            lassign [$shape getViaXY] x y
+            odb::dbSBox_create $copy $via $x $y NONE
+        } else {
+            set rect [$shape getBox]
+            odb::dbSBox_create $copy [$shape getTechLayer] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] NONE
+        }
+    }
+    return $copy
 }
