@@ -13,6 +13,8 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/proofs.mk
 include flow/flow.mk
+include flow/eco.mk
+include tools/eco.mk
 include checks/checks.mk
 include tools/checks.mk
 
@@ -44,4 +46,4 @@ early: $(LANE_DIR)/scan_stitch.stamp $(BLOCK_DIR)/synth.stamp
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: test
-test: model-test cases-check checks-selftest-files function flow-ci early xcheck
+test: model-test cases-check checks-selftest-files flow-eco-selftest function flow-ci early xcheck

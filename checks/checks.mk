@@ -4,12 +4,30 @@
 # Included by the Makefile ahead of tools/checks.mk, which runs the router
 # and the simulator on the inputs named here.
 
-CHECKS_BUILD   ?= build/checks
 CHECKS_THREADS ?= 4
 CHECKS_TIME    ?= 1800
 SIGNOFF_RUNS   ?= build/signoff-runs
 FLOW_BUILD     ?= build/flow
 PYTHON         ?= python3
+
+# ----------------------------------------------------------------------------
+# Revision
+# ----------------------------------------------------------------------------
+# The base block or its ECO, which differ in the block's layout, sign-off run
+# and pin edges. Each revision's checks write a folder of their own.
+CHECKS_REVISION ?= base
+ifeq ($(CHECKS_REVISION),base)
+BLOCK_LEVEL           ?= nts
+CHECKS_BUILD          ?= build/checks
+CHECKS_BLOCK_SETTINGS ?= flow/settings/nts.toml
+else ifeq ($(CHECKS_REVISION),eco)
+BLOCK_LEVEL           ?= nts_eco
+CHECKS_BUILD          ?= build/checks-eco
+CHECKS_BLOCK_SETTINGS ?= $(FLOW_BUILD)/nts_eco/settings.toml
+CHECKS_BLOCK_STAGE    ?= final
+else
+$(error CHECKS_REVISION must be base or eco, not $(CHECKS_REVISION))
+endif
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -21,7 +39,7 @@ CHECKS_STAGE       ?= detail_place
 CHECKS_LANE_STAGE  ?= $(CHECKS_STAGE)
 CHECKS_BLOCK_STAGE ?= $(CHECKS_STAGE)
 LANE_RUN     ?= $(SIGNOFF_RUNS)/nts_lane
-BLOCK_RUN    ?= $(SIGNOFF_RUNS)/nts
+BLOCK_RUN    ?= $(SIGNOFF_RUNS)/$(BLOCK_LEVEL)
 
 ifeq ($(CHECKS_INPUT),final)
 CHECKS_LANE_NETLIST  ?= $(LANE_RUN)/layout/final.v
@@ -32,11 +50,11 @@ CHECKS_LANE_DEF      ?= $(LANE_RUN)/layout/final.def
 CHECKS_BLOCK_DEF     ?= $(BLOCK_RUN)/layout/final.def
 else ifeq ($(CHECKS_INPUT),placed)
 CHECKS_LANE_NETLIST  ?= $(CHECKS_BUILD)/placed/nts_lane.v
-CHECKS_BLOCK_NETLIST ?= $(CHECKS_BUILD)/placed/nts.v
+CHECKS_BLOCK_NETLIST ?= $(CHECKS_BUILD)/placed/$(BLOCK_LEVEL).v
 CHECKS_LANE_SPEF     ?= $(CHECKS_BUILD)/placed/nts_lane.spef
-CHECKS_BLOCK_SPEF    ?= $(CHECKS_BUILD)/placed/nts.spef
+CHECKS_BLOCK_SPEF    ?= $(CHECKS_BUILD)/placed/$(BLOCK_LEVEL).spef
 CHECKS_LANE_DEF      ?= $(FLOW_BUILD)/nts_lane/$(CHECKS_LANE_STAGE).def
-CHECKS_BLOCK_DEF     ?= $(FLOW_BUILD)/nts/$(CHECKS_BLOCK_STAGE).def
+CHECKS_BLOCK_DEF     ?= $(FLOW_BUILD)/$(BLOCK_LEVEL)/$(CHECKS_BLOCK_STAGE).def
 else
 $(error CHECKS_INPUT must be final or placed, not $(CHECKS_INPUT))
 endif
@@ -126,7 +144,11 @@ checks-clock: $(CHECKS_TIMING)/func_SS.tsv
 # ----------------------------------------------------------------------------
 .PHONY: checks-floorplan checks-slvt
 checks-floorplan:
-	@$(call checks_require,$(CHECKS_LANE_START_DEF) $(CHECKS_LANE_DEF) $(CHECKS_BLOCK_DEF) $(CHECKS_LANE_LEF))
+	@$(call checks_require,$(CHECKS_LANE_START_DEF) $(CHECKS_LANE_DEF) $(CHECKS_BLOCK_DEF) $(CHECKS_LANE_LEF) \
+	    $(CHECKS_BLOCK_SETTINGS) $(CHECKS_BLOCK_CHAINS))
+	@$(PYTHON) flow/check_floorplan.py --settings $(CHECKS_BLOCK_SETTINGS) --def $(CHECKS_BLOCK_DEF) \
+	    --chains $(CHECKS_BLOCK_CHAINS) --lef $(CHECKS_LANE_LEF) \
+	    || { echo "floorplan: FAIL the block breaks the rules of $(CHECKS_BLOCK_SETTINGS)"; exit 1; }
 	@$(PYTHON) checks/floorplan_figures.py --lane-start $(CHECKS_LANE_START_DEF) \
 	    --lane $(CHECKS_LANE_DEF) --block $(CHECKS_BLOCK_DEF) \
 	    $(foreach lef,$(CHECKS_CELL_LEFS) $(CHECKS_LANE_LEF),--lef $(lef))
@@ -193,8 +215,13 @@ checks:
 	    fi; \
 	    printf '%-10s %5ss  %s\n' $$check $$seconds "$$result"; \
 	done; \
-	echo "checks: $$(( $(words $(CHECKS_ALL)) - failed )) of $(words $(CHECKS_ALL)) passed, inputs $(CHECKS_INPUT)"; \
+	echo "checks: $$(( $(words $(CHECKS_ALL)) - failed )) of $(words $(CHECKS_ALL)) passed, revision $(CHECKS_REVISION), inputs $(CHECKS_INPUT)"; \
 	test $$failed -eq 0
+
+# The same checks on the ECO revision, which reads its own sign-off run
+.PHONY: checks-eco
+checks-eco:
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks CHECKS_REVISION=eco
 
 # ----------------------------------------------------------------------------
 # Each check against a bad input
@@ -218,7 +245,7 @@ endef
 checks-selftest: checks-selftest-files checks-selftest-scan
 	@echo "checks-selftest: every check failed on its bad input"
 
-checks-selftest-files:
+checks-selftest-files: $(FLOW_BUILD)/nts_eco/settings.toml
 	@$(call checks_expect_failure,timing,$(PYTHON) checks/timing_report.py \
 	    func:SS:tests/cases/flat_timing_hold_miss.tsv,hold func SS)
 	@$(call checks_expect_failure,timing_missing,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks-timing \
@@ -228,6 +255,9 @@ checks-selftest-files:
 	    --sinks tests/cases/clock_sinks_skewed.tsv,clk skew 140.0 ps over 100)
 	@$(call checks_expect_failure,floorplan,$(PYTHON) checks/floorplan_figures.py \
 	    --block tests/cases/floorplan_wide_channel.def --lef tests/cases/floorplan_lane.lef,FAIL  channel width)
+	@$(call checks_expect_failure,floorplan_pins,$(PYTHON) flow/check_floorplan.py \
+	    --settings $(FLOW_BUILD)/nts_eco/settings.toml --def tests/cases/floorplan_result_south.def,\
+	    result_valid of the result group stands on the south edge)
 	@$(call checks_expect_failure,slvt,$(PYTHON) checks/slvt_share.py \
 	    --lane tests/cases/slvt_lane.def --block tests/cases/slvt_block.def \
 	    $(foreach lef,$(CHECKS_CELL_LEFS),--lef $(lef)),over 25%: lane)

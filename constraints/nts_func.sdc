@@ -57,7 +57,7 @@ set_input_delay  {*}$core_clock -min 0   $fill_inputs
 set_output_delay {*}$core_clock -max 500 [get_ports fill_tready]
 set_output_delay {*}$core_clock -min 0   [get_ports fill_tready]
 
-# Result interface, south edge
+# Result interface, south edge in the base and east edge in the ECO revision
 set result_outputs [get_ports {result_valid result_data[*]}]
 set_input_delay  {*}$core_clock -max 500 [get_ports result_ready]
 set_input_delay  {*}$core_clock -min 0   [get_ports result_ready]

@@ -250,20 +250,25 @@ flow-ci: flow-check-selftest flow-lane-checks lane-equivalence
 # ----------------------------------------------------------------------------
 # Sign-off of both levels
 # ----------------------------------------------------------------------------
-# Outside CI: every level from synthesis to GDS, then the sign-off command on
-# the lane and on the block, one whole run at a time, and the project's own
-# checks on both runs. The block's run reads the lane's report. The feed
-# points in the block's configuration must match the block's grid as built.
-SIGNOFF_RUNS ?= build/signoff-runs
+# Outside CI: every level of both revisions from synthesis to GDS, then the
+# sign-off command at the release bars on the lane, the block and the ECO
+# block, and the project's own checks on each revision. The blocks' runs read
+# the lane's report, so the lane runs first, and the two blocks can run side
+# by side (make -j2 signoff). The feed points in each block's configuration
+# must match the block's grid as built. SIGNOFF_FLAGS= gives a plain whole
+# run, and --record one that renews runs/signoff.csv.
+SIGNOFF_RUNS  ?= build/signoff-runs
+SIGNOFF_FLAGS ?= --release
 
 .PHONY: signoff signoff-lane signoff-block
-signoff: signoff-lane signoff-block
+signoff: signoff-lane signoff-block signoff-eco eco-equivalence
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory checks-eco
 
 signoff-lane: flow-lane
 	@mkdir -p $(SIGNOFF_RUNS)
-	signoff run signoff/nts_lane.toml --out $(SIGNOFF_RUNS)/nts_lane
+	signoff run signoff/nts_lane.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/nts_lane
 
 signoff-block: signoff-lane flow-block
 	$(PYTHON) flow/bump_sources.py $(BLOCK_DIR)/final.def --check signoff/nts.toml
-	signoff run signoff/nts.toml --out $(SIGNOFF_RUNS)/nts
+	signoff run signoff/nts.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/nts
