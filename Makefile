@@ -15,6 +15,7 @@ include tools/proofs.mk
 include flow/flow.mk
 include flow/eco.mk
 include tools/eco.mk
+include flow/views.mk
 include checks/checks.mk
 include tools/checks.mk
 

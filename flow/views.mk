@@ -1,0 +1,103 @@
+# ============================================================================
+# views.mk : hand-off views of both levels in both revisions
+# ============================================================================
+# Included by the Makefile after flow/flow.mk, whose stage runner it uses.
+# Each level's views land in $(VIEWS_BUILD)/REVISION/LEVEL and are read back
+# before the stamp is written. The views of the lane inside the block flow
+# ($(LANE_DIR)/views) are left as they are.
+
+VIEWS_BUILD   ?= build/views
+ECO_DIR       ?= $(FLOW_BUILD)/nts_eco
+VIEWS_CORNERS := SS TT FF
+VIEWS_MODES   := func shift
+
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_check_abstract.tcl \
+                   flow/handoff_check_timing.tcl flow/handoff_check_gds.py flow/views_sdc.py \
+                   flow/common.tcl $(FLOW_HOOKS)
+LANE_SDC        := constraints/nts_lane_func.sdc constraints/nts_lane_shift.sdc \
+                   constraints/nts_lane_common.sdc
+BLOCK_SDC       := constraints/nts_func.sdc constraints/nts_shift.sdc constraints/nts_common.sdc
+
+# ----------------------------------------------------------------------------
+# Sessions
+# ----------------------------------------------------------------------------
+# $(call handoff_session,LEVEL,SDC,SOURCE,FOLDER,SCRIPT,SETTING,LOG)
+define handoff_session
+$(call router_env,$1,$2) HANDOFF_DATABASE=$3/final.odb HANDOFF_DIR=$4 $6 \
+    timeout $(STAGE_TIME) $(ROUTER) flow/$5.tcl > $4/work/$7.log 2>&1 \
+    || { tail -20 $4/work/$7.log; echo "views: $4 $7 failed, see $4/work/$7.log"; exit 1; }
+endef
+
+# The read-back takes the lane's views from the same revision's folder.
+# $(call handoff_checks,LEVEL,FOLDER,LANE_FOLDER)
+define handoff_checks
+HANDOFF_DESIGN=$1 HANDOFF_DIR=$2 timeout $(STAGE_TIME) $(ROUTER) flow/handoff_check_abstract.tcl \
+    > $2/work/check_abstract.log 2>&1; status=$$?; grep "^handoff check" $2/work/check_abstract.log; \
+    [ $$status -eq 0 ] || exit 1; \
+for mode in $(VIEWS_MODES); do \
+    $(call router_env,$1,none) FLOW_BLOCK_LIBS="$(if $3,$3/nts_lane_CORNER.lib)" \
+        HANDOFF_DESIGN=$1 HANDOFF_DIR=$2 HANDOFF_MODE=$$mode \
+        timeout $(STAGE_TIME) $(ROUTER) flow/handoff_check_timing.tcl > $2/work/check_$$mode.log 2>&1; \
+    status=$$?; grep "^handoff check" $2/work/check_$$mode.log; \
+    [ $$status -eq 0 ] || { tail -5 $2/work/check_$$mode.log; exit 1; }; \
+done; \
+$(PYTHON) flow/handoff_check_gds.py $2/$1.gds --top $1 --lef $2/$1.lef $(if $3,--block nts_lane=8)
+endef
+
+# Liberty, SPEF and the LEF one corner a session, from constraints without
+# driving cells, then the SDC of each mode with them, then the netlist and
+# the merged GDS as the level's last stage wrote them.
+# $(call build_views,LEVEL,SOURCE,LANE_FOLDER)
+define build_views
+@mkdir -p $(@D)/work
+@$(STAMP) check $@ $^ || { \
+    echo "views: $1 from $2 into $(@D)"; \
+    $(PYTHON) flow/views_sdc.py constraints/$1_func.sdc $(@D)/work/$1_liberty.sdc && \
+    for corner in $(VIEWS_CORNERS); do \
+        $(call handoff_session,$1,$(@D)/work/$1_liberty.sdc,$2,$(@D),handoff,HANDOFF_CORNER=$$corner,$$corner); \
+    done && \
+    for mode in $(VIEWS_MODES); do \
+        $(call handoff_session,$1,constraints/$1_$$mode.sdc,$2,$(@D),handoff_sdc,HANDOFF_MODE=$$mode,$$mode); \
+    done && \
+    cp $2/final.v $(@D)/$1.v && cp $2/final.gds $(@D)/$1.gds && \
+    { $(call handoff_checks,$1,$(@D),$3); } && \
+    $(STAMP) write $@ $^; }
+endef
+
+# ----------------------------------------------------------------------------
+# Base revision
+# ----------------------------------------------------------------------------
+$(VIEWS_BUILD)/base/nts_lane/views.stamp: $(LANE_DIR)/final.odb $(LANE_DIR)/final.v \
+        $(LANE_DIR)/final.gds $(LANE_SDC) $(HANDOFF_SCRIPTS)
+	$(call build_views,nts_lane,$(LANE_DIR),)
+
+$(VIEWS_BUILD)/base/nts/views.stamp: $(BLOCK_DIR)/final.odb $(BLOCK_DIR)/final.v \
+        $(BLOCK_DIR)/final.gds $(LANE_VIEWS) $(VIEWS_BUILD)/base/nts_lane/views.stamp \
+        $(BLOCK_SDC) $(HANDOFF_SCRIPTS)
+	$(call build_views,nts,$(BLOCK_DIR),$(VIEWS_BUILD)/base/nts_lane)
+
+# ----------------------------------------------------------------------------
+# ECO revision
+# ----------------------------------------------------------------------------
+# The ECO leaves the lane as it is, so its lane views are copies of the base
+# revision's. The block's views depend on the ECO's routed database, so make
+# runs the ECO stage first where that is out of date, and stops where no rule
+# can make it.
+$(VIEWS_BUILD)/eco/nts_lane/views.stamp: $(VIEWS_BUILD)/base/nts_lane/views.stamp
+	@rm -rf $(@D) && mkdir -p $(@D)
+	cp -p $(foreach type,gds lef v,$(<D)/nts_lane.$(type)) \
+	      $(foreach corner,$(VIEWS_CORNERS),$(<D)/nts_lane_$(corner).lib $(<D)/nts_lane_$(corner).spef) \
+	      $(foreach mode,$(VIEWS_MODES),$(<D)/nts_lane_$(mode).sdc) $(@D)
+	$(STAMP) write $@ $^
+
+$(VIEWS_BUILD)/eco/nts/views.stamp: $(ECO_DIR)/final.odb $(ECO_DIR)/final.v $(ECO_DIR)/final.gds \
+        $(LANE_VIEWS) $(VIEWS_BUILD)/eco/nts_lane/views.stamp $(BLOCK_SDC) $(HANDOFF_SCRIPTS)
+	$(call build_views,nts,$(ECO_DIR),$(VIEWS_BUILD)/eco/nts_lane)
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+.PHONY: views views-base views-eco
+views: views-base views-eco
+views-base: $(VIEWS_BUILD)/base/nts_lane/views.stamp $(VIEWS_BUILD)/base/nts/views.stamp
+views-eco: $(VIEWS_BUILD)/eco/nts_lane/views.stamp $(VIEWS_BUILD)/eco/nts/views.stamp
