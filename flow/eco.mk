@@ -73,3 +73,16 @@ flow-eco-selftest: $(ECO_DIR)/settings.toml
 signoff-eco: signoff-lane flow-eco
 	$(PYTHON) flow/bump_sources.py $(ECO_DIR)/final.def --check signoff/nts_eco.toml
 	signoff run signoff/nts_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/nts_eco
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# The east end of the block before and after the ECO, down to the south edge
+# where the base's result pins stand
+SPINE_EAST ?= 430 0 574.56 160
+
+.PHONY: flow-eco-pictures
+flow-eco-pictures: $(BLOCK_DIR)/final.stamp $(ECO_DIR)/final.stamp flow/picture.tcl
+	@mkdir -p doc/images
+	$(call draw,$(BLOCK_DIR)/final.def,doc/images/nts_east.png,$(BLOCK_LEFS_nts),560,$(SPINE_EAST),M3 M4 M5)
+	$(call draw,$(ECO_DIR)/final.def,doc/images/nts_eco_east.png,$(BLOCK_LEFS_nts),560,$(SPINE_EAST),M3 M4 M5)

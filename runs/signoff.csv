@@ -16,6 +16,24 @@ nts,synth_cells,9482
 nts,texel_interval_times_columns,80
 nts,timed_endpoints,12826
 nts,wire_length_um,361140
+nts_eco,bench_cycles_per_texel,5
+nts_eco,bench_latency_cycles,57
+nts_eco,bench_mac_columns,16
+nts_eco,cell_area_um2,2943.83
+nts_eco,core_area_um2,73455.2
+nts_eco,die_area_um2,138998
+nts_eco,eco_cells_disturbed,0
+nts_eco,excepted_endpoints,0
+nts_eco,exceptions,2
+nts_eco,hold_slack_ns,0.010912
+nts_eco,latency_beyond_mlp_cycles,17
+nts_eco,period_ns,1
+nts_eco,power_mw,292.634
+nts_eco,setup_slack_ns,0.036781
+nts_eco,synth_cells,9482
+nts_eco,texel_interval_times_columns,80
+nts_eco,timed_endpoints,12826
+nts_eco,wire_length_um,356706
 nts_lane,bench_cycles_per_texel,5
 nts_lane,bench_latency_cycles,57
 nts_lane,bench_mac_columns,16
