@@ -75,10 +75,12 @@ catches them. The outcome of each is given below.
      - Proved equal to the RTL at the lane's ports
    * - Lane 23, ``nts_lane_addr.sv:40``, ``input_valid`` not reset
      - ``lane23_input_valid_reset``
-     - Equivalent only inside the block, and not proved there (undecided)
+     - Differs at the lane's ports; the proof at the block's ports ended
+       undecided, so the mutant stays listed
    * - Lane 101, ``nts_lane_mlp.sv:443``, ``readout_hidden`` stuck at 1
      - ``lane101_readout_hidden``
-     - Equivalent only inside the block, and not proved there (undecided)
+     - Differs at the lane's ports; the proof at the block's ports ended
+       undecided, so the mutant stays listed
    * - Block 101, ``nts_lane_mlp.sv:196``, ``need_high`` stuck at 1 in
        ``!need_high``
      - ``block101_need_high_term``
