@@ -2,57 +2,164 @@
 Ashburton-NTS integration notes
 ===============================
 
-1. Delivery
-===========
+1. Design
+=========
 
 Ashburton-NTS is delivered as the block ``nts``, which contains eight placed
-copies of the hardened lane partition ``nts_lane``. Two floorplan revisions of
-the block are delivered. The partition is the same in both.
+copies of the hardened lane partition ``nts_lane``. Two revisions of the block
+are delivered, because the texture unit's next floorplan moves the result bus.
+The ECO revision is made by a script on the routed base database. The
+partitions, the SRAMs and the clock tree are the same in both revisions, and
+the ECO changes at most 500 top-level cells.
 
-The views delivered for each level are given below.
+The two revisions are given below.
 
-.. list-table:: Delivered views
+.. list-table:: Revisions
    :header-rows: 1
 
-   * - View
-     - ``nts``, each revision
-     - ``nts_lane``
-   * - GDS
-     - Merged, with the partitions and SRAMs
-     - Merged, with its SRAMs
-   * - LEF
-     - Abstract with pins and obstructions
-     - Abstract with pins and obstructions
-   * - Liberty
-     - SS, TT and FF
-     - SS, TT and FF
-   * - Netlist
-     - Routed Verilog, partitions as instances
-     - Routed Verilog
-   * - SPEF
-     - One extraction, the kit having one set of RC rules
-     - One extraction
-   * - SDC
-     - ``func`` and ``shift`` modes
-     - ``func`` and ``shift`` modes
+   * - Revision
+     - Result pins
+     - Fill and result budget outside the block
+     - Lane partition
+   * - Base
+     - South edge, east end
+     - 400 ps
+     - Base lane
+   * - ECO
+     - East edge, at the end of the spine
+     - 500 ps
+     - Base lane, unchanged
 
-The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
-The SRAMs have a typical view only, so the figures that rest on their timing
-are estimates.
+The block is timed at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+0 C). Setup is signed off at SS and hold at SS and FF. TT serves the power
+figures and the integration views.
 
 
-2. Ports and pins
-=================
+2. Pins
+=======
+
+2.1 Block pins
+--------------
 
 The ports are defined in the Ashburton-NTS interface definition, section 2.
-The edge of each interface, the pin layers and the pin orders are given in the
-Ashburton-NTS specification, sections 6.3 and 6.5.
+Each interface sits on one edge of the block. The pins of the base revision
+are given below, as its abstract LEF places them. West and east pins are on
+M4, and north and south pins on M5. Positions are from the lower left corner
+of the 574.560 x 241.920 um outline.
 
-Every data and handshake port is registered at the block edge. The budgets
-outside the block are given in the specification, section 9.1.
+.. list-table:: Block pins, base revision
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Place
+   * - West
+     - ``query_*``
+     - 66
+     - y = 99.4 to 112.4 um, along the spine
+   * - West
+     - ``s_axi_*``
+     - 108
+     - y = 112.6 to 133.9 um
+   * - West
+     - ``scan_*``
+     - 43
+     - y = 134.1 to 142.4 um
+   * - North
+     - ``fill_*``, ``clk``, ``rst_n``
+     - 151
+     - x = 280.0 to 294.4 um, ``clk`` at x = 287.2 um
+   * - South
+     - ``result_*``
+     - 74
+     - x = 539.6 to 553.6 um, east end
+
+The ECO revision moves the 74 ``result_*`` pins from the south edge to the
+east edge, at the end of the spine and next to the same output registers, on
+M4 tracks from y = 102.96 to 138.96 um. All other pins keep their places.
+
+2.2 Partition pins
+------------------
+
+The partition ports are defined in the Ashburton-NTS interface definition,
+section 10. All 259 signal pins lie on the south edge of the unrotated
+partition, on M5, in data-flow order. North-row partitions are placed R0 and
+south-row partitions MX, so every pin edge faces the spine. The pin groups of
+the 130.464 x 88.560 um partition are given below.
+
+.. list-table:: Partition pins
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Place on the south edge
+   * - ``lane_query_*``
+     - 43
+     - x = 11.8 to 35.4 um
+   * - ``lane_fill_*``
+     - 140
+     - x = 46.1 to 62.8 um
+   * - ``clk``, ``rst_n``, ``scan_*``
+     - 7
+     - x = 64.3 to 66.6 um, ``clk`` at x = 65.9 um
+   * - ``lane_result_*``
+     - 69
+     - x = 69.2 to 110.1 um
+
+The pin places in both tables were read from the abstract LEFs that
+``make views-base`` wrote.
 
 
-3. Clocks
+3. Port budgets
+===============
+
+Every data and handshake port is registered at its edge, and port delays
+count from the mean clock arrival at the port registers. The budgets outside
+the block are given below for both revisions.
+
+.. list-table:: Block port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside, base
+     - Outside, ECO
+     - Inside the block
+   * - ``query_*``, in and out
+     - ``clk``
+     - 650 ps
+     - 650 ps
+     - 350 ps
+   * - ``s_axi_*``, in and out
+     - ``axi_clk``
+     - 900 ps
+     - 900 ps
+     - 1,100 ps
+   * - ``fill_*``, in and out
+     - ``clk``
+     - 400 ps
+     - 500 ps
+     - 500 ps
+   * - ``result_*``, in and out
+     - ``clk``
+     - 400 ps
+     - 500 ps
+     - 500 ps
+
+The fill and result ports are constrained at 500 ps outside the block in both
+revisions, which is tighter than the base budget, so either budget holds for
+either revision. ``rst_n`` has no outside budget and is given 500 ps outside
+the block. The scan ports are given 100 ps outside the block in the functional
+mode. In the scan shift mode the tester drives and samples every port 4 ns
+from the 10 ns shift edges. Every budget was met in the whole sign-off runs
+of both revisions (block-16 and eco-1).
+
+Inside the block, every partition port gives 600 ps of the cycle to the top
+and 400 ps to the partition.
+
+
+4. Clocks
 =========
 
 ``s_axi_aclk`` must be ``clk`` divided by 2, generated outside the block, with
@@ -62,12 +169,43 @@ balances its own ``axi_clk`` tree to the core clock within 100 ps. Any offset
 between the two clocks at the block pins adds to that and must be covered in
 the chip's timing. In scan shift both clocks run at 100 MHz.
 
-The insertion delay from the ``clk`` pin to every core sink is at most 595 ps
-at SS, and the skew across the hierarchy at most 100 ps. These are the figures
-that the neighbours' budgets assume.
+The neighbours' budgets may assume the limits below, which count from the
+``clk`` pin to every core sink, the SRAM clock pins included, at SS. The
+figures were measured flat across the hierarchy by ``make checks-clock`` and
+``make checks-eco`` on runs lane-18 with block-16 and with eco-1.
+
+.. list-table:: Clock insertion and skew at SS
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Base revision
+     - ECO revision
+   * - ``clk`` insertion delay
+     - 595 ps
+     - 486.3 ps
+     - 486.3 ps
+   * - ``clk`` skew across the hierarchy
+     - 100 ps
+     - 66.8 ps
+     - 66.8 ps
+   * - ``axi_clk`` insertion delay
+     - 595 ps
+     - 460.8 ps
+     - 460.8 ps
+   * - ``axi_clk`` skew
+     - 100 ps
+     - 5.5 ps
+     - 5.5 ps
+   * - Mean ``axi_clk`` insertion against that of ``clk``
+     - 100 ps either way
+     - -0.1 ps
+     - -0.1 ps
+
+The ECO keeps the clock tree, so both revisions have the same tree.
 
 
-4. Reset
+5. Reset
 ========
 
 The reset rules are given below.
@@ -86,7 +224,7 @@ rule should therefore be asserted in the chip's integration simulation: no
 by the cycle after edge R+2.
 
 
-5. Fills and software
+6. Fills and software
 =====================
 
 A query reads the contents written by every fill beat sampled at the same edge
@@ -100,41 +238,189 @@ The SRAM contents survive a core reset. They are undefined after power-up and
 after scan shift.
 
 
-6. Floorplan revisions
-======================
+7. Power and IR drop
+====================
 
-The two revisions are given below. The partitions, macros and clock tree are
-the same in both, and the ECO revision changes at most 500 top-level cells.
+The power at TT under the testbench's sustained workload is given below, from
+the whole sign-off runs lane-18, block-16 and eco-1. The activity comes from a run
+without cell delays, so glitch power is left out, and each SRAM counts with a
+fixed 3 mW (``fakeram7_256x32``) or 6 mW (``fakeram_256x128``).
 
-.. list-table:: Floorplan revisions
+.. list-table:: Power at TT, workload
    :header-rows: 1
 
-   * - Revision
-     - Result pins
-     - Fill and result budgets outside the block
-   * - Base
-     - South edge, east end
-     - 400 ps
-   * - ECO
-     - East edge, at the end of the spine
-     - 500 ps
+   * - Level
+     - Power
+   * - One lane
+     - 36.07 mW
+   * - Block, eight lanes included, base revision
+     - 292.64 mW
+   * - Block, eight lanes included, ECO revision
+     - 292.63 mW
 
-Both revisions close the fill and result ports at 500 ps inside the block, so
-either budget holds for either revision.
+The block assumes bumps above it, 50 um apart for each rail, with its
+sign-off feed points on the M9 straps under each bump. The drops of the two
+levels add, so the 3% static drop per rail is shared between them as given
+below. The drop in the chip's grid above the bumps is not part of this budget.
+
+.. list-table:: Static IR drop per rail
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 0.63 V
+     - Measured, VDD / VSS
+     - Run
+   * - Lane, from its M5 pins
+     - 1.0%
+     - 6.3 mV
+     - 0.14% / 0.17%
+     - lane-18
+   * - Top, from the bumps to the lane pins and top cells
+     - 2.0%
+     - 12.6 mV
+     - 1.40% / 1.70%
+     - block-16 (eco-1: 1.40% / 1.70%)
+   * - Both levels added
+     - 3.0%
+     - 18.9 mV
+     - 1.54% / 1.87%
+     - ``make checks-ir`` on both (ECO: 1.54% / 1.87%)
 
 
-7. Power
-========
+8. Estimates
+============
 
-The block is planned at about 214 mW (specification, section 8.2). It assumes
-bumps above the block, 50 um apart for each rail, with its sign-off feed
-points on the M9 straps under each bump. The 3% static drop per rail is split
-into 1.0% inside a partition and 2.0% at the top. The drop in the chip's grid
-above the bumps is not part of this budget.
+The kit's SRAMs (``fakeram7_256x32`` and ``fakeram_256x128``) have a typical
+Liberty view only, which is used at every corner with a 10% derate, early and
+late. They also have no layout in the kit. The figures below rest on these
+views and are estimates.
+
+.. list-table:: Figures that rest on the SRAM views
+   :header-rows: 1
+
+   * - Figure
+     - How it depends on the SRAMs
+   * - Setup and hold slack inside the lane
+     - Every path into or out of an SRAM uses the typical arcs with the
+       derate (240 ps late and 196 ps early clock to read data).
+   * - Clock insertion delay and skew
+     - The SRAM clock pins are sinks of the ``clk`` tree, with the typical
+       pin loads.
+   * - Power and static IR drop
+     - Each SRAM counts with its fixed power, not with its activity.
+   * - GDS, DRC and LVS
+     - The SRAM cells are empty in the merged GDS, so no check sees inside
+       them. The kit has no LVS deck.
+
+The port budgets do not rest on the SRAM views, because every port of both
+levels is registered in standard cells.
 
 
-8. What the Liberty views leave out
-===================================
+9. Hand-off views
+=================
+
+9.1 Files
+---------
+
+``make views`` builds the views of both levels in both revisions into
+``build/views/REVISION/LEVEL``, where REVISION is ``base`` or ``eco`` and
+LEVEL is ``nts_lane`` or ``nts``. ``make views-base`` and ``make views-eco``
+build one revision. The views are built, not kept in the repository. The
+files of each level are given below.
+
+.. list-table:: Files of a level
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Made in
+   * - ``LEVEL.gds``
+     - Merged GDS: the level's layout with the layouts of the ASAP7 RVT and
+       LVT cells and, for ``nts``, of the lane. The SRAM cells are empty.
+     - The level's finishing stage, copied
+   * - ``LEVEL.lef``
+     - Abstract with pins, supply pins and every used layer blocked over the
+       outline
+     - The SS session
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - One cell with its port arcs, checks and clock tree delays
+     - One session per corner
+   * - ``LEVEL.v``
+     - Routed netlist, fillers and taps included. The block's netlist
+       instantiates ``nts_lane``.
+     - The level's finishing stage, copied
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - Extracted parasitics with coupling capacitances. The block's file
+       covers the top-level nets only.
+     - One session per corner
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - The constraints of each mode as resolved on the routed level, with
+       propagated clocks
+     - One session per mode
+
+The ECO revision's lane views are copies of the base revision's, because the
+ECO leaves the lane as it is. The ECO block's views are made from the ECO's
+routed database. ``make views-eco`` depends on that database, so make runs
+the ECO first where the database is missing or out of date, and stops if it
+cannot be made.
+
+9.2 Sessions
+------------
+
+Each corner's views are written in a session of their own, because with
+several corners loaded every view would take the slow corner's clock-to-output.
+A corner's session reads the routed database with that corner's libraries and
+the functional constraints without the ``set_driving_cell`` lines, because a
+timing view written under a driving cell on the clock port counts that cell
+into every arc. The block flow writes the lane's views in the same way, and
+in ``make views-base`` the lane's LEF and Liberty came out byte for byte equal
+to the views that the block flow and the block's sign-off read.
+
+The ASAP7 platform has one set of extraction rules, so the SPEF of every
+corner is extracted with the same rules. The three files hold the same
+extraction, and differ only in the last digit of at most a few hundred
+values. Each corner's session reads its SPEF back before it writes the
+Liberty, so the timing model rests on the delivered parasitics.
+
+Each mode's SDC is written by the router after it has read the SS parasitics
+and then the committed constraints of that mode on the routed level. The port
+delays in it refer to the clock pin of one port register
+(``-reference_pin``), which stands for the mean clock arrival at the port
+registers.
+
+9.3 Read-back
+-------------
+
+A level's views are read back before its build is recorded, and a failed
+read-back stops the build. The checks are given below.
+
+.. list-table:: Read-back checks
+   :header-rows: 1
+
+   * - Views
+     - Check
+   * - LEF and Liberty
+     - The abstract is read with the technology LEF, and each corner's
+       Liberty cell has exactly the signal pins of the abstract.
+   * - Netlist, SDC and SPEF
+     - In each mode, the netlist is linked against the Liberty of the cells,
+       SRAMs and lane at all three corners, the mode's SDC is read, and each
+       corner reads its own SPEF. Only drivers without a load may lack
+       parasitics, and the three SPEF files must hold as many nets. The worst
+       slacks are printed but not judged.
+   * - GDS
+     - The GDS has the level as its only top cell, every cell under it holds
+       layout apart from the SRAMs, the block places the lane eight times, and
+       its extent equals the size in the abstract.
+
+In ``make views-base`` both levels passed every check. The lane's abstract
+and Liberty carry 259 signal pins and the block's 442, with the VDD and VSS
+supply pins.
+
+
+10. What the views leave out
+============================
 
 The Liberty views of ``nts`` model the paths between the block pins and the
 port registers, at each corner. They contain no internal path. Register paths
@@ -143,3 +429,7 @@ partitions are closed in the block's own sign-off. The top's sign-off reads
 the partition's Liberty view, which leaves out the paths inside the partition,
 so the project times the whole block flat across the hierarchy with a script
 of its own, from each level's netlist and parasitics.
+
+The block's SPEF and netlist stop at the lane instances, and the lane's own
+files fill them in. The GDS holds no SRAM layout. The kit has no LVS deck, so
+sign-off traced each level's GDS to the cells' pins and extracted no device.
