@@ -8,60 +8,107 @@ in query order. It is built on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as one
 top level (`nts`) and eight copies of one hardened lane partition
 (`nts_lane`), with 40 SRAM macros.
 
-![Placed lane partition](doc/images/nts_lane_placed.png)
+![Routed block](doc/images/nts_routed.png)
 
-The lane partition after detailed placement: latent banks 0 and 1 at the west
-edge, banks 2 and 3 staggered, the weight SRAM at the east edge.
+The routed block of the base revision: four lanes in each row, the spine
+between the rows with the top's logic, the query, AXI and scan pins on the
+west edge and the fill and clock pins on the north edge.
 
-## Status
+## Release 1.0
 
-Both levels are signed off. On the layout of commit `a06eb24` (runs lane-18
-and block-15 in `runs/runs.csv`), the whole runs of the sign-off command gave
-SIGNOFF PASS for the lane partition and for the block, in both modes at SS and
-FF, and the project's own checks (`make checks`) passed on those runs.
-`make signoff` on a clean checkout of commit `fc66130` repeated both passes
-and the checks with the same figures in 31 minutes. After two bench changes
-that catch two more mutants (`runs/mutant_survivors.rst`), both levels' whole
-runs on commit `c7d71dd` gave SIGNOFF PASS again on the same layout.
-`signoff/pending` is empty. `runs/signoff_whole_runs.rst` holds excerpts of
-the reports and says what the runs leave out. The RTL is frozen at commit
-`156ba80` (specification, section 14).
+This is release 1.0 of the block. It delivers two revisions.
 
-The table gives each target against its measured figure. The bench figures
-come from the block's whole run, the lane and block figures from each level's
-whole run, and the figures across the hierarchy from `make checks` on both.
+| Revision | Contents |
+|---|---|
+| Base | The block with the result pins on the south edge at the east end, built by `make` from the RTL through synthesis, scan, floorplan, power grid, placement, clock tree, routing and the GDS merge |
+| ECO | The routed base block with the 74 `result_*` pins moved to the east edge at the end of the spine and only their nets rerouted (`flow/eco.tcl`). Lanes, macros, clock tree, cells and outline are those of the base. |
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| MAC columns | 8 to 16 | 16 | block run, bench |
-| Cycles per texel times columns | at most 80 | 80 (5.000 x 16) | block run, bench `workload` |
-| Latency beyond the MLP | at most 28 cycles | 17 (57 - 640/16) | block run, bench `latency` |
-| Credit after a query leaves the queue | at most 3 cycles | 1 (RTL assertion) | every bench run |
-| Setup at SS with OCV | 0 ps or better | lane +44.2 ps, block +17.8 ps, flat +11.1 ps | level runs, `checks-timing` |
-| Hold at SS and FF | 0 ps or better | lane +9.6 ps, block +12.4 ps, flat +5.1 ps (FF) | level runs, `checks-timing` |
-| Port budgets (query 650 ps, AXI 900 ps, fill and result 400 ps, 500 ps after the ECO) | met | fill and result constrained at 500 ps, all met | block run, `slack` and `constrained` |
-| Clock insertion and skew of `clk` across the hierarchy | 595 ps and 100 ps | 585.4 ps and 73.8 ps | `checks-clock` |
-| `axi_clk` against `clk` insertion | within 100 ps | +9.6 ps | `checks-clock` |
-| Static IR drop per rail, VDD / VSS | 1.0% lane, 2.0% top, 3% together | lane 0.14% / 0.17%, top 1.40% / 1.70%, together 1.54% / 1.87% | level runs, `checks-ir` |
-| SLVT share | at most 25% of cells | 0% | `checks-slvt` |
-| Scan chains | 21, each shifting | 21 chains, 30,502 flops | `checks-scan` |
-| Line and branch coverage | at least 90% | 100% and 98.9% | block run, `coverage` |
-| Mutants caught, all and control | the command's bars | block 29/30 and 19/20, lane 29/30 and 17/20 | level runs on `c7d71dd`, `mutants` |
-| Placed cells | about 214,000 | 188,876 (8 x 20,534 lane, 24,604 top) | level runs |
-| Partition utilization at the start | 54% | 53.9% | `checks-floorplan` |
+The base revision gave SIGNOFF PASS at both levels at the release bars of
+the sign-off command, and the ECO revision in a whole run of its own; the
+project's own checks passed on both. `signoff/pending` is empty. The run of
+`make signoff` on a clean checkout of the release commit, which signs off
+both revisions at the release bars, is recorded in `runs/release_1.0.rst`,
+added after it.
+
+## Targets and results
+
+The table gives each target against its measured figure in both revisions.
+The lane is the same in both. The base figures come from the whole runs of
+the sign-off command at the release bars on runs lane-18 and block-16 of
+`runs/runs.csv` (layout of commit `1e73bbc`, recorded in
+`runs/signoff_release_runs.rst`), the ECO figures from the ECO's whole run on
+the same base (`runs/eco_result_pins.rst`), and the figures across the
+hierarchy from `make checks` and `make checks-eco` on those runs.
+`runs/release_1.0.rst` gives the verdicts of `make signoff` on the release
+commit, which rebuilt both revisions from a clean checkout.
+
+| Target | Limit | Base | ECO | Source |
+|---|---|---|---|---|
+| MAC columns | 8 to 16 | 16 | 16 | bench |
+| Cycles per texel times columns | at most 80 | 80 (5.000 x 16) | 80 | bench `workload` |
+| Latency beyond the MLP | at most 28 cycles | 17 (57 - 640/16) | 17 | bench `latency` |
+| Credit after a query leaves the queue | at most 3 cycles | 1 (RTL assertion) | 1 | every bench run |
+| Setup at SS with OCV | 0 ps or better | lane +44.2, block +36.8, flat +29.9 ps | block +36.8, flat +29.7 ps | level runs, `checks-timing` |
+| Hold at SS and FF | 0 ps or better | lane +9.6, block +10.9, flat +9.6 ps (FF) | block +10.9, flat +9.6 ps | level runs, `checks-timing` |
+| Fill and result ports | 400 ps outside, 500 ps after the ECO | constrained at 500 ps, met | constrained at 500 ps, met | `slack`, `constrained` |
+| Result pins | south edge at the east end, east edge after the ECO | south, x = 539.6 to 553.6 um | east, M4, y = 103.0 to 139.0 um | `checks-floorplan` |
+| Cells disturbed by the ECO | at most 500 | | 0 (74 pins moved, 74 nets rerouted) | ECO run, `frozen` |
+| `clk` insertion and skew across the hierarchy | 595 ps and 100 ps | 486.3 and 66.8 ps | 486.3 and 66.8 ps | `checks-clock` |
+| `axi_clk` against `clk` insertion | within 100 ps | -0.1 ps | -0.1 ps | `checks-clock` |
+| Static IR drop per rail, VDD / VSS | 1.0% lane, 2.0% top, 3% together | lane 0.14 / 0.17%, top 1.40 / 1.70%, together 1.54 / 1.87% | top 1.40% / 1.70%, together 1.54% / 1.87% | level runs, `checks-ir` |
+| Power at TT, workload | recorded | lane 36.07 mW, block 292.64 mW | block 292.63 mW | level runs |
+| Die area | lane 11,600 um2, block 139,500 um2 | 11,554 and 138,998 um2 | 138,998 um2 | `goals` |
+| SLVT share | at most 25% of cells | 0% | 0% | `checks-slvt` |
+| Scan chains | 21, each shifting | 21 chains, 30,502 flops | the same | `checks-scan` |
+| Line and branch coverage | at least 90% | 100% and 98.9% | the same | `coverage` |
+| Mutants caught, all and control | the command's bars | block 29/30 and 20/20, lane 29/30 and 19/20 | the same RTL | `mutants` |
+| Placed cells | about 214,000 | 187,124 (8 x 20,534 lane, 22,852 top) | the same | level runs |
+| Partition utilization at the start | 54% | 53.9% | 53.9% | `checks-floorplan` |
 
 The sizing parameter stays at 16 columns, the value nearest the planned cell
 count (`runs/lane_first_synthesis.rst`). The design is not padded to the
 estimate of 214,000 placed cells.
 
-Known weaknesses: six mutants survive the bench, two in the block's run and
-four in the lane's, one mutation appearing in both. They are read in
-`runs/mutant_survivors.rst` as equivalent at the ports or visible only
-through latency that the interface definition leaves open. The readings are
-not proved. The DRC of the sign-off command runs
-on a random fifth of each die's windows, the kit has no LVS deck, and the
-SRAMs have typical-only views, so their timing and power are estimates. The
-ECO has not been made.
+## Release notes
+
+What is closed:
+
+* Both revisions are signed off at every level at the release bars, with the
+  locked goals on die area. The ECO disturbs no cell, changes only the 74
+  result pins and their nets, and is proved equal to the base by the sign-off
+  command's `equiv`, `rtl` and `frozen` checks and by the equivalence tool
+  (`make eco-equivalence`).
+* The clock insertion across the hierarchy is 486.3 ps against 595 ps, after
+  the dispatcher's clock gate was split along the spine
+  (`runs/block_clock_insertion.rst`).
+* `make views` builds the hand-off views of both levels in both revisions
+  (`doc/integration.rst`, section 9).
+
+Known weaknesses:
+
+* Two lane mutants survive the bench (23, `input_valid` not reset, and 101,
+  `readout_hidden` stuck at 1). Both differ from the RTL at the lane's own
+  ports, and their proofs at the block's ports ended undecided within 40
+  minutes, so they are listed, not proved (`runs/mutant_survivors.rst`).
+  Block mutant 17 survives and is proved equal to the RTL.
+* The ECO's own 500 ps entries for the fill and result ports do not bind in
+  the sign-off command, because the included 400 ps entries of the locked
+  limits are judged first. The 500 ps stands in the SDC of both revisions
+  and in the slack reports (`runs/eco_result_pins.rst`).
+* The SRAMs have typical-only views with a 10% derate and no layout, so
+  every slack, power and IR figure that involves them is an estimate.
+* The kit has no LVS deck: the sign-off command traces the GDS's metal to the
+  cells' pins and extracts no device.
+
+What was not run:
+
+* The sign-off DRC runs on a random fifth of each die's windows (290 of the
+  block's 1,450, 36 of the lane's 126); no run covered every window.
+* The lane is tested where it stands, by the block's testbench, and the
+  sign-off command runs the bench only at 16 MAC columns. The fills run was
+  run once at eight columns outside it (`runs/mutant_survivors.rst`).
+* No gate-level simulation with timing, no power with glitches, and no
+  dynamic IR drop were run.
 
 ## Building and testing
 
@@ -70,11 +117,18 @@ tests, the check that the generated cases are current, the bench with
 coverage and mutants through the sign-off command, the lane through global
 placement and scan stitching with its floorplan checks and equivalence, the
 early sign-off of both levels, the self-tests of the project's own checks and
-the four-state reset check. `make checks` runs the project's own checks
-(`checks/README.rst`). `make flow-lane` and `make flow-block` build each level
-to GDS, and `make signoff` builds both from a clean checkout, runs the
-sign-off command on each and then the project's own checks. It runs outside
-CI. Every result is rebuilt from the committed files.
+of the ECO's change check, and the four-state reset check.
+
+Outside CI, `make flow-lane` and `make flow-block` build each level to GDS,
+`make flow-eco` makes the ECO revision from the routed base block, and
+`make views` builds the hand-off views of both levels in both revisions
+(`doc/integration.rst`, section 9). `make signoff` (or `make -j2 signoff`)
+builds both revisions from a clean checkout, runs the sign-off command at the
+release bars on the lane, the block and the ECO block, proves the ECO equal to
+the base with the equivalence tool, and runs the project's own checks on both
+revisions (`make checks`, `make checks-eco`, `checks/README.rst`). `make
+mutant-proofs` repeats the equivalence proofs of the mutant survivors. Every
+result is rebuilt from the committed files.
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off, and the tools listed in `tools/README.rst`, which also says which
@@ -91,7 +145,7 @@ tool runs each step. `build/` holds every generated file.
 | `tb/` | self-checking block testbench and the four-state reset check |
 | `tests/` | generator of the test cases and the cases it writes |
 | `constraints/` | SDC of each level in the functional and scan shift modes |
-| `flow/` | layout stages, floorplan, pin, power grid and scan scripts, settings by level |
+| `flow/` | layout stages, floorplan, pin, power grid and scan scripts, the ECO stage, GDS merge and hand-off views, settings by level |
 | `tools/` | tool-specific make rules, synthesis script and tool notes |
 | `signoff/` | sign-off configurations and the specification's locked limits |
 | `runs/` | table of layout runs and a record of each run that decided something |
