@@ -16,19 +16,19 @@ west edge and the fill and clock pins on the north edge.
 
 ## Release 1.0
 
-This is release 1.0 of the block. It delivers two revisions.
+Release 1.0 is commit `5f1c22a`. It delivers two revisions of the block.
 
 | Revision | Contents |
 |---|---|
 | Base | The block with the result pins on the south edge at the east end, built by `make` from the RTL through synthesis, scan, floorplan, power grid, placement, clock tree, routing and the GDS merge |
 | ECO | The routed base block with the 74 `result_*` pins moved to the east edge at the end of the spine and only their nets rerouted (`flow/eco.tcl`). Lanes, macros, clock tree, cells and outline are those of the base. |
 
-The base revision gave SIGNOFF PASS at both levels at the release bars of
-the sign-off command, and the ECO revision in a whole run of its own; the
-project's own checks passed on both. `signoff/pending` is empty. The run of
-`make signoff` on a clean checkout of the release commit, which signs off
-both revisions at the release bars, is recorded in `runs/release_1.0.rst`,
-added after it.
+`make signoff` on a clean checkout of the release commit rebuilt both
+revisions and gave SIGNOFF PASS at the release bars of the sign-off command
+for the lane, the base block and the ECO block, in 35 minutes, and the
+project's own checks passed on both revisions (`runs/release_1.0.rst`).
+`make views` then built the hand-off views of both. `signoff/pending` is
+empty.
 
 ## Targets and results
 
@@ -40,7 +40,8 @@ the sign-off command at the release bars on runs lane-18 and block-16 of
 the same base (`runs/eco_result_pins.rst`), and the figures across the
 hierarchy from `make checks` and `make checks-eco` on those runs.
 `runs/release_1.0.rst` gives the verdicts of `make signoff` on the release
-commit, which rebuilt both revisions from a clean checkout.
+commit `5f1c22a`, which rebuilt both revisions from a clean checkout and
+repeated these figures.
 
 | Target | Limit | Base | ECO | Source |
 |---|---|---|---|---|
