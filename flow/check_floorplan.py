@@ -9,6 +9,7 @@ Prints one FAIL line for each broken rule and exits 1 if there is any.
 
 import argparse
 import glob
+import math
 import os
 import re
 import sys
@@ -58,6 +59,7 @@ def read_def(path):
         place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
         components[words[1]] = {
             "master": words[2],
+            "status": place.group(1) if place else None,
             "x": float(place.group(2)) / units if place else None,
             "y": float(place.group(3)) / units if place else None,
             "orient": DEF_ORIENT.get(place.group(4), place.group(4)) if place else None,
@@ -291,14 +293,90 @@ def main():
         if LAYER_ORDER.index(layer) > LAYER_ORDER.index(top_supply):
             faults.append(f"supply metal on {layer}, above {top_supply}")
 
+    # Spare cell clusters
+    if "spares" in settings:
+        faults += check_spares(settings["spares"], components, nets, sizes)
+
     # Scan chains: every scan flop in one chain, linked QN to SI, ends at ports
     if args.chains:
-        faults += check_chains(args.chains, settings["scan"], components, nets, pins)
+        faults += check_chains(args.chains, settings["scan"], components, nets, pins,
+                               settings.get("spares", {}).get("prefix"))
 
     return report(faults, utilization)
 
 
-def check_chains(path, scan, components, nets, pins):
+def check_spares(spares, components, nets, sizes):
+    """Every cluster holds the mix, fixed, inputs tied, near every logic cell."""
+    faults = []
+    prefix = spares["prefix"]
+    kinds = dict(spares["mix"], **{spares["tie"]: spares["ties"]})
+    clusters = {}
+    for name, comp in components.items():
+        if name.startswith(prefix):
+            cluster = name[len(prefix):].split("_")[0]
+            clusters.setdefault(cluster, []).append((name, comp))
+    if not clusters:
+        return [f"no spare cells named {prefix}*"]
+
+    pins_of = {}
+    for net, members in nets.items():
+        for owner, pin in members:
+            if owner.startswith(prefix):
+                pins_of.setdefault(owner, []).append((pin, net))
+    boxes = []
+    for cluster, members in sorted(clusters.items()):
+        counts = {}
+        for name, comp in members:
+            counts[comp["master"]] = counts.get(comp["master"], 0) + 1
+        if counts != kinds:
+            extra = sorted(set(counts.items()) ^ set(kinds.items()))
+            faults.append(f"spare cluster {cluster} differs from the mix in {extra[0][0]}")
+        loose = [name for name, comp in members if comp["status"] != "FIXED"]
+        if loose:
+            faults.append(f"spare cell {loose[0]} is {components[loose[0]]['status']}, not FIXED")
+        ties = {net for name, comp in members if comp["master"] == spares["tie"]
+                for pin, net in pins_of.get(name, [])}
+        for name, comp in members:
+            if comp["master"] == spares["tie"]:
+                continue
+            for pin, net in pins_of.get(name, []):
+                if pin not in ("CLK", "Y", "QN") and net not in ties:
+                    faults.append(f"spare cell {name} has {pin} on {net}, not on a tie of its cluster")
+        left = min(comp["x"] for _, comp in members)
+        bottom = min(comp["y"] for _, comp in members)
+        right = max(comp["x"] + sizes[comp["master"]][0] for _, comp in members)
+        top = max(comp["y"] + sizes[comp["master"]][1] for _, comp in members)
+        boxes.append((left, bottom, right, top))
+
+    # Distance from the centre of each logic cell to the nearest cluster
+    physical = ("TAPCELL", "FILLER", "DECAP")
+    farthest, far_cell = 0.0, None
+    for name, comp in components.items():
+        if (name.startswith(prefix) or comp["x"] is None or comp["master"] not in sizes
+                or comp["master"].startswith(physical) or comp["master"].startswith(("fakeram", "nts_"))):
+            continue
+        width, height = sizes[comp["master"]]
+        x, y = comp["x"] + width / 2, comp["y"] + height / 2
+        nearest = min(math.hypot(max(box[0] - x, 0, x - box[2]), max(box[1] - y, 0, y - box[3]))
+                      for box in boxes)
+        if nearest > farthest:
+            farthest, far_cell = nearest, name
+    if farthest > spares["reach"]:
+        faults.append(f"cell {far_cell} lies {farthest:.1f} um from the nearest spare cluster, "
+                      f"over {spares['reach']} um")
+    totals = {}
+    for members in clusters.values():
+        for _, comp in members:
+            kind = comp["master"].split("_")[0]
+            totals[kind] = totals.get(kind, 0) + 1
+    count = sum(totals.values())
+    print(f"spares: {len(clusters)} clusters, {count} cells "
+          f"({', '.join(f'{kind} {number}' for kind, number in totals.items())}), "
+          f"farthest logic cell {farthest:.1f} um from a cluster ({far_cell})")
+    return faults
+
+
+def check_chains(path, scan, components, nets, pins, spare_prefix=None):
     def plain(text):
         return text.replace("\\", "")
 
@@ -314,8 +392,11 @@ def check_chains(path, scan, components, nets, pins):
     components = {plain(name): comp for name, comp in components.items()}
     ports = set(pins)
 
-    flops = {name for name, comp in components.items() if comp["master"].startswith("SDF")}
+    flops = {name for name, comp in components.items() if comp["master"].startswith("SDF")
+             and not (spare_prefix and name.startswith(spare_prefix))}
     named = [flop for members in chains.values() for _, flop, _ in members]
+    if spare_prefix and any(flop.startswith(spare_prefix) for flop in named):
+        faults.append("a spare flop stands in a scan chain")
     if sorted(chains) != sorted(scan["ports"]):
         faults.append(f"chains {sorted(chains)} differ from the settings {sorted(scan['ports'])}")
     if len(named) != len(set(named)) or set(named) != flops:

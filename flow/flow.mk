@@ -83,7 +83,7 @@ endef
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-FLOW_STAGES := floorplan taps power scan_swap global_place scan_stitch place detail_place \
+FLOW_STAGES := floorplan taps power scan_swap global_place spares scan_stitch place detail_place \
                cts route final
 
 .PRECIOUS: $(foreach stage,$(FLOW_STAGES) synth,$(FLOW_BUILD)/%/$(stage).stamp) \
@@ -111,7 +111,11 @@ $(FLOW_BUILD)/%/scan_swap.stamp: $(FLOW_BUILD)/%/power.odb flow/scan_swap.tcl $(
 $(FLOW_BUILD)/%/global_place.stamp: $(FLOW_BUILD)/%/scan_swap.odb flow/global_place.tcl $(FLOW_COMMON)
 	$(call run_stage,global_place,$*)
 
-$(FLOW_BUILD)/%/scan_stitch.stamp: $(FLOW_BUILD)/%/global_place.odb flow/scan_stitch.tcl flow/scan_chains.py $(FLOW_COMMON)
+$(FLOW_BUILD)/%/spares.stamp: $(FLOW_BUILD)/%/global_place.odb flow/spares.tcl flow/spare_cells.py \
+        flow/check_floorplan.py $(FLOW_COMMON)
+	$(call run_stage,spares,$*)
+
+$(FLOW_BUILD)/%/scan_stitch.stamp: $(FLOW_BUILD)/%/spares.odb flow/scan_stitch.tcl flow/scan_chains.py $(FLOW_COMMON)
 	$(call run_stage,scan_stitch,$*)
 
 $(FLOW_BUILD)/%/place.stamp: $(FLOW_BUILD)/%/scan_stitch.odb flow/place.tcl $(FLOW_COMMON)
@@ -136,6 +140,7 @@ $(FLOW_BUILD)/%/taps.odb: $(FLOW_BUILD)/%/taps.stamp ;
 $(FLOW_BUILD)/%/power.odb: $(FLOW_BUILD)/%/power.stamp ;
 $(FLOW_BUILD)/%/scan_swap.odb: $(FLOW_BUILD)/%/scan_swap.stamp ;
 $(FLOW_BUILD)/%/global_place.odb: $(FLOW_BUILD)/%/global_place.stamp ;
+$(FLOW_BUILD)/%/spares.odb: $(FLOW_BUILD)/%/spares.stamp ;
 $(FLOW_BUILD)/%/scan_stitch.odb: $(FLOW_BUILD)/%/scan_stitch.stamp ;
 $(FLOW_BUILD)/%/place.odb: $(FLOW_BUILD)/%/place.stamp ;
 $(FLOW_BUILD)/%/detail_place.odb: $(FLOW_BUILD)/%/detail_place.stamp ;
@@ -179,18 +184,27 @@ flow-lane-checks: $(LANE_DIR)/scan_stitch.stamp flow/checks.tcl flow/check_floor
 flow-block-checks: $(BLOCK_DIR)/detail_place.stamp flow/checks.tcl flow/check_floorplan.py
 	$(call run_checks,nts,detail_place)
 
-# The floorplan check must fail on a floorplan that breaks its rules.
+# The floorplan check must fail on a floorplan that breaks its rules: an
+# interior macro column, and a loose spare cell with a logic cell far from
+# every cluster.
+# $(call floorplan_selftest,NAME,DEF,TEXT)
+define floorplan_selftest
+@if $(PYTHON) flow/check_floorplan.py --settings flow/settings/nts_lane.toml \
+        --def $2 > $(FLOW_BUILD)/check_selftest_$1.log 2>&1; then \
+    echo "flow: the floorplan check passed $2"; exit 1; \
+else \
+    grep -q "$3" $(FLOW_BUILD)/check_selftest_$1.log \
+        || { echo "flow: the floorplan check failed on $2 without '$3'"; exit 1; }; \
+    grep "FAIL" $(FLOW_BUILD)/check_selftest_$1.log; echo "flow: the floorplan check failed as it must on $2"; \
+fi
+endef
+
 .PHONY: flow-check-selftest
 flow-check-selftest:
 	@mkdir -p $(FLOW_BUILD)
-	@if $(PYTHON) flow/check_floorplan.py --settings flow/settings/nts_lane.toml \
-	        --def tests/cases/floorplan_interior_column.def > $(FLOW_BUILD)/check_selftest.log 2>&1; then \
-	    echo "flow: the floorplan check passed a floorplan with an interior macro column"; exit 1; \
-	else \
-	    grep -q "block every east-west route" $(FLOW_BUILD)/check_selftest.log \
-	        || { echo "flow: the floorplan check failed for another reason"; exit 1; }; \
-	    grep "FAIL" $(FLOW_BUILD)/check_selftest.log; echo "flow: the floorplan check failed as it must"; \
-	fi
+	$(call floorplan_selftest,column,tests/cases/floorplan_interior_column.def,block every east-west route)
+	$(call floorplan_selftest,spares,tests/cases/floorplan_spare_far.def,from the nearest spare cluster)
+	$(call floorplan_selftest,spares_loose,tests/cases/floorplan_spare_far.def,is PLACED)
 
 # ----------------------------------------------------------------------------
 # Views of the routed lane for the block
@@ -244,8 +258,9 @@ flow-lane: $(LANE_DIR)/final.stamp $(LANE_DIR)/views.stamp
 flow-block: $(BLOCK_DIR)/final.stamp
 
 # CI: the lane through global placement and stitching, its checks, then the
-# equivalence of that netlist with the RTL.
-flow-ci: flow-check-selftest flow-lane-checks lane-equivalence
+# equivalence of that netlist with the RTL. The block is placed on the routed
+# lane's views, so that its floorplan and spare cells are checked too.
+flow-ci: flow-check-selftest flow-lane-checks lane-equivalence flow-block-checks
 
 # ----------------------------------------------------------------------------
 # Sign-off of both levels

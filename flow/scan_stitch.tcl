@@ -2,7 +2,7 @@
 # scan_stitch.tcl : scan chains stitched by location, scan_en buffer tree
 # ============================================================================
 source [file join [file dirname [info script]] common.tcl]
-load_stage global_place
+load_stage spares
 
 set block [ord::get_db_block]
 
@@ -16,12 +16,13 @@ foreach clock [all_clocks] {
     }
 }
 
+# Spare flops stay out of the chains until an ECO takes one.
 set flop_table [open $flow_dir/scan_flops.tsv w]
 foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
+    set name [$inst getName]
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match $::settings(spares.prefix)* $name]} {
         continue
     }
-    set name [$inst getName]
     if {![dict exists $clock_of $name]} {
         error "scan_stitch: $name is reached by no clock"
     }
