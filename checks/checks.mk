@@ -167,6 +167,23 @@ checks-ir:
 	@$(PYTHON) checks/ir_drop.py --lane $(CHECKS_LANE_REPORT) --block $(CHECKS_BLOCK_REPORT)
 
 # ----------------------------------------------------------------------------
+# Port budgets of the functional mode
+# ----------------------------------------------------------------------------
+# The sign-off command judges the fill and result ports at the 400 ps of the
+# included limits and never at the ECO's own 500 ps, so this check holds the
+# ECO's functional constraints to 500 ps. The lane is linked as its Liberty
+# view, since only the block's ports are judged.
+CHECKS_PORTS         ?= $(CHECKS_BUILD)/ports
+CHECKS_PORTS_NETLIST ?= $(CHECKS_BLOCK_NETLIST)
+CHECKS_PORTS_LANE    ?= $(FLOW_BUILD)/nts_lane/views/nts_lane_SS.lib
+CHECKS_PORTS_SDC     ?= $(ECO_SDC)
+
+.PHONY: checks-ports
+checks-ports: $(CHECKS_PORTS)/func.sdc
+	@$(PYTHON) checks/port_budgets.py --sdc $(CHECKS_PORTS)/func.sdc \
+	    --ports $(CHECKS_PORTS)/ports.tsv --units $(CHECKS_PORTS)/units.txt
+
+# ----------------------------------------------------------------------------
 # Scan shift bench inputs
 # ----------------------------------------------------------------------------
 # The chain tables give each chain's length and order, and the wrappers map
@@ -187,8 +204,9 @@ endef
 # All checks
 # ----------------------------------------------------------------------------
 # Each check runs on its own, and one line a check gives its verdict. A check
-# that prints no verdict of its own has failed.
-CHECKS_ALL ?= timing clock floorplan slvt ir scan xcheck
+# that prints no verdict of its own has failed. The port budgets run in both
+# revisions, because both read the same functional constraints.
+CHECKS_ALL ?= timing clock floorplan slvt ir scan ports xcheck
 
 .PHONY: checks
 checks:
@@ -245,7 +263,25 @@ endef
 checks-selftest: checks-selftest-files checks-selftest-scan
 	@echo "checks-selftest: every check failed on its bad input"
 
-checks-selftest-files: $(FLOW_BUILD)/nts_eco/settings.toml
+# The port budgets are read on the block's synthesized netlist, which CI has.
+# It and the lane's view are made here only where they are missing, because
+# the test target runs this ahead of the early sign-off that builds them.
+CHECKS_SELFTEST_NETLIST := $(FLOW_BUILD)/nts/synth.v
+CHECKS_SELFTEST_LANE    := $(FLOW_BUILD)/nts_lane/views/nts_lane_SS.lib
+
+# A copy of the functional constraints with the fill and result ports at
+# 450 ps. The copy sources nts_common.sdc from its own folder, so that is
+# copied beside it.
+$(CHECKS_CASES)/ports_sdc/nts_func.sdc: constraints/nts_func.sdc constraints/nts_common.sdc
+	@mkdir -p $(@D)
+	@cp constraints/nts_common.sdc $(@D)/nts_common.sdc
+	@sed -E '/fill|result/s/-max 500 /-max 450 /' constraints/nts_func.sdc > $@.tmp
+	@test "$$(diff constraints/nts_func.sdc $@.tmp | grep -c '^>')" = 4 \
+	    || { echo "selftest ports: FAIL the four fill and result budgets of 500 ps were not found"; exit 1; }
+	@mv $@.tmp $@
+
+checks-selftest-files: $(FLOW_BUILD)/nts_eco/settings.toml $(CHECKS_CASES)/ports_sdc/nts_func.sdc \
+        $(filter-out $(wildcard $(CHECKS_SELFTEST_NETLIST) $(CHECKS_SELFTEST_LANE)),$(CHECKS_SELFTEST_NETLIST) $(CHECKS_SELFTEST_LANE))
 	@$(call checks_expect_failure,timing,$(PYTHON) checks/timing_report.py \
 	    func:SS:tests/cases/flat_timing_hold_miss.tsv,hold func SS)
 	@$(call checks_expect_failure,timing_missing,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks-timing \
@@ -265,3 +301,8 @@ checks-selftest-files: $(FLOW_BUILD)/nts_eco/settings.toml
 	    --lane tests/cases/ir_drop_lane.json --block tests/cases/ir_drop_top.json,over 3% per rail: VDD)
 	@$(call checks_expect_failure,ir_missing,$(PYTHON) checks/ir_drop.py \
 	    --lane tests/cases/ir_drop_lane.json --block tests/cases/ir_drop_no_figure.json,gives no ir_drop_pct)
+	@$(call checks_expect_failure,ports,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks-ports \
+	    CHECKS_PORTS=$(CHECKS_CASES)/ports CHECKS_PORTS_NETLIST=$(CHECKS_SELFTEST_NETLIST) \
+	    CHECKS_PORTS_LANE=$(CHECKS_SELFTEST_LANE) \
+	    CHECKS_PORTS_SDC="$(CHECKS_CASES)/ports_sdc/nts_func.sdc $(CHECKS_CASES)/ports_sdc/nts_common.sdc",\
+	    fill_tvalid input delay 450.0 ps)
