@@ -56,6 +56,27 @@ $(foreach run,$(CHECKS_TIMING_RUNS),$(eval $(call checks_timing_rule,$(firstword
 $(CHECKS_TIMING)/func_SS_sinks.tsv: $(CHECKS_TIMING)/func_SS.tsv ;
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The timer reads the constraints, so that their variables and collections
+# resolve, and writes them back one port at a time.
+CHECKS_INPUTS_ports = $(CHECKS_PORTS_NETLIST) $(CHECKS_PORTS_LANE)
+
+$(CHECKS_PORTS)/ports.tsv $(CHECKS_PORTS)/units.txt: $(CHECKS_PORTS)/func.sdc ;
+
+$(CHECKS_PORTS)/func.sdc: $(call checks_own,$(CHECKS_PORTS_NETLIST)) $(CHECKS_BUILD)/inputs/ports.txt \
+        checks/port_budgets.tcl $(CHECKS_PORTS_SDC) $(call checks_libraries,SS)
+	@$(call checks_require,$(CHECKS_INPUTS_ports) $(CHECKS_PORTS_SDC))
+	@mkdir -p $(@D)
+	@echo "port budgets: $(firstword $(CHECKS_PORTS_SDC)) on $(CHECKS_PORTS_NETLIST)"
+	@CHECKS_THREADS=$(CHECKS_THREADS) CHECKS_LIBRARIES="$(call checks_libraries,SS) $(CHECKS_PORTS_LANE)" \
+	    CHECKS_NETLIST=$(CHECKS_PORTS_NETLIST) CHECKS_SDC=$(firstword $(CHECKS_PORTS_SDC)) \
+	    CHECKS_OUTPUT=$(@D) CHECKS_WRITTEN_SDC=$@.tmp \
+	    timeout $(CHECKS_TIME) $(CHECKS_ROUTER) checks/port_budgets.tcl > $(@D)/session.log 2>&1 \
+	    || { tail -20 $(@D)/session.log; echo "ports: FAIL the timing session stopped"; exit 1; }
+	@mv $@.tmp $@
+
+# ----------------------------------------------------------------------------
 # Scan shift simulation
 # ----------------------------------------------------------------------------
 # The netlists run in four states from unknown, with the kit's RVT models read
