@@ -16,34 +16,27 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# Every gcell edge must stay within its full track count, so a first route
-# without the reserve is judged. The route that the stage keeps holds back
-# the reserve for pin access and vias, which a few edges round the macro
-# corners may use. The detailed router takes those, and its markers are
-# counted below and again in the finish stage.
-proc route_overflow {report adjustment} {
-    set_global_routing_layer_adjustment $::settings(routing.signal_layers) $adjustment
-    file delete $report
-    global_route -allow_congestion -congestion_report_file $report
-    set overflow 0
-    if {[file exists $report]} {
-        set stream [open $report]
-        foreach line [split [read $stream] \n] {
-            if {[regexp {congestion:(\d+)} $line -> tracks]} {
-                incr overflow $tracks
-            }
-        }
-        close $stream
-    }
-    return $overflow
-}
+# The route must close without overflow. The congestion report is written
+# only where an edge is over capacity, and any such edge stops the stage.
+set_global_routing_layer_adjustment $::settings(routing.signal_layers) $::settings(routing.adjustment)
+set congestion $reports/route_congestion.txt
+file delete $congestion
+global_route -allow_congestion -congestion_report_file $congestion
 
-set full_overflow [route_overflow $reports/route_congestion_full.txt 0]
-if {$full_overflow > 0} {
-    error "route: $full_overflow tracks over the full capacity, see $reports/route_congestion_full.txt"
+set overflow 0
+if {[file exists $congestion]} {
+    set stream [open $congestion]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {congestion:(\d+)} $line -> tracks]} {
+            incr overflow $tracks
+        }
+    }
+    close $stream
 }
-set overflow [route_overflow $reports/route_congestion.txt $::settings(routing.adjustment)]
-puts "route: global route overflow $overflow over the reserve, $full_overflow over the full capacity"
+puts "route: global route overflow $overflow"
+if {$overflow > 0} {
+    error "route: $overflow tracks over capacity, see $congestion"
+}
 
 # ----------------------------------------------------------------------------
 # Repair on the global routes
