@@ -229,7 +229,8 @@ $(LANE_DIR)/views.stamp: $(LANE_DIR)/final.odb flow/views.tcl flow/views_sdc.py 
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
-# The router draws no picture, so openroad draws them. A full view of the
+# The router draws no picture, so openroad draws them, and KLayout draws the
+# spare clusters, which openroad marks only in its window. A full view of the
 # block is too coarse to show its cells, so the west end of the spine has a
 # picture of its own. Widths keep each file under 300 kB.
 # $(call draw,DEF,PNG,LEFS,WIDTH,AREA,LAYERS)
@@ -240,13 +241,16 @@ QT_QPA_PLATFORM=offscreen PICTURE_DEF=$1 PICTURE_PNG=$2 PICTURE_LEFS="$3" PICTUR
 endef
 
 .PHONY: flow-pictures
-flow-pictures: $(LANE_DIR)/final.stamp $(BLOCK_DIR)/final.stamp flow/picture.tcl
+flow-pictures: $(LANE_DIR)/final.stamp $(BLOCK_DIR)/final.stamp flow/picture.tcl flow/spare_picture.py
 	@mkdir -p doc/images
 	$(call draw,$(LANE_DIR)/detail_place.def,doc/images/nts_lane_placed.png,,560)
 	$(call draw,$(BLOCK_DIR)/detail_place.def,doc/images/nts_placed.png,$(BLOCK_LEFS_nts),900)
 	$(call draw,$(BLOCK_DIR)/detail_place.def,doc/images/nts_spine_west.png,$(BLOCK_LEFS_nts),700,$(SPINE_WEST))
 	$(call draw,$(LANE_DIR)/final.def,doc/images/nts_lane_routed.png,,520,,M1 M2 M3 M4 M5)
 	$(call draw,$(BLOCK_DIR)/final.def,doc/images/nts_routed.png,$(BLOCK_LEFS_nts),780,,M1 M2 M3 M4 M5 M6 M7)
+	$(PYTHON) flow/spare_picture.py --def $(LANE_DIR)/final.def --width 560 --output doc/images/nts_lane_spares.png
+	$(PYTHON) flow/spare_picture.py --def $(BLOCK_DIR)/final.def $(foreach lef,$(BLOCK_LEFS_nts),--lef $(lef)) \
+	    --width 900 --output doc/images/nts_spares.png
 
 # ----------------------------------------------------------------------------
 # Targets
