@@ -433,3 +433,57 @@ of its own, from each level's netlist and parasitics.
 The block's SPEF and netlist stop at the lane instances, and the lane's own
 files fill them in. The GDS holds no SRAM layout. The kit has no LVS deck, so
 sign-off traced each level's GDS to the cells' pins and extracted no device.
+
+
+11. Spare cells
+===============
+
+Both levels carry tied-off spare cells for a later metal-only fix. They stand
+in fixed clusters of 16 cells on a regular grid, so that every logic cell of
+a level lies within 25 um of a cluster (Ashburton-NTS specification, section
+6.7). The clusters of each level are given below.
+
+.. list-table:: Spare clusters
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells
+     - Where
+   * - ``nts_lane``, each of the eight copies
+     - 16, a 4 x 4 grid
+     - 256
+     - Core between the SRAMs, about 25 um apart across and 21 um up
+   * - ``nts`` top
+     - 42
+     - 672
+     - Two rows of 14 along the spine, from the west capture region to the
+       east collector region, and one row of 14 above the north partitions
+
+Every cluster holds two each of ``NAND2x1``, ``NOR2x1``, ``SDFHx1`` and
+``TIELOx1``, and one each of ``INVx1``, ``INVx2``, ``BUFx2``, ``BUFx4``,
+``AOI22x1``, ``OAI22x1``, ``XOR2x1`` and ``XNOR2x1``, all RVT. The instances
+are named ``spare_NN_KIND_I`` (for example ``spare_07_nand2x1_1``), where NN
+is the cluster. In the top they stand at the top level, in each lane under
+the lane instance. They are fixed, their inputs are tied low by the
+cluster's two tie cells, and their outputs are open. The tie nets and the
+spare gates are dont_touch, the flops are not, because the clock tree
+builder refuses a dont_touch sink.
+
+The spare flops are sinks of the ungated ``clk`` register tree, so they
+already sit on a clock leaf. Their D, SI and SE are tied low, so they stay out
+of the 21 scan chains and capture 0 in every mode. The sign-off command needed
+no entry for any spare cell.
+
+An ECO claims a spare cell as follows.
+
+1. Find the cluster nearest the fix by name (``spare_*``) and position.
+2. Clear dont_touch on the cell and on the tie net, and move the cell's
+   inputs from the tie net to the nets of the fix. Its output drives the
+   fix's load.
+3. For a flop, take SI from the QN of the chain flop before it and drive the
+   SI of the flop after it, join SE to the ``scan_en`` tree, and write the
+   chain table again. Its clock stays on its leaf.
+4. Reroute only the changed nets with the neighbouring wires held, as the
+   ECO revision's script does, and sign the revision off again. No cell
+   moves, so only metal and via layers change.

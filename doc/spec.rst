@@ -670,6 +670,100 @@ The layers are assigned as given below.
      - Power mesh only
 
 
+6.7 Spare cells
+---------------
+
+Both levels carry tied-off spare cells, so that a logic fix after the base
+layers are fixed changes metal and vias only. The flow places them as fixed
+clusters after the first global placement and then places the logic again
+round them. The RTL does not contain them. Every cluster holds the cells
+given below, all RVT, with the scan flop that the chains use.
+
+.. list-table:: Spare cluster
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Typical use
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - Gating a valid or an enable, a small compare
+   * - ``INVx1``, ``INVx2``
+     - 1 each
+     - Inverting a control bit
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - Repairing a load or a slow net
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - Selecting between two bits
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - Comparing or inverting under control
+   * - ``SDFHx1``
+     - 2
+     - One register bit each
+   * - ``TIELOx1``
+     - 2
+     - Tie-off of the cluster's inputs
+
+A cluster is 16 cells and 2.0 um2 in two rows, about 4.4 um wide. Its
+instances are named ``spare_NN_KIND_I``, where NN is the cluster, so that an
+ECO script and the checks find them by name.
+
+Every logic cell must lie within 25 um of a cluster. Clusters stand on a
+regular grid over each band of rows that holds logic: the lane's core between
+the macros, and the top's spine with its west capture and east collector
+regions, and the rows above the north partitions. A grid with steps of px
+across and py up leaves no point further than half its diagonal from a site.
+The steps are at most 25 um in the lane and 40 um in the top, since the spine
+is 41 um tall and two cluster rows then leave 10 um up. The grids of the
+levels are given below.
+
+.. list-table:: Spare cluster grids
+   :header-rows: 1
+
+   * - Band
+     - Extent
+     - Grid
+     - Steps
+     - Half diagonal
+   * - Lane core
+     - 98.9 x 84.2 um
+     - 4 x 4
+     - 24.7 x 21.1 um
+     - 16.2 um
+   * - Top spine
+     - 552.8 x 41.0 um
+     - 14 x 2
+     - 39.5 x 20.5 um
+     - 22.3 um
+   * - Top rows above the north partitions
+     - 552.8 x 1.1 um
+     - 14 x 1
+     - 39.5 x 1.1 um
+     - 19.8 um
+
+The lane thus has 16 clusters (256 cells) and the top 42 (672 cells), about
+1.2% and 2.9% of each level's placed cells. A cluster takes the legal place
+nearest its site, clear of the macros, their halos and the taps. The whole
+north band is covered, since repair and clock tree buffers stand along it
+wherever the fill and clock nets run.
+
+Inputs are tied low by the two tie cells of the cluster, in turn, and outputs
+are left open. The spare flops hang on ``clk`` ahead of the tree, so the tree
+builder balances them as sinks of the ungated register tree. A flop with a
+tied clock would stand unclocked in the timer. Their D, SI and SE are tied
+low, so they capture 0 in every mode and stay out of the scan chains.
+
+A spare flop that an ECO takes joins the scan chain of the flops next to it,
+on the same clock. Its SI is taken from the QN of one chain flop and its QN
+drives the SI of the next, SE joins the ``scan_en`` tree, and the chain table
+of the scan shift simulation is written again. Its clock stays on its leaf.
+A spare gate is joined by moving its inputs from the tie net to the nets of
+the fix and by routing its output, with no cell moved.
+
+
 7. Clock tree
 =============
 
