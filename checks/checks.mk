@@ -145,7 +145,10 @@ checks-clock: $(CHECKS_TIMING)/func_SS.tsv
 .PHONY: checks-floorplan checks-slvt
 checks-floorplan:
 	@$(call checks_require,$(CHECKS_LANE_START_DEF) $(CHECKS_LANE_DEF) $(CHECKS_BLOCK_DEF) $(CHECKS_LANE_LEF) \
-	    $(CHECKS_BLOCK_SETTINGS) $(CHECKS_BLOCK_CHAINS))
+	    $(CHECKS_BLOCK_SETTINGS) $(CHECKS_BLOCK_CHAINS) $(CHECKS_LANE_CHAINS))
+	@$(PYTHON) flow/check_floorplan.py --settings flow/settings/nts_lane.toml --def $(CHECKS_LANE_DEF) \
+	    --chains $(CHECKS_LANE_CHAINS) \
+	    || { echo "floorplan: FAIL the lane breaks the rules of flow/settings/nts_lane.toml"; exit 1; }
 	@$(PYTHON) flow/check_floorplan.py --settings $(CHECKS_BLOCK_SETTINGS) --def $(CHECKS_BLOCK_DEF) \
 	    --chains $(CHECKS_BLOCK_CHAINS) --lef $(CHECKS_LANE_LEF) \
 	    || { echo "floorplan: FAIL the block breaks the rules of $(CHECKS_BLOCK_SETTINGS)"; exit 1; }

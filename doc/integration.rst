@@ -153,7 +153,7 @@ either revision. ``rst_n`` has no outside budget and is given 500 ps outside
 the block. The scan ports are given 100 ps outside the block in the functional
 mode. In the scan shift mode the tester drives and samples every port 4 ns
 from the 10 ns shift edges. Every budget was met in the whole sign-off runs
-of both revisions (block-16 and eco-1).
+of both revisions (block-17 and eco-2).
 
 Inside the block, every partition port gives 600 ps of the cycle to the top
 and 400 ps to the partition.
@@ -172,7 +172,7 @@ the chip's timing. In scan shift both clocks run at 100 MHz.
 The neighbours' budgets may assume the limits below, which count from the
 ``clk`` pin to every core sink, the SRAM clock pins included, at SS. The
 figures were measured flat across the hierarchy by ``make checks-clock`` and
-``make checks-eco`` on runs lane-18 with block-16 and with eco-1.
+``make checks-eco`` on runs lane-19 with block-17 and with eco-2.
 
 .. list-table:: Clock insertion and skew at SS
    :header-rows: 1
@@ -183,26 +183,27 @@ figures were measured flat across the hierarchy by ``make checks-clock`` and
      - ECO revision
    * - ``clk`` insertion delay
      - 595 ps
-     - 486.3 ps
-     - 486.3 ps
+     - 477.9 ps
+     - 477.9 ps
    * - ``clk`` skew across the hierarchy
      - 100 ps
-     - 66.8 ps
-     - 66.8 ps
+     - 62.2 ps
+     - 62.2 ps
    * - ``axi_clk`` insertion delay
      - 595 ps
-     - 460.8 ps
-     - 460.8 ps
+     - 462.1 ps
+     - 462.1 ps
    * - ``axi_clk`` skew
      - 100 ps
-     - 5.5 ps
-     - 5.5 ps
+     - 5.0 ps
+     - 5.0 ps
    * - Mean ``axi_clk`` insertion against that of ``clk``
      - 100 ps either way
-     - -0.1 ps
-     - -0.1 ps
+     - +0.4 ps
+     - +0.4 ps
 
-The ECO keeps the clock tree, so both revisions have the same tree.
+The ECO keeps the clock tree, so both revisions have the same tree. The
+spare flops are sinks of the ``clk`` tree and are counted in these figures.
 
 
 5. Reset
@@ -242,7 +243,7 @@ after scan shift.
 ====================
 
 The power at TT under the testbench's sustained workload is given below, from
-the whole sign-off runs lane-18, block-16 and eco-1. The activity comes from a run
+the whole sign-off runs lane-19, block-17 and eco-2. The activity comes from a run
 without cell delays, so glitch power is left out, and each SRAM counts with a
 fixed 3 mW (``fakeram7_256x32``) or 6 mW (``fakeram_256x128``).
 
@@ -252,11 +253,11 @@ fixed 3 mW (``fakeram7_256x32``) or 6 mW (``fakeram_256x128``).
    * - Level
      - Power
    * - One lane
-     - 36.07 mW
+     - 36.12 mW
    * - Block, eight lanes included, base revision
-     - 292.64 mW
+     - 293.40 mW
    * - Block, eight lanes included, ECO revision
-     - 292.63 mW
+     - 293.39 mW
 
 The block assumes bumps above it, 50 um apart for each rail, with its
 sign-off feed points on the M9 straps under each bump. The drops of the two
@@ -274,18 +275,18 @@ below. The drop in the chip's grid above the bumps is not part of this budget.
    * - Lane, from its M5 pins
      - 1.0%
      - 6.3 mV
-     - 0.14% / 0.17%
-     - lane-18
+     - 0.13% / 0.13%
+     - lane-19
    * - Top, from the bumps to the lane pins and top cells
      - 2.0%
      - 12.6 mV
-     - 1.40% / 1.70%
-     - block-16 (eco-1: 1.40% / 1.70%)
+     - 1.40% / 1.71%
+     - block-17 (eco-2: 1.40% / 1.71%)
    * - Both levels added
      - 3.0%
      - 18.9 mV
-     - 1.54% / 1.87%
-     - ``make checks-ir`` on both (ECO: 1.54% / 1.87%)
+     - 1.53% / 1.83%
+     - ``make checks-ir`` on both (ECO: 1.53% / 1.83%)
 
 
 8. Estimates

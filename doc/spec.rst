@@ -745,7 +745,7 @@ levels are given below.
      - 19.8 um
 
 The lane thus has 16 clusters (256 cells) and the top 42 (672 cells), about
-1.2% and 2.9% of each level's placed cells. A cluster takes the legal place
+1.3% and 2.9% of each level's placed cells. A cluster takes the legal place
 nearest its site, clear of the macros, their halos and the taps. The whole
 north band is covered, since repair and clock tree buffers stand along it
 wherever the fill and clock nets run.
@@ -1058,6 +1058,11 @@ are checked by the project's scripts:
 * a scan shift simulation through every chain
 * a four-state reset simulation in which no control output is unknown after
   reset
+* the spare cells of each level: the cluster mix, their fixed status, their
+  ties and a reach of 25 um from every logic cell
+* the fill and result port budgets of the functional mode, at least 500 ps
+  on every bit, which the sign-off command does not judge for the ECO
+  revision because the locked 400 ps entries bind first
 
 The 3-cycle credit bound is checked by an assertion in the queue.
 

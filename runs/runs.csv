@@ -32,3 +32,6 @@ lane-18,nts_lane,16,final,44.2,0.0,9.6,0,0,3196.1,17701,block_ir_drop.rst
 block-15,nts,16,final,17.8,0.0,12.4,0,0,3102.5,9474,block_ir_drop.rst
 block-16,nts,16,final,36.8,0.0,10.9,0,0,2943.8,9474,block_clock_insertion.rst
 eco-1,nts_eco,16,final,36.8,0.0,10.9,-,0,2943.8,9474,eco_result_pins.rst
+lane-19,nts_lane,16,final,49.2,0.0,10.1,0,0,3183.9,17701,spare_cells.rst
+block-17,nts,16,final,14.2,0.0,7.0,0,0,3018.5,9361,spare_cells.rst
+eco-2,nts_eco,16,final,14.2,0.0,7.0,-,0,3018.5,9361,spare_cells.rst

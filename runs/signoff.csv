@@ -2,50 +2,50 @@ name,figure,value
 nts,bench_cycles_per_texel,5
 nts,bench_latency_cycles,57
 nts,bench_mac_columns,16
-nts,cell_area_um2,2943.83
+nts,cell_area_um2,3018.54
 nts,core_area_um2,73455.2
 nts,die_area_um2,138998
 nts,excepted_endpoints,0
 nts,exceptions,2
-nts,hold_slack_ns,0.010912
+nts,hold_slack_ns,0.007048
 nts,latency_beyond_mlp_cycles,17
 nts,period_ns,1
-nts,power_mw,292.642
-nts,setup_slack_ns,0.036782
-nts,synth_cells,9482
+nts,power_mw,293.402
+nts,setup_slack_ns,0.014215
+nts,synth_cells,9369
 nts,texel_interval_times_columns,80
 nts,timed_endpoints,12826
-nts,wire_length_um,361140
+nts,wire_length_um,364084
 nts_eco,bench_cycles_per_texel,5
 nts_eco,bench_latency_cycles,57
 nts_eco,bench_mac_columns,16
-nts_eco,cell_area_um2,2943.83
+nts_eco,cell_area_um2,3018.54
 nts_eco,core_area_um2,73455.2
 nts_eco,die_area_um2,138998
 nts_eco,eco_cells_disturbed,0
 nts_eco,excepted_endpoints,0
 nts_eco,exceptions,2
-nts_eco,hold_slack_ns,0.010912
+nts_eco,hold_slack_ns,0.007048
 nts_eco,latency_beyond_mlp_cycles,17
 nts_eco,period_ns,1
-nts_eco,power_mw,292.634
-nts_eco,setup_slack_ns,0.036781
-nts_eco,synth_cells,9482
+nts_eco,power_mw,293.395
+nts_eco,setup_slack_ns,0.014193
+nts_eco,synth_cells,9369
 nts_eco,texel_interval_times_columns,80
 nts_eco,timed_endpoints,12826
-nts_eco,wire_length_um,356706
+nts_eco,wire_length_um,359606
 nts_lane,bench_cycles_per_texel,5
 nts_lane,bench_latency_cycles,57
 nts_lane,bench_mac_columns,16
-nts_lane,cell_area_um2,3196.07
+nts_lane,cell_area_um2,3183.86
 nts_lane,core_area_um2,8329.15
 nts_lane,die_area_um2,11553.9
 nts_lane,excepted_endpoints,0
 nts_lane,exceptions,2
-nts_lane,hold_slack_ns,0.00962
+nts_lane,hold_slack_ns,0.010082
 nts_lane,period_ns,1
-nts_lane,power_mw,36.0686
-nts_lane,setup_slack_ns,0.044194
+nts_lane,power_mw,36.122
+nts_lane,setup_slack_ns,0.049234
 nts_lane,synth_cells,17705
 nts_lane,timed_endpoints,14876
-nts_lane,wire_length_um,147188
+nts_lane,wire_length_um,149379
