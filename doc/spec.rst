@@ -707,7 +707,7 @@ given below, all RVT, with the scan flop that the chains use.
      - 2
      - Tie-off of the cluster's inputs
 
-A cluster is 16 cells and 2.0 um2 in two rows, about 4.4 um wide. Its
+A cluster is 16 cells and 2.1 um2 in two rows, about 4 um wide. Its
 instances are named ``spare_NN_KIND_I``, where NN is the cluster, so that an
 ECO script and the checks find them by name.
 
@@ -715,10 +715,13 @@ Every logic cell must lie within 25 um of a cluster. Clusters stand on a
 regular grid over each band of rows that holds logic: the lane's core between
 the macros, and the top's spine with its west capture and east collector
 regions, and the rows above the north partitions. A grid with steps of px
-across and py up leaves no point further than half its diagonal from a site.
-The steps are at most 25 um in the lane and 40 um in the top, since the spine
-is 41 um tall and two cluster rows then leave 10 um up. The grids of the
-levels are given below.
+across and py up leaves no point further than half its diagonal from a site,
+and a cluster moves at most about 1.5 um from its site to a legal place. The
+settings give the largest step of each level, 25 um in the lane and 40 um in
+the top. The spine is 41 um tall, so it gets two rows of sites 20.5 um apart,
+and 40 um across keeps the half diagonal at 22.3 um, inside the reach with
+the shift. In the lane a step of 40 um would give only 9 clusters, 0.7% of
+its cells, so its step is 25 um. The grids of the levels are given below.
 
 .. list-table:: Spare cluster grids
    :header-rows: 1
