@@ -23,7 +23,9 @@ revision was made again by its unchanged script on the new routed base::
     pins_moved          74
     nets_rerouted       74
 
-The floorplan check on the final layouts (``make checks``) reads::
+``doc/images/nts_lane_spares.png`` and ``doc/images/nts_spares.png`` show
+the placed levels with their clusters ringed in red. The floorplan check on
+the final layouts (``make checks``) reads::
 
     spares: 16 clusters, 256 cells (...), farthest logic cell 14.4 um from a cluster (_28691_)
     spares: 42 clusters, 672 cells (AOI22x1 42, BUFx2 42, BUFx4 42, INVx1 42, INVx2 42, NAND2x1 84,

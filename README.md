@@ -36,6 +36,11 @@ The placed block with its spare clusters ringed in red: two rows along the
 spine and one above the north lanes. `doc/images/nts_lane_spares.png` shows
 the lane's 4 x 4 grid.
 
+Release 1.1 is commit `ec86729`. `make signoff` on a clean checkout of that
+commit rebuilt both revisions and gave SIGNOFF PASS at the release bars of
+the sign-off command for the lane, the base block and the ECO block, in 36
+minutes, and the project's own checks passed on both revisions
+(`runs/release_1.1.rst`). `make views` then built the hand-off views of both.
 `signoff/pending` is empty.
 
 ## Targets and results
@@ -45,7 +50,8 @@ The lane is the same in both. The figures come from the whole runs of the
 sign-off command with `--record` on runs lane-19, block-17 and eco-2 of
 `runs/runs.csv` (layouts of commit `3b6ff9f`, recorded in
 `runs/spare_cells.rst`), and the figures across the hierarchy from `make
-checks` and `make checks-eco` on those runs.
+checks` and `make checks-eco` on those runs. `make signoff` on the release
+commit `ec86729` repeated them (`runs/release_1.1.rst`).
 
 | Target | Limit | Base | ECO | Source |
 |---|---|---|---|---|
