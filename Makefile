@@ -14,6 +14,7 @@ include tools/sim.mk
 include tools/proofs.mk
 include flow/flow.mk
 include flow/eco.mk
+include flow/eco2.mk
 include tools/eco.mk
 include flow/views.mk
 include checks/checks.mk

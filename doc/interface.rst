@@ -310,8 +310,9 @@ A latent write takes ``fill_tdata[31:0]`` and a weight write the whole beat.
 A beat is written into every lane that its mask selects, and the driver
 normally broadcasts the same contents to all eight lanes. A beat with an
 invalid target is accepted, writes nothing and sets ``ERROR.FILL_TARGET``. A
-beat with a mask of zero is accepted and writes nothing. Every accepted beat
-counts in ``FILL_COUNT``.
+beat with a mask of zero is accepted and writes nothing. In revision ECO 2 it
+also sets ``ERROR.FILL_TARGET`` (section 12). Every accepted beat counts in
+``FILL_COUNT``.
 
 4.2 Fill against queries
 ------------------------
@@ -564,7 +565,9 @@ and registers on ``axi_clk`` in the register domain.
      - RO
      - ``clk``
      - 0
-     - Cycles in which the queue holds a query and none leaves it.
+     - Cycles in which the queue holds a query and none leaves it. In
+       revision ECO 2, only such cycles in which the dispatcher sees
+       ``ENABLE`` at 1 (section 12).
 
 Every counter is 32 bits wide and wraps.
 
@@ -589,6 +592,9 @@ E is the edge that samples the query or the fill beat.
      - E + 1
    * - ``FILL_TARGET``
      - A beat with a target of 5 to 7 is accepted.
+     - E + 1
+   * - ``FILL_TARGET``, revision ECO 2 only
+     - A beat with a lane mask of zero is accepted.
      - E + 1
 
 Writing 1 to a bit of ``ERROR`` clears that flag at exactly one ``clk`` edge,
@@ -767,3 +773,41 @@ cases are listed below.
      - Section 8.1. Register accesses to ``ID`` and ``CONTROL`` go on.
    * - Register reset alone
      - Section 8.2. Queries, fills and results go on.
+
+
+12. Revisions
+=============
+
+The block is delivered in three revisions. The ECO revision differs from the
+base only in the place of the result pins, so software sees the same block in
+both. Revision ECO 2 changes two behaviours that the driver asked for, and
+nothing else: every port, register address, latency and throughput is that of
+the other revisions. The two behaviours are given below.
+
+.. list-table:: Behaviours by revision
+   :header-rows: 1
+
+   * - Behaviour
+     - Base and ECO
+     - ECO 2
+   * - Accepted fill beat with ``lane_mask`` 0
+     - Writes nothing and counts in ``FILL_COUNT``. ``ERROR`` is unchanged.
+     - Writes nothing, counts in ``FILL_COUNT``, and sets
+       ``ERROR.FILL_TARGET`` at E + 1.
+   * - ``STALL_COUNT``
+     - Counts every cycle in which the queue holds a query and none leaves
+       it.
+     - Counts such a cycle only if the dispatcher sees ``ENABLE`` at 1 in it.
+
+A beat with an invalid target and a mask of zero sets ``FILL_TARGET`` once,
+as either fault alone does. A write of 1 to ``ERROR`` bit 2 whose clearing
+edge is the E + 1 of a beat with a mask of zero leaves the flag set, since
+the event wins over the clear (section 7.3). A clear at any later edge clears
+the flag.
+
+The dispatcher sees a new ``ENABLE`` from the ``clk`` cycle that starts
+1 ns after the ``axi_clk`` edge that completes the write to ``CONTROL``. From
+that cycle on, queries stop leaving the queue or may leave it again, and in
+revision ECO 2 stall cycles stop or start counting in that same cycle. With
+``ENABLE`` at 0, a queue that holds queries therefore adds nothing to
+``STALL_COUNT`` in ECO 2 and one count per cycle in the other revisions.
