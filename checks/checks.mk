@@ -25,8 +25,15 @@ BLOCK_LEVEL           ?= nts_eco
 CHECKS_BUILD          ?= build/checks-eco
 CHECKS_BLOCK_SETTINGS ?= $(FLOW_BUILD)/nts_eco/settings.toml
 CHECKS_BLOCK_STAGE    ?= final
+else ifeq ($(CHECKS_REVISION),eco2)
+BLOCK_LEVEL           ?= nts_eco2
+CHECKS_BUILD          ?= build/checks-eco2
+CHECKS_BLOCK_SETTINGS ?= $(FLOW_BUILD)/nts_eco2/settings.toml
+CHECKS_BLOCK_STAGE    ?= final
+CHECKS_BLOCK_CLAIMS   ?= eco/nts_eco2_claims.tsv
+CHECKS_XCHECK_ARGS    ?= SIM_RTL="$(ECO2_SIM_RTL)" SIM_BUILD=build/tb-eco2
 else
-$(error CHECKS_REVISION must be base or eco, not $(CHECKS_REVISION))
+$(error CHECKS_REVISION must be base, eco or eco2, not $(CHECKS_REVISION))
 endif
 
 # ----------------------------------------------------------------------------
@@ -151,6 +158,7 @@ checks-floorplan:
 	    || { echo "floorplan: FAIL the lane breaks the rules of flow/settings/nts_lane.toml"; exit 1; }
 	@$(PYTHON) flow/check_floorplan.py --settings $(CHECKS_BLOCK_SETTINGS) --def $(CHECKS_BLOCK_DEF) \
 	    --chains $(CHECKS_BLOCK_CHAINS) --lef $(CHECKS_LANE_LEF) \
+	    $(if $(CHECKS_BLOCK_CLAIMS),--claims $(CHECKS_BLOCK_CLAIMS)) \
 	    || { echo "floorplan: FAIL the block breaks the rules of $(CHECKS_BLOCK_SETTINGS)"; exit 1; }
 	@$(PYTHON) checks/floorplan_figures.py --lane-start $(CHECKS_LANE_START_DEF) \
 	    --lane $(CHECKS_LANE_DEF) --block $(CHECKS_BLOCK_DEF) \
@@ -220,7 +228,8 @@ checks:
 	    if [ $$check = xcheck ]; then target=xcheck; fi; \
 	    log=$(CHECKS_BUILD)/logs/$$check.log; \
 	    start=$$(date +%s); \
-	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k $$target > $$log 2>&1; \
+	    extra=""; if [ $$check = xcheck ]; then extra='$(CHECKS_XCHECK_ARGS)'; fi; \
+	    eval $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k $$target $$extra > $$log 2>&1; \
 	    status=$$?; \
 	    seconds=$$(( $$(date +%s) - start )); \
 	    verdict=$$(grep -iE '^[a-z ]+: (pass|fail)' $$log | tail -1 | sed -E 's/^[a-z ]+: (pass|PASS|fail|FAIL) *//'); \
@@ -243,6 +252,11 @@ checks:
 .PHONY: checks-eco
 checks-eco:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks CHECKS_REVISION=eco
+
+# And on revision ECO 2, whose four-state simulation runs the patched RTL
+.PHONY: checks-eco2
+checks-eco2:
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks CHECKS_REVISION=eco2
 
 # ----------------------------------------------------------------------------
 # Each check against a bad input

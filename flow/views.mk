@@ -1,5 +1,5 @@
 # ============================================================================
-# views.mk : hand-off views of both levels in both revisions
+# views.mk : hand-off views of both levels in every revision
 # ============================================================================
 # Included by the Makefile after flow/flow.mk, whose stage runner it uses.
 # Each level's views land in $(VIEWS_BUILD)/REVISION/LEVEL and are read back
@@ -95,9 +95,25 @@ $(VIEWS_BUILD)/eco/nts/views.stamp: $(ECO_DIR)/final.odb $(ECO_DIR)/final.v $(EC
 	$(call build_views,nts,$(ECO_DIR),$(VIEWS_BUILD)/eco/nts_lane)
 
 # ----------------------------------------------------------------------------
+# Revision ECO 2
+# ----------------------------------------------------------------------------
+# ECO 2 changes only the top's metal, so its lane views are the base's too.
+$(VIEWS_BUILD)/eco2/nts_lane/views.stamp: $(VIEWS_BUILD)/base/nts_lane/views.stamp
+	@rm -rf $(@D) && mkdir -p $(@D)
+	cp -p $(foreach type,gds lef v,$(<D)/nts_lane.$(type)) \
+	      $(foreach corner,$(VIEWS_CORNERS),$(<D)/nts_lane_$(corner).lib $(<D)/nts_lane_$(corner).spef) \
+	      $(foreach mode,$(VIEWS_MODES),$(<D)/nts_lane_$(mode).sdc) $(@D)
+	$(STAMP) write $@ $^
+
+$(VIEWS_BUILD)/eco2/nts/views.stamp: $(ECO2_DIR)/final.odb $(ECO2_DIR)/final.v $(ECO2_DIR)/final.gds \
+        $(LANE_VIEWS) $(VIEWS_BUILD)/eco2/nts_lane/views.stamp $(BLOCK_SDC) $(HANDOFF_SCRIPTS)
+	$(call build_views,nts,$(ECO2_DIR),$(VIEWS_BUILD)/eco2/nts_lane)
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: views views-base views-eco
-views: views-base views-eco
+.PHONY: views views-base views-eco views-eco2
+views: views-base views-eco views-eco2
 views-base: $(VIEWS_BUILD)/base/nts_lane/views.stamp $(VIEWS_BUILD)/base/nts/views.stamp
 views-eco: $(VIEWS_BUILD)/eco/nts_lane/views.stamp $(VIEWS_BUILD)/eco/nts/views.stamp
+views-eco2: $(VIEWS_BUILD)/eco2/nts_lane/views.stamp $(VIEWS_BUILD)/eco2/nts/views.stamp
