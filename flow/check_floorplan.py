@@ -39,6 +39,30 @@ def read_lef_sizes(paths):
     return sizes, classes
 
 
+def read_lef_pins(paths, masters):
+    """Signal pins of the given masters as {master: {pin: direction}}."""
+    pins = {}
+    for path in paths:
+        name = pin = None
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1] if words[1] in masters else None
+                    pin = None
+                elif name and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                    pins.setdefault(name, {})[pin] = None
+                elif name and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                    pins[name][pin] = words[1]
+                elif name and pin and len(words) >= 2 and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                    del pins[name][pin]
+                    pin = None
+                elif name and pin and words == ["END", pin]:
+                    pin = None
+    return pins
+
+
 def def_statements(text, section):
     match = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
     if not match:
@@ -84,6 +108,49 @@ def read_def(path):
 
     special_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d) ", text))
     return die, components, pins, nets, special_layers
+
+
+def read_routes(path, names):
+    """Routed wires of the named nets as (layer, x0, y0, x1, y1) in um.
+
+    A via is given as a point under its own name, and a patch as its box.
+    """
+    with open(path) as stream:
+        text = stream.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    routes = {}
+    for statement in def_statements(text, "NETS"):
+        name = statement.split()[1].replace("\\", "")
+        if name not in names:
+            continue
+        pieces = routes.setdefault(name, [])
+        if "+ ROUTED" not in statement:
+            continue
+        body = statement[statement.index("+ ROUTED") + len("+ ROUTED"):]
+        for element in re.split(r"\bNEW\b|\+ ROUTED\b", body):
+            words = re.findall(r"\([^)]*\)|[^\s()]+", element)
+            if not words:
+                continue
+            layer, last, index = words[0], None, 1
+            while index < len(words):
+                word = words[index]
+                values = word.strip("()").split()
+                if word.startswith("(") and len(values) in (2, 3):
+                    x = last[0] if values[0] == "*" else float(values[0]) / units
+                    y = last[1] if values[1] == "*" else float(values[1]) / units
+                    if last is not None:
+                        pieces.append((layer, min(last[0], x), min(last[1], y), max(last[0], x), max(last[1], y)))
+                    last = (x, y)
+                elif word == "RECT" and last is not None and index + 1 < len(words):
+                    dx0, dy0, dx1, dy1 = (float(value) / units for value in words[index + 1].strip("()").split())
+                    pieces.append((layer, last[0] + dx0, last[1] + dy0, last[0] + dx1, last[1] + dy1))
+                    index += 1
+                elif word in ("MASK", "STYLE", "TAPERRULE"):
+                    index += 1
+                elif not word.startswith("(") and word != "TAPER" and last is not None:
+                    pieces.append((word, last[0], last[1], last[0], last[1]))
+                index += 1
+    return routes
 
 
 # ----------------------------------------------------------------------------
@@ -178,6 +245,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--chains", help="chain order written by scan_chains.py")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block")
+    parser.add_argument("--claims", help="claim table of the spare cells that an ECO has taken")
     args = parser.parse_args()
 
     with open(args.settings, "rb") as stream:
@@ -295,7 +363,15 @@ def main():
 
     # Spare cell clusters
     if "spares" in settings:
-        faults += check_spares(settings["spares"], components, nets, sizes)
+        claims = None
+        if args.claims:
+            claims, problems = read_claims(args.claims)
+            faults += problems
+            spares = settings["spares"]
+            claims["pins"] = read_lef_pins(lefs, set(spares["mix"]) | {spares["tie"]})
+        faults += check_spares(settings["spares"], components, nets, sizes, claims)
+    elif args.claims:
+        faults.append(f"claim table {args.claims} given, but the settings have no spare cells")
 
     # Scan chains: every scan flop in one chain, linked QN to SI, ends at ports
     if args.chains:
@@ -305,7 +381,7 @@ def main():
     return report(faults, utilization)
 
 
-def check_spares(spares, components, nets, sizes):
+def check_spares(spares, components, nets, sizes, claims=None):
     """Every cluster holds the mix, fixed, inputs tied, near every logic cell."""
     faults = []
     prefix = spares["prefix"]
@@ -324,6 +400,7 @@ def check_spares(spares, components, nets, sizes):
             if owner.startswith(prefix):
                 pins_of.setdefault(owner, []).append((pin, net))
     boxes = []
+    taken = set()
     for cluster, members in sorted(clusters.items()):
         counts = {}
         for name, comp in members:
@@ -339,6 +416,13 @@ def check_spares(spares, components, nets, sizes):
         for name, comp in members:
             if comp["master"] == spares["tie"]:
                 continue
+            if claims is not None:
+                used, problem = spare_use(name, comp, pins_of.get(name, []), ties, claims)
+                if used:
+                    taken.add(name)
+                if problem:
+                    faults.append(problem)
+                continue
             for pin, net in pins_of.get(name, []):
                 if pin not in ("CLK", "Y", "QN") and net not in ties:
                     faults.append(f"spare cell {name} has {pin} on {net}, not on a tie of its cluster")
@@ -351,14 +435,17 @@ def check_spares(spares, components, nets, sizes):
     # Distance from the centre of each logic cell to the nearest cluster
     physical = ("TAPCELL", "FILLER", "DECAP")
     farthest, far_cell = 0.0, None
+    centres = []
     for name, comp in components.items():
         if (name.startswith(prefix) or comp["x"] is None or comp["master"] not in sizes
                 or comp["master"].startswith(physical) or comp["master"].startswith(("fakeram", "nts_"))):
             continue
         width, height = sizes[comp["master"]]
         x, y = comp["x"] + width / 2, comp["y"] + height / 2
-        nearest = min(math.hypot(max(box[0] - x, 0, x - box[2]), max(box[1] - y, 0, y - box[3]))
-                      for box in boxes)
+        distances = [box_distance(box, x, y) for box in boxes]
+        nearest = min(distances)
+        if claims is not None:
+            centres.append((name, x, y, distances.index(nearest)))
         if nearest > farthest:
             farthest, far_cell = nearest, name
     if farthest > spares["reach"]:
@@ -373,13 +460,186 @@ def check_spares(spares, components, nets, sizes):
     print(f"spares: {len(clusters)} clusters, {count} cells "
           f"({', '.join(f'{kind} {number}' for kind, number in totals.items())}), "
           f"farthest logic cell {farthest:.1f} um from a cluster ({far_cell})")
+
+    if claims is not None:
+        faults += check_claims(claims, components, nets, pins_of, prefix, spares["tie"])
+        free = []
+        for _, members in sorted(clusters.items()):
+            left = {}
+            for name, comp in members:
+                if comp["master"] in spares["mix"] and name not in taken and name not in claims["rows"]:
+                    left[comp["master"]] = left.get(comp["master"], 0) + 1
+            free.append(left)
+        report_free(spares["mix"], free, boxes, centres, len(taken | set(claims["rows"])))
     return faults
 
 
-def check_chains(path, scan, components, nets, pins, spare_prefix=None):
-    def plain(text):
-        return text.replace("\\", "")
+def box_distance(box, x, y):
+    return math.hypot(max(box[0] - x, 0, x - box[2]), max(box[1] - y, 0, y - box[3]))
 
+
+# ----------------------------------------------------------------------------
+# Claimed spare cells
+# ----------------------------------------------------------------------------
+CLAIM_COLUMNS = ["cell", "kind", "cluster", "x_um", "y_um", "function", "inputs", "output",
+                 "drives", "distance_um"]
+
+
+def plain(text):
+    return text.replace("\\", "")
+
+
+def read_claims(path):
+    """Rows of a claim table by cell, and what is wrong with the table."""
+    claims, faults = {"rows": {}}, []
+    try:
+        with open(path) as stream:
+            lines = [line.rstrip("\n") for line in stream
+                     if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        return claims, [f"claim table {path} can't be read: {error.strerror}"]
+    if not lines or lines[0].split("\t") != CLAIM_COLUMNS:
+        return claims, [f"claim table {path} does not start with the columns {' '.join(CLAIM_COLUMNS)}"]
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != len(CLAIM_COLUMNS):
+            faults.append(f"claim table row {number} has {len(fields)} fields, not {len(CLAIM_COLUMNS)}")
+            continue
+        row = dict(zip(CLAIM_COLUMNS, fields))
+        cell = plain(row["cell"])
+        if cell in claims["rows"]:
+            faults.append(f"claim table lists {cell} twice")
+        claims["rows"][cell] = row
+    return claims, faults
+
+
+def pin_nets(text):
+    """PIN=NET,... as {pin: net}, or None if it does not read so."""
+    pairs = {}
+    for item in filter(None, text.split(",")):
+        pin, equals, net = item.strip().partition("=")
+        if not equals or not pin or not net:
+            return None
+        pairs[pin] = plain(net)
+    return pairs
+
+
+def spare_use(name, comp, connections, ties, claims):
+    """Whether an ECO has taken a spare cell, and the fault of an unlisted one."""
+    directions = claims["pins"].get(comp["master"], {})
+    outputs = {pin for pin, direction in directions.items() if direction == "OUTPUT"} or {"Y", "QN"}
+    used = any(pin in outputs or (pin != "CLK" and net not in ties) for pin, net in connections)
+    if name in claims["rows"]:
+        return used, None
+    if used:
+        return used, f"spare cell {name} is claimed but not in the claim table"
+    connected = {pin for pin, _ in connections}
+    floating = sorted(pin for pin, direction in directions.items()
+                      if direction == "INPUT" and pin != "CLK" and pin not in connected)
+    if floating:
+        return used, f"spare cell {name} has {floating[0]} on no net"
+    return used, None
+
+
+def check_claims(claims, components, nets, pins_of, prefix, tie):
+    """Every listed cell stands where the table says and is wired as it says."""
+    faults = []
+    plain_components = {plain(name): name for name in components}
+    for cell, row in sorted(claims["rows"].items()):
+        name = plain_components.get(cell)
+        if name is None:
+            faults.append(f"claim table lists {cell}, which the layout does not hold")
+            continue
+        comp = components[name]
+        if not name.startswith(prefix) or comp["master"] == tie:
+            faults.append(f"claim table lists {cell}, which is not a spare gate or flop")
+            continue
+        master = comp["master"]
+        if row["kind"].lower() not in (master.lower(), master.split("_")[0].lower()):
+            faults.append(f"claimed cell {cell} is a {master}, not a {row['kind']}")
+        cluster = name[len(prefix):].split("_")[0]
+        if not row["cluster"].isdigit() or int(row["cluster"]) != int(cluster):
+            faults.append(f"claimed cell {cell} belongs to cluster {cluster}, not {row['cluster']}")
+        if comp["status"] != "FIXED":
+            faults.append(f"claimed cell {cell} is {comp['status']}, not FIXED")
+        try:
+            listed = (float(row["x_um"]), float(row["y_um"]))
+        except ValueError:
+            listed = None
+        if listed is None or math.hypot(comp["x"] - listed[0], comp["y"] - listed[1]) > 5e-4:
+            faults.append(f"claimed cell {cell} stands at {comp['x']:.3f} {comp['y']:.3f} um, "
+                          f"not at {row['x_um']} {row['y_um']}")
+        if not row["function"].strip():
+            faults.append(f"claimed cell {cell} has no function in the claim table")
+        try:
+            if float(row["distance_um"]) < 0:
+                raise ValueError
+        except ValueError:
+            faults.append(f"claimed cell {cell} has distance {row['distance_um']!r}, not a length in um")
+
+        # Inputs, output and loads against the nets of the layout
+        directions = claims["pins"].get(master, {})
+        outputs = {pin for pin, direction in directions.items() if direction == "OUTPUT"} or {"Y", "QN"}
+        actual = {pin: plain(net) for pin, net in pins_of.get(name, [])}
+        inputs = pin_nets(row["inputs"])
+        output = pin_nets(row["output"])
+        if inputs is None or output is None or len(output) != 1:
+            faults.append(f"claimed cell {cell} has inputs or output that do not read PIN=NET")
+            continue
+        wanted = dict(inputs)
+        wanted.setdefault("CLK", actual.get("CLK"))
+        for pin in sorted(set(directions) - outputs | set(wanted)):
+            if actual.get(pin) != wanted.get(pin):
+                faults.append(f"claimed cell {cell} has {pin} on {actual.get(pin) or 'no net'}, "
+                              f"not on {wanted.get(pin) or 'no net'} as listed")
+                break
+        (pin, net), = output.items()
+        if pin not in outputs or actual.get(pin) != net:
+            found = ", ".join(f"{out} on {actual[out]}" for out in sorted(outputs) if out in actual)
+            faults.append(f"claimed cell {cell} has {found or 'its output on no net'}, "
+                          f"not {pin} on {net} as listed")
+            continue
+        members = next((members for candidate, members in nets.items() if plain(candidate) == net), [])
+        loads = {f"{plain(owner)}/{load}" for owner, load in members
+                 if not re.fullmatch(r"[-\d*]+", owner) and (owner, load) != (name, pin)}
+        drives = {plain(item.strip()) for item in row["drives"].split(",") if item.strip() not in ("", "-")}
+        if loads - drives:
+            faults.append(f"claimed cell {cell} drives {sorted(loads - drives)[0]} on {net}, "
+                          f"which the claim table does not list")
+        elif drives - loads:
+            faults.append(f"claimed cell {cell} does not drive {sorted(drives - loads)[0]}, "
+                          f"which the claim table lists")
+    return faults
+
+
+def report_free(mix, free, boxes, centres, claimed):
+    """Free spare cells by kind and how far a logic cell lies from one."""
+    print(f"spares: {claimed} cells claimed, free cells left and the farthest logic cell "
+          f"from a cluster that still holds one")
+    print(f"  {'kind':<22}{'free':>5}  farthest")
+    holding = {master.split("_")[0]: [index for index, left in enumerate(free) if left.get(master)]
+               for master in mix}
+    holding["all kinds (clusters)"] = [index for index, left in enumerate(free)
+                                       if all(left.get(master) for master in mix)]
+    for label, clusters in holding.items():
+        master = next((master for master in mix if master.split("_")[0] == label), None)
+        count = sum(left.get(master, 0) for left in free) if master else len(clusters)
+        if not clusters:
+            print(f"  {label:<22}{count:5d}  none left")
+            continue
+        members = set(clusters)
+        farthest, far_cell = 0.0, None
+        for name, x, y, nearest in centres:
+            if nearest in members:
+                distance = box_distance(boxes[nearest], x, y)
+            else:
+                distance = min(box_distance(boxes[index], x, y) for index in clusters)
+            if distance > farthest:
+                farthest, far_cell = distance, name
+        print(f"  {label:<22}{count:5d}  {farthest:5.1f} um ({far_cell})")
+
+
+def check_chains(path, scan, components, nets, pins, spare_prefix=None):
     faults = []
     with open(path) as stream:
         rows = [line.rstrip("\n").split("\t") for line in stream][1:]

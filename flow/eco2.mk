@@ -41,14 +41,14 @@ eco2-rtl: $(ECO2_RTL)/patch.stamp
 ECO2_CLAIMS := eco/nts_eco2_claims.tsv
 
 .PHONY: flow-eco2-checks
-flow-eco2-checks: $(ECO2_DIR)/final.stamp $(ECO2_CLAIMS) $(ECO_DIR)/settings.toml flow/check_floorplan.py
-	$(PYTHON) flow/check_floorplan.py --settings $(ECO_DIR)/settings.toml \
+flow-eco2-checks: $(ECO2_DIR)/final.stamp $(ECO2_CLAIMS) $(ECO2_DIR)/settings.toml flow/check_floorplan.py
+	$(PYTHON) flow/check_floorplan.py --settings $(ECO2_DIR)/settings.toml \
 	    --def $(ECO2_DIR)/final.def --chains $(BLOCK_DIR)/scan_chains.tsv --claims $(ECO2_CLAIMS) \
 	    $(foreach lef,$(BLOCK_LEFS_nts_eco),--lef $(lef))
 
 # The claimed cells with their functions and changed nets, in the fill port
 # area and the dispatch area, side by side at one scale
-ECO2_FILL_AREA     ?= 255 115 300 145
+ECO2_FILL_AREA     ?= 255 115 315 145
 ECO2_DISPATCH_AREA ?= 15 110 90 135
 
 .PHONY: flow-eco2-pictures
@@ -174,3 +174,13 @@ flow-eco2-changes-selftest: $(ECO2_DIR)/final.stamp
 	else \
 	    tail -5 $(ECO2_DIR)/selftest/changes.log; echo "flow: the change check failed for another reason"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# After the lane's run, whose report ECO 2's run reads as the blocks' do. The
+# reference netlist is the fresh synthesis of the patched RTL.
+.PHONY: signoff-eco2
+signoff-eco2: signoff-lane flow-eco2 eco2-rtl eco2-synth
+	$(PYTHON) flow/bump_sources.py $(ECO2_DIR)/final.def --check signoff/nts_eco2.toml
+	signoff run signoff/nts_eco2.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/nts_eco2

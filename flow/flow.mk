@@ -186,18 +186,30 @@ flow-block-checks: $(BLOCK_DIR)/detail_place.stamp flow/checks.tcl flow/check_fl
 
 # The floorplan check must fail on a floorplan that breaks its rules: an
 # interior macro column, and a loose spare cell with a logic cell far from
-# every cluster.
-# $(call floorplan_selftest,NAME,DEF,TEXT)
+# every cluster. A layout with claimed spare gates must fail without a claim
+# table and with one that leaves a claimed gate out, and pass with the full
+# table.
+# $(call floorplan_selftest,NAME,DEF,TEXT[,OPTIONS])
 define floorplan_selftest
 @if $(PYTHON) flow/check_floorplan.py --settings flow/settings/nts_lane.toml \
-        --def $2 > $(FLOW_BUILD)/check_selftest_$1.log 2>&1; then \
-    echo "flow: the floorplan check passed $2"; exit 1; \
+        --def $2 $4 > $(FLOW_BUILD)/check_selftest_$1.log 2>&1; then \
+    echo "flow: the floorplan check passed $(strip $2 $4)"; exit 1; \
 else \
     grep -q "$3" $(FLOW_BUILD)/check_selftest_$1.log \
-        || { echo "flow: the floorplan check failed on $2 without '$3'"; exit 1; }; \
-    grep "FAIL" $(FLOW_BUILD)/check_selftest_$1.log; echo "flow: the floorplan check failed as it must on $2"; \
+        || { echo "flow: the floorplan check failed on $(strip $2 $4) without '$3'"; exit 1; }; \
+    grep "FAIL" $(FLOW_BUILD)/check_selftest_$1.log; echo "flow: the floorplan check failed as it must on $(strip $2 $4)"; \
 fi
 endef
+
+# $(call floorplan_selftest_pass,NAME,DEF,OPTIONS)
+define floorplan_selftest_pass
+@$(PYTHON) flow/check_floorplan.py --settings flow/settings/nts_lane.toml \
+        --def $2 $3 > $(FLOW_BUILD)/check_selftest_$1.log 2>&1 \
+    || { grep "FAIL" $(FLOW_BUILD)/check_selftest_$1.log; echo "flow: the floorplan check failed on $2 $3"; exit 1; }
+@tail -1 $(FLOW_BUILD)/check_selftest_$1.log; echo "flow: the floorplan check passed $2 $3, as it must"
+endef
+
+SPARE_CLAIMED := tests/cases/floorplan_spare_claimed.def
 
 .PHONY: flow-check-selftest
 flow-check-selftest:
@@ -205,6 +217,10 @@ flow-check-selftest:
 	$(call floorplan_selftest,column,tests/cases/floorplan_interior_column.def,block every east-west route)
 	$(call floorplan_selftest,spares,tests/cases/floorplan_spare_far.def,from the nearest spare cluster)
 	$(call floorplan_selftest,spares_loose,tests/cases/floorplan_spare_far.def,is PLACED)
+	$(call floorplan_selftest,spares_tied,$(SPARE_CLAIMED),not on a tie of its cluster)
+	$(call floorplan_selftest,spares_unlisted,$(SPARE_CLAIMED),is claimed but not in the claim table,\
+	    --claims tests/cases/floorplan_spare_unlisted.tsv)
+	$(call floorplan_selftest_pass,spares_listed,$(SPARE_CLAIMED),--claims tests/cases/floorplan_spare_claims.tsv)
 
 # ----------------------------------------------------------------------------
 # Views of the routed lane for the block
@@ -267,22 +283,23 @@ flow-block: $(BLOCK_DIR)/final.stamp
 flow-ci: flow-check-selftest flow-lane-checks lane-equivalence flow-block-checks
 
 # ----------------------------------------------------------------------------
-# Sign-off of both levels
+# Sign-off of every level and revision
 # ----------------------------------------------------------------------------
-# Outside CI: every level of both revisions from synthesis to GDS, then the
-# sign-off command at the release bars on the lane, the block and the ECO
-# block, and the project's own checks on each revision. The blocks' runs read
-# the lane's report, so the lane runs first, and the two blocks can run side
-# by side (make -j2 signoff). The feed points in each block's configuration
+# Outside CI: every level of all three revisions from synthesis to GDS, then
+# the sign-off command at the release bars on the lane and the three blocks,
+# the proofs of the ECOs, and the project's own checks on each revision. The
+# blocks' runs read the lane's report, so the lane runs first, and two blocks
+# can run side by side (make -j2 signoff). The feed points in each block's configuration
 # must match the block's grid as built. SIGNOFF_FLAGS= gives a plain whole
 # run, and --record one that renews runs/signoff.csv.
 SIGNOFF_RUNS  ?= build/signoff-runs
 SIGNOFF_FLAGS ?= --release
 
 .PHONY: signoff signoff-lane signoff-block
-signoff: signoff-lane signoff-block signoff-eco eco-equivalence
+signoff: signoff-lane signoff-block signoff-eco signoff-eco2 eco-equivalence eco2-proofs eco2-proofs-selftest
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory checks-eco
+	$(MAKE) --no-print-directory checks-eco2
 
 signoff-lane: flow-lane
 	@mkdir -p $(SIGNOFF_RUNS)
