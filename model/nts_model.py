@@ -5,7 +5,8 @@
 """Bit-exact reference model of the Ashburton-NTS block.
 
 The model follows the interface definition (Ashburton-NTS interface
-definition, sections 3 to 6). Memory images are plain lists of integers:
+definition, sections 3 to 7 and 12). Memory images are plain lists of
+integers:
 
 * ``latent``: four lists of 256 words of 32 bits, one per latent bank.
 * ``weights``: one list of 256 words of 128 bits.
@@ -16,6 +17,13 @@ beats as the fill port does, and :func:`expected_stream` gives the results of
 a query stream in order. :func:`query_timing` gives the edge at which the
 result of a query in an idle lane is offered, with fill beats around it
 (Ashburton-NTS specification, section 5.1).
+
+Where the revisions differ, a ``revision`` argument of "base", "eco" or
+"eco2" selects the behaviour. :func:`fill_error` gives the beats that set
+``ERROR.FILL_TARGET``, :func:`error_flags` the flags after events and clears
+edge by edge, :func:`dispatch_enable` the ``ENABLE`` that the dispatcher sees
+after writes to ``CONTROL``, and :func:`stall_count` the ``STALL_COUNT``
+increase over a run of clk cycles.
 
 Running the file as a script runs its self-test (FP16 conversion against
 numpy's float16, and the MAC schedules at N = 16 and N = 8 against the
@@ -50,6 +58,12 @@ INVALID_RESULT_DATA = QUIET_NAN * 0x0001_0001_0001_0001
 FILL_TARGET_WEIGHT = 4
 
 ID_SIGNATURE = 0x4E5453
+
+REVISIONS = ("base", "eco", "eco2")
+
+ERROR_INVALID_QUERY = 0
+ERROR_QUEUE_OVERFLOW = 1
+ERROR_FILL_TARGET = 2
 
 
 # ============================================================================
@@ -641,14 +655,35 @@ def make_fill_user(address, target, lane_mask=0xFF):
     return (address & 0xFF) | (target & 0x7) << 8 | (lane_mask & 0xFF) << 11
 
 
+def check_revision(revision):
+    """Raise ``ValueError`` for a revision name that the block does not have."""
+    if revision not in REVISIONS:
+        raise ValueError(f"unknown revision {revision!r}, expected one of {REVISIONS}")
+
+
+def fill_error(user, revision="base"):
+    """True when an accepted beat sets ``ERROR.FILL_TARGET`` (section 7.3).
+
+    A target of 5 to 7 sets it in every revision. A lane mask of zero sets it
+    in ECO 2 only (section 12). A beat with both faults sets it once.
+    """
+    check_revision(revision)
+    invalid_target = field(user, 8, 3) > FILL_TARGET_WEIGHT
+    empty_mask = field(user, 11, 8) == 0
+    return invalid_target or (revision == "eco2" and empty_mask)
+
+
 class Memories:
     """Latent banks and weight SRAM of every lane, written by fill beats.
 
     ``lanes[i]`` holds ``latent`` (4 x 256 words) and ``weights`` (256
-    words) of lane i. Unwritten words read 0.
+    words) of lane i. Unwritten words read 0. ``revision`` selects which
+    beats set the fill target flag.
     """
 
-    def __init__(self, lanes=8):
+    def __init__(self, lanes=8, revision="base"):
+        check_revision(revision)
+        self.revision = revision
         self.lanes = [{"latent": [[0] * BANK_WORDS for _ in range(LATENT_BANKS)],
                        "weights": [0] * WEIGHT_WORDS} for _ in range(lanes)]
         self.fill_count = 0
@@ -660,8 +695,9 @@ class Memories:
         address = field(user, 0, 8)
         target = field(user, 8, 3)
         mask = field(user, 11, 8)
-        if target > FILL_TARGET_WEIGHT:
+        if fill_error(user, self.revision):
             self.fill_target_error = True
+        if target > FILL_TARGET_WEIGHT:
             return
         for index, lane in enumerate(self.lanes):
             if not mask >> index & 1:
@@ -693,6 +729,87 @@ def fill_beats(latent, weights, lane_mask=0xFF):
         beats.append((make_fill_user(address, FILL_TARGET_WEIGHT, lane_mask),
                       weights[address]))
     return beats
+
+
+# ============================================================================
+# Error flags and STALL_COUNT
+# ============================================================================
+
+# Edges are clk edges, numbered so that edge c starts clk cycle c. The
+# axi_clk edges coincide with every second clk edge.
+
+def clearing_edge(handshake_edge):
+    """clk edge at which a write of 1 to ``ERROR`` clears its flags.
+
+    It is the edge 1 ns after the axi_clk edge that completes the write
+    handshake (section 7.3).
+    """
+    return handshake_edge + 1
+
+
+def error_flags(sets, clears, flags=0):
+    """``ERROR`` after flag events and clears, edge by edge.
+
+    ``sets`` maps an edge to the flags that events set at it (edge E + 1 of
+    each event) and ``clears`` an edge to the flags that a write of 1 clears
+    at it. At one edge an event wins over a clear.
+    """
+    for edge in sorted(set(sets) | set(clears)):
+        flags = (flags & ~clears.get(edge, 0)) | sets.get(edge, 0)
+    return flags
+
+
+def fill_error_sets(beats, revision="base"):
+    """Flag events of accepted fill beats, for :func:`error_flags`.
+
+    ``beats`` is a list of (E, user), E being the edge that samples the beat.
+    """
+    sets = {}
+    for edge, user in beats:
+        if fill_error(user, revision):
+            sets[edge + 1] = sets.get(edge + 1, 0) | 1 << ERROR_FILL_TARGET
+    return sets
+
+
+def dispatch_enable(cycles, writes, enable=1):
+    """``CONTROL.ENABLE`` as the dispatcher sees it in cycles 0 to ``cycles - 1``.
+
+    ``writes`` is a list of (H, value), H being the clk edge that coincides
+    with the axi_clk edge completing a write to ``CONTROL``. The dispatcher
+    sees the value from cycle H + 1 on (section 12).
+    """
+    values = dict(writes)
+    seen = []
+    for cycle in range(cycles):
+        if cycle - 1 in values:
+            enable = values[cycle - 1] & 1
+        seen.append(enable)
+    return seen
+
+
+def stall_count(holds, leaves, enable, revision="base"):
+    """``STALL_COUNT`` increase over a run of clk cycles (section 7.2).
+
+    ``holds``, ``leaves`` and ``enable`` give, for each cycle, whether the
+    queue holds a query, whether one leaves it, and the ``ENABLE`` that the
+    dispatcher sees. ECO 2 leaves out the cycles with ``ENABLE`` at 0.
+    """
+    check_revision(revision)
+    count = 0
+    for held, left, enabled in zip(holds, leaves, enable, strict=True):
+        if held and not left and (enabled or revision != "eco2"):
+            count += 1
+    return count
+
+
+def held_queue_stalls(first, last, writes, revision="base", enable=1):
+    """Stall cycles from cycle ``first`` to ``last - 1`` of a queue that holds
+    queries that cannot leave, whatever ``ENABLE`` is, with ``CONTROL``
+    written as :func:`dispatch_enable` takes it.
+    """
+    seen = dispatch_enable(last, writes, enable)[first:]
+    cycles = last - first
+    return stall_count([True] * cycles, [False] * cycles, seen, revision)
 
 
 # ============================================================================

@@ -145,6 +145,88 @@ def test_fill_masks_and_targets():
     assert memories.fill_count == 4
 
 
+# Revisions
+@pytest.mark.parametrize("revision", model.REVISIONS)
+def test_zero_mask_by_revision(revision):
+    memories = model.Memories(revision=revision)
+    for target in range(5):
+        memories.fill(model.make_fill_user(3, target, 0x00), (1 << 128) - 1)
+    assert all(word == 0 for lane in memories.lanes for bank in lane["latent"]
+               for word in bank)
+    assert all(word == 0 for lane in memories.lanes for word in lane["weights"])
+    assert memories.fill_count == 5
+    assert memories.fill_target_error == (revision == "eco2")
+
+
+@pytest.mark.parametrize("revision", model.REVISIONS)
+def test_fill_error_cases(revision):
+    eco2 = revision == "eco2"
+    for target in range(8):
+        for mask in (0x00, 0x01, 0x80, 0xFF):
+            user = model.make_fill_user(0x5A, target, mask)
+            expected = target > 4 or (eco2 and mask == 0)
+            assert model.fill_error(user, revision) == expected
+
+
+def test_unknown_revision():
+    with pytest.raises(ValueError):
+        model.Memories(revision="eco3")
+    with pytest.raises(ValueError):
+        model.fill_error(0, "eco3")
+
+
+@pytest.mark.parametrize("revision", model.REVISIONS)
+@pytest.mark.parametrize("offset", [-1, 0, 1])
+def test_clear_against_fill_event(revision, offset):
+    # A clear written at handshake edge H clears at H + 1. The beat is
+    # sampled at E so that it sets the flag at H + 1 + offset.
+    handshake = 100
+    clearing = model.clearing_edge(handshake)
+    sample = clearing + offset - 1
+    clears = {clearing: 1 << model.ERROR_FILL_TARGET}
+    empty_mask = model.make_fill_user(9, 2, 0x00)
+    both = model.make_fill_user(9, 6, 0x00)
+    bad_target = model.make_fill_user(9, 7, 0xFF)
+
+    flags = model.error_flags(model.fill_error_sets([(sample, empty_mask)], revision), clears)
+    assert flags == (4 if revision == "eco2" and offset >= 0 else 0)
+    for user in (both, bad_target):
+        flags = model.error_flags(model.fill_error_sets([(sample, user)], revision), clears)
+        assert flags == (4 if offset >= 0 else 0)
+
+    # a later clear removes the flag
+    later = {clearing + 10: 1 << model.ERROR_FILL_TARGET}
+    sets = model.fill_error_sets([(sample, both)], revision)
+    assert model.error_flags(sets, {**clears, **later}) == 0
+
+
+def test_both_faults_set_once():
+    sets = model.fill_error_sets([(10, model.make_fill_user(0, 5, 0x00))], "eco2")
+    assert sets == {11: 4}
+
+
+def test_dispatch_enable_edges():
+    seen = model.dispatch_enable(12, [(4, 0), (8, 1)])
+    assert seen == [1, 1, 1, 1, 1, 0, 0, 0, 0, 1, 1, 1]
+
+
+@pytest.mark.parametrize("revision", model.REVISIONS)
+def test_stall_count_by_revision(revision):
+    writes = [(40, 0), (77, 1), (120, 0), (122, 1)]
+    held = model.held_queue_stalls(10, 200, writes, revision)
+    disabled = (77 - 40) + (122 - 120)
+    assert held == 190 - (disabled if revision == "eco2" else 0)
+
+    # dispatch stopped with the queue held: one count per cycle outside ECO 2
+    holds = [True] * 50
+    leaves = [False] * 50
+    assert model.stall_count(holds, leaves, [0] * 50, revision) == (0 if revision == "eco2" else 50)
+
+    # a query that leaves is never a stall
+    leaves = [cycle % 2 == 0 for cycle in range(50)]
+    assert model.stall_count(holds, leaves, [1] * 50, revision) == 25
+
+
 # Issue timing under fill bursts
 def test_holds_by_columns():
     assert model.issue_holds(16) == {0: {0, 1, 2}, 8: {3}, 24: {3}, 16: {4}}

@@ -26,6 +26,19 @@ module nts_tb;
   localparam int QUEUE_OVERFLOW = 1;
   localparam int FILL_TARGET    = 2;
 
+  // Fill events of the FILL_TARGET flag
+  localparam int FILL_BAD_TARGET = 0;
+  localparam int FILL_EMPTY_MASK = 1;
+  localparam int FILL_BOTH       = 2;
+
+  // Revision ECO 2 flags a beat with an empty lane mask and counts no stall
+  // cycle with dispatch disabled
+`ifdef NTS_ECO2
+  localparam bit ECO2 = 1'b1;
+`else
+  localparam bit ECO2 = 1'b0;
+`endif
+
   localparam logic [63:0] NAN_DATA = 64'h7E00_7E00_7E00_7E00;
 
   localparam int POOL_DEPTH = 48;
@@ -287,6 +300,8 @@ module nts_tb;
   int     next_tag = 0;
   longint last_sample_cycle = 0;
   longint last_credit_cycle = 0;
+  bit     record_credits = 1'b0;
+  longint credit_cycles[$];
   bit     first_credit_seen = 1'b0;
   bit     tready_seen = 1'b0;
 
@@ -312,6 +327,15 @@ module nts_tb;
 
   function automatic bit core_in_reset();
     return reset_begin > reset_end;
+  endfunction
+
+  function automatic bit fill_sets_error(input logic [18:0] user);
+    return user[10:8] > 3'd4 || (ECO2 && user[18:11] == 8'd0);
+  endfunction
+
+  // STALL_COUNT rise per cycle of a held queue with dispatch disabled
+  function automatic int disabled_stall_rate();
+    return ECO2 ? 0 : 1;
   endfunction
 
   // ==========================================================================
@@ -419,6 +443,7 @@ module nts_tb;
       credits++;
       first_credit_seen = 1'b1;
       last_credit_cycle = edge_index;
+      if (record_credits) credit_cycles.push_back(edge_index);
       if (credits > QUEUE_DEPTH) fail("more than 8 credits returned to the sender");
     end
 
@@ -483,7 +508,7 @@ module nts_tb;
           fills_in++;
           fill_cycles.push_back(edge_index + 1);
           fill_mark = beat.mark;
-          if (beat.user[10:8] > 3'd4) error_expected[FILL_TARGET] = 1'b1;
+          if (fill_sets_error(beat.user)) error_expected[FILL_TARGET] = 1'b1;
         end else if (beat.at_cycle > 0) begin
           fail("fill_tready was low at the edge of a scheduled beat");
         end
@@ -1200,14 +1225,18 @@ module nts_tb;
 
   // Writes 1 to one ERROR flag, while that flag's event is placed so that it
   // sets the flag one edge before, at, or one edge after the clearing edge.
-  // The clearing edge follows the handshake edge by one clk cycle.
-  task automatic clear_against_event(input int flag, input int offset);
+  // The clearing edge follows the handshake edge by one clk cycle. A fill
+  // event is a bad target, an empty lane mask or both.
+  task automatic clear_against_event(input int flag, input int offset,
+                                     input int fill_event = FILL_BAD_TARGET,
+                                     input bit check_later_clear = 1'b0);
     longint handshake;
     longint event_edge;
     send_t  item;
     beat_t  beat;
     logic [31:0] data;
     bit     expect_set;
+    string  what;
 
     next_axi_cycle();
     s_axi_awvalid = 1'b1;
@@ -1233,7 +1262,11 @@ module nts_tb;
         send_queue.push_back(item);
       end
       default: begin
-        beat = make_beat(5 + random_below(3), random_below(256), random_wide(), 8'hFF);
+        case (fill_event)
+          FILL_EMPTY_MASK: beat = make_beat(random_below(5), random_below(256), random_wide(), 8'h00);
+          FILL_BOTH: beat = make_beat(5 + random_below(3), random_below(256), random_wide(), 8'h00);
+          default: beat = make_beat(5 + random_below(3), random_below(256), random_wide(), 8'hFF);
+        endcase
         beat.at_cycle = event_edge;
         fill_queue.push_back(beat);
       end
@@ -1245,13 +1278,23 @@ module nts_tb;
     wait_cycles(6);
 
     expect_set = offset >= 0;
+    what = "";
+    if (flag == FILL_TARGET && fill_event == FILL_EMPTY_MASK) begin
+      expect_set = expect_set && ECO2;
+      what = ", empty lane mask";
+    end
+    if (flag == FILL_TARGET && fill_event == FILL_BOTH) what = ", bad target and empty lane mask";
     axi_read(ADDRESS_ERROR, data);
     if (data[flag] !== expect_set) begin
-      fail($sformatf("ERROR bit %0d reads %0d after a clear with its event %0d cycles from the clearing edge",
-                     flag, data[flag], offset));
+      fail($sformatf("ERROR bit %0d reads %0d after a clear with its event %0d cycles from the clearing edge%s",
+                     flag, data[flag], offset, what));
     end
     if (expect_set) clear_errors(3'(1 << flag));
     else error_expected[flag] = 1'b0;
+    if (check_later_clear) begin
+      expect_register(ADDRESS_ERROR, {29'd0, error_expected},
+                      $sformatf("clear after an event %0d cycles from the first clearing edge", offset));
+    end
     if (flag != QUEUE_OVERFLOW) wait_idle();
   endtask
 
@@ -1333,6 +1376,29 @@ module nts_tb;
     axi_write_read_same(ADDRESS_ERROR, 32'h0000_0007, 32'd1, data);
     error_expected = 3'b000;
     expect_register(ADDRESS_ERROR, 32'd0, "after a clear with a read in the same cycle");
+
+    // empty lane masks on every valid target write nothing and count; only
+    // ECO 2 flags them
+    count_before = fills_in;
+    for (int i = 0; i < 40; i++) begin
+      fill_queue.push_back(make_beat(i % 5, (i % 5 == 4) ? random_below(240) : random_below(255),
+                                     random_wide(), 8'h00));
+    end
+    for (int i = 0; i < 48; i++) send_random_query(3, 6);
+    wait_idle();
+    expect_register(ADDRESS_FILL_COUNT, 32'(count_before + 40), "after empty lane masks");
+    expect_register(ADDRESS_ERROR, ECO2 ? 32'd4 : 32'd0, "after empty lane masks");
+    clear_errors(3'b100);
+    expect_register(ADDRESS_ERROR, 32'd0, "after clearing FILL_TARGET");
+
+    // an empty mask, or an empty mask with a bad target, against a clear
+    for (int offset = -1; offset <= 1; offset++) begin
+      clear_against_event(FILL_TARGET, offset, FILL_EMPTY_MASK, 1'b1);
+    end
+    for (int offset = -1; offset <= 1; offset++) begin
+      clear_against_event(FILL_TARGET, offset, FILL_BOTH, 1'b1);
+    end
+    expect_register(ADDRESS_FILL_COUNT, 32'(count_before + 46), "after clears against fill events");
     end_run();
   endtask
 
@@ -1448,9 +1514,33 @@ module nts_tb;
   // Run: enable
   // ==========================================================================
 
+  // Waits until the result port, the collector and the queue are full and
+  // the sender has no credit left
+  task automatic wait_buffers_full();
+    int quiet_cycles;
+    quiet_cycles = 0;
+    while (quiet_cycles < 200) begin
+      next_cycle();
+      quiet_cycles = (credits == 0 && cycle - last_sample_cycle > 2) ? quiet_cycles + 1 : 0;
+      if (cycle > RUN_LIMIT_CYCLES / 2) fail("credits did not stop");
+    end
+    expect_register(ADDRESS_STATUS, {23'd0, 5'(COLLECTOR_DEPTH), 4'(QUEUE_DEPTH)},
+                    "every buffer full");
+  endtask
+
   task automatic run_enable();
     longint held_results;
     logic [31:0] data;
+    logic [31:0] first_count;
+    logic [31:0] second_count;
+    longint first_edge;
+    longint second_edge;
+    longint off_edge;
+    longint on_edge;
+    longint disabled_cycles;
+    longint expected_count;
+    longint fills_before;
+    longint first_sample;
 
     start_run(1'b1);
     ready_mode = 1;
@@ -1469,11 +1559,20 @@ module nts_tb;
                      queries_in));
     end
     expect_register(ADDRESS_STATUS, 32'd8, "queue held with ENABLE clear");
-    stall_count_rate(1, "queue held with ENABLE clear");
+    stall_count_rate(disabled_stall_rate(), "queue held with ENABLE clear");
 
-    // resumed
-    axi_write(ADDRESS_CONTROL, 32'd1);
+    // resumed: the dispatcher sees ENABLE from the cycle after the
+    // handshake edge, so no credit comes back before the edge after that
+    credit_cycles.delete();
+    record_credits = 1'b1;
+    axi_write_full(ADDRESS_CONTROL, 32'd1, 4'hF, OKAY, on_edge);
     wait_results(held_results + 40);
+    record_credits = 1'b0;
+    if (credit_cycles.size() == 0) fail("no credit after setting ENABLE");
+    else if (credit_cycles[0] < on_edge + 2 || credit_cycles[0] > on_edge + 4) begin
+      fail($sformatf("first credit %0d cycles after the handshake edge that set ENABLE",
+                     credit_cycles[0] - on_edge));
+    end
 
     // cleared and set again at once, then cleared through a byte strobe
     axi_write(ADDRESS_CONTROL, 32'd0);
@@ -1485,6 +1584,73 @@ module nts_tb;
     if (data !== 32'd0) fail($sformatf("CONTROL reads %08h after writing FFFFFFFE", data));
     axi_write(ADDRESS_CONTROL, 32'hFFFF_FFFF);
     expect_register(ADDRESS_CONTROL, 32'd1, "CONTROL after writing FFFFFFFF");
+
+    // STALL_COUNT while ENABLE toggles, with every buffer full so that no
+    // query can leave, and fills to unused words going on. ECO 2 leaves out
+    // the cycles from H + 1 of a write of 0 to H of the next write of 1. The
+    // first round sets ENABLE again at once.
+    wait_idle();
+    ready_mode = 0;
+    for (int i = 0; i < 64; i++) send_random_query(3, 6);
+    wait_buffers_full();
+    stall_count_rate(1, "every buffer full with ENABLE set");
+    fills_before = fills_in;
+    for (int i = 0; i < 400; i++) begin
+      if (i % 5 == 4) fill_queue.push_back(make_beat(4, 240 + random_below(16), random_wide(), 8'hFF));
+      else fill_queue.push_back(make_beat(i % 5, 255, random_wide(), 8'(next_random()) | 8'h01));
+    end
+    disabled_cycles = 0;
+    axi_read_full(ADDRESS_STALL_COUNT, OKAY, first_count, first_edge);
+    for (int round = 0; round < 3; round++) begin
+      axi_write_full(ADDRESS_CONTROL, 32'd0, 4'hF, OKAY, off_edge);
+      case (round)
+        0: ;
+        1: stall_count_rate(disabled_stall_rate(), "every buffer full with ENABLE clear");
+        default: wait_cycles(13 * random_below(5));
+      endcase
+      axi_write_full(ADDRESS_CONTROL, 32'd1, 4'hF, OKAY, on_edge);
+      disabled_cycles += on_edge - off_edge;
+      wait_cycles(random_below(30));
+    end
+    wait_cycles(8);
+    axi_read_full(ADDRESS_STALL_COUNT, OKAY, second_count, second_edge);
+    if (fill_queue.size() == 0 || fills_in == fills_before) begin
+      fail("bench error: the fills did not cover the STALL_COUNT window");
+    end
+    expected_count = (second_edge - first_edge) - (ECO2 ? disabled_cycles : 0);
+    if (second_count - first_count != 32'(expected_count)) begin
+      fail($sformatf("STALL_COUNT rose by %0d over %0d cycles with ENABLE clear for %0d of them, expected %0d",
+                     second_count - first_count, second_edge - first_edge, disabled_cycles,
+                     expected_count));
+    end
+    expect_register(ADDRESS_STATUS, {23'd0, 5'(COLLECTOR_DEPTH), 4'(QUEUE_DEPTH)},
+                    "every buffer full after ENABLE toggled");
+    ready_mode = 1;
+    wait_idle();
+
+    // Queries held only by ENABLE clear, then released into free lanes:
+    // the queue holds them up to cycle H of the write of 1 and one leaves in
+    // each cycle after it, so ECO 2 counts no stall at all. The other
+    // revisions count from the cycle after the first query is sampled, or
+    // from that cycle itself if its bypass counts as holding it.
+    axi_read_full(ADDRESS_STALL_COUNT, OKAY, first_count, first_edge);
+    axi_write_full(ADDRESS_CONTROL, 32'd0, 4'hF, OKAY, off_edge);
+    wait_cycles(4);
+    send_random_query(3, 6);
+    while (send_queue.size() != 0) next_cycle();
+    first_sample = last_sample_cycle;
+    for (int i = 1; i < QUEUE_DEPTH; i++) send_random_query(3, 6);
+    while (send_queue.size() != 0) next_cycle();
+    wait_cycles(random_below(20));
+    axi_write_full(ADDRESS_CONTROL, 32'd1, 4'hF, OKAY, on_edge);
+    wait_idle();
+    axi_read_full(ADDRESS_STALL_COUNT, OKAY, second_count, second_edge);
+    expected_count = ECO2 ? 0 : on_edge - first_sample;
+    if (second_count - first_count < 32'(expected_count)
+        || second_count - first_count > 32'(expected_count + (ECO2 ? 0 : 1))) begin
+      fail($sformatf("STALL_COUNT rose by %0d for 8 queries held from edge %0d until ENABLE was set at edge %0d",
+                     second_count - first_count, first_sample, on_edge));
+    end
     end_run();
   endtask
 
@@ -1820,7 +1986,7 @@ module nts_tb;
     wait_cycles(12);
     expect_register(ADDRESS_STATUS, 32'd3, "3 queries held");
     expect_register(ADDRESS_QUERY_COUNT, 32'(queries_in), "3 queries held");
-    stall_count_rate(1, "3 queries held");
+    stall_count_rate(disabled_stall_rate(), "3 queries held");
     for (int i = 0; i < 5; i++) send_random_query(3, 6);
     wait_cycles(12);
     expect_register(ADDRESS_STATUS, 32'd8, "8 queries held");
