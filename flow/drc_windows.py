@@ -152,7 +152,7 @@ def drawn_windows(run, die, xs, ys, jobs):
                 continue
             markers += 1
             box = [float(value) for value in words[1:]]
-            if not any(square in squares for square in crossed(box, xs, ys, 0.0)):
+            if not any(square in squares for square in crossed(box, xs, ys, CUT_MARGIN + SNAP)):
                 sys.exit(f"drc_windows: marker {line.strip()} of {run} lies in no window placed here")
     print(f"drc_windows: {os.path.normpath(run)}: all {markers} markers lie in the windows placed")
     return squares, blank

@@ -184,3 +184,51 @@ flow-eco2-changes-selftest: $(ECO2_DIR)/final.stamp
 signoff-eco2: signoff-lane flow-eco2 eco2-rtl eco2-synth
 	$(PYTHON) flow/bump_sources.py $(ECO2_DIR)/final.def --check signoff/nts_eco2.toml
 	signoff run signoff/nts_eco2.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/nts_eco2
+
+# ----------------------------------------------------------------------------
+# DRC of unsampled windows
+# ----------------------------------------------------------------------------
+# The sign-off DRC draws a share of its windows. Each window that ECO 2's
+# changed nets cross and that the run left out is cut from the ECO revision's
+# GDS and from ECO 2's, and the deck runs on both. Only markers that ECO 2
+# adds fail, because stock cells break several rules in every window. Give
+# ECO2_DRC_WINDOWS (for example "26,13 27,13") to check those windows instead.
+ECO2_DRC_RUN     ?= $(SIGNOFF_RUNS)/nts_eco2
+ECO2_DRC_DIR     := $(ECO2_DIR)/drc_windows
+ECO2_DRC_DECK    := $(ASAP7)/drc/asap7.lydrc
+ECO2_DRC_GRID    ?= 58x25
+ECO2_DRC_JOBS    ?= 2
+ECO2_DRC_WINDOWS ?=
+
+eco2_drc_check = $(PYTHON) flow/drc_window_check.py --start $(ECO_DIR)/final.gds --changed $(ECO2_DIR)/final.gds \
+    --grid $(ECO2_DRC_GRID) --deck $(ECO2_DRC_DECK) --jobs $(ECO2_DRC_JOBS) --threads $(THREADS)
+
+.PHONY: eco2-drc-windows eco2-drc-windows-selftest
+eco2-drc-windows: $(ECO_DIR)/final.stamp $(ECO2_DIR)/final.stamp flow/drc_windows.py flow/drc_window_check.py
+	@mkdir -p $(ECO2_DRC_DIR)
+ifeq ($(strip $(ECO2_DRC_WINDOWS)),)
+	$(PYTHON) flow/drc_windows.py $(ECO2_DRC_RUN) --def $(ECO2_DIR)/final.def \
+	    --net-list $(ECO2_DIR)/changed_nets.txt --jobs 4 > $(ECO2_DRC_DIR)/windows.txt \
+	    || { cat $(ECO2_DRC_DIR)/windows.txt; exit 1; }
+	grep "^drc_windows: " $(ECO2_DRC_DIR)/windows.txt
+	$(eco2_drc_check) --window-table $(ECO2_DRC_DIR)/windows.txt --output $(ECO2_DRC_DIR)
+else
+	$(eco2_drc_check) $(foreach window,$(ECO2_DRC_WINDOWS),--window $(window)) --output $(ECO2_DRC_DIR)
+endif
+
+# The check must fail on window 6,13 with one M2 square added 10 nm below
+# the changed wire of spare_15_tielo_0_net (M2 at y 131.337 um). The square
+# is 40 nm wide, because the deck drops a spacing marker that touches an
+# edge of 36 nm or shorter.
+ECO2_DRC_PROBE := 20/0 68.845 131.278 68.885 131.318
+
+eco2-drc-windows-selftest: $(ECO_DIR)/final.stamp $(ECO2_DIR)/final.stamp flow/drc_window_check.py
+	@mkdir -p $(ECO2_DRC_DIR)/selftest
+	@if $(eco2_drc_check) --window 6,13 --add-box "$(ECO2_DRC_PROBE)" --output $(ECO2_DRC_DIR)/selftest \
+	        > $(ECO2_DRC_DIR)/selftest/check.log 2>&1; then \
+	    cat $(ECO2_DRC_DIR)/selftest/check.log; echo "eco2: the DRC window check passed an added M2 square"; exit 1; \
+	elif grep -q "^NEW 6,13 M2\.S\." $(ECO2_DRC_DIR)/selftest/check.log; then \
+	    grep "^NEW" $(ECO2_DRC_DIR)/selftest/check.log; echo "eco2: the DRC window check failed as it must"; \
+	else \
+	    tail -5 $(ECO2_DRC_DIR)/selftest/check.log; echo "eco2: the DRC window check failed for another reason"; exit 1; \
+	fi
