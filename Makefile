@@ -27,12 +27,14 @@ CI_BUILD := build/ci
 # Function
 # ----------------------------------------------------------------------------
 # The lock, design.json, every bench run, coverage and the mutants, by the sign-off
-# command. The lane is tested where it stands, by the block's bench.
+# command. The lane is tested where it stands, by the block's bench. The bench
+# also runs on ECO 2's patched RTL at ECO 2's behaviour.
 .PHONY: function
-function:
+function: eco2-rtl
 	@mkdir -p $(CI_BUILD)
 	signoff run signoff/nts.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/nts-function
 	signoff run signoff/nts_lane.toml --only lock,design --out $(CI_BUILD)/nts_lane-function
+	signoff run signoff/nts_eco2.toml --only design,bench,coverage --out $(CI_BUILD)/nts_eco2-function
 
 # ----------------------------------------------------------------------------
 # Early sign-off

@@ -17,6 +17,11 @@ A second review of the fixed plan worked the same way and found cases S1 to
 S4. Their fixes are in the specification and in the Ashburton-NTS interface
 definition.
 
+The plan of revision ECO 2 was read the same way against the RTL and the
+sign-off command's notes. It found the two changes of behaviour right and
+five faults elsewhere, cases E1 to E5, whose fixes are in the plan, the
+specification (section 11.1) and the flow.
+
 Coverage is given by the runs of the top-level testbench (``+test=NAME``) and
 by the flow and its checks.
 
@@ -189,3 +194,42 @@ or the reason for none, and the run that covers it.
      - The clear becomes a single-cycle pulse in the core domain, and set
        takes priority.
      - Run errors, with events in each of the two core cycles
+   * - E1
+     - The sign-off DRC checks a drawn fifth of the windows, so the changed
+       wires of a metal-only ECO may never meet the deck.
+     - Can miss a spacing fault on a changed mask
+     - The windows that the changed nets cross are listed for each run
+       (``flow/drc_windows.py``). Two further draws of the command check
+       more of them, and the flow's deck runs on the rest as an own check
+       that fails on any marker that ECO 2 adds.
+     - ECO 2 run record, section 8, and ``make eco2-drc-windows``
+   * - E2
+     - No checksum of a released final DEF was kept, so a rebuild that
+       drifted would pass as a metal-only change of the release.
+     - Breaks the release's metal-only claim
+     - A manifest holds the sha256 of the three final DEFs of release 1.1,
+       and the ECO 2 stage refuses a start DEF with another checksum.
+     - ECO 2 run record, section 1, and ``make flow-eco2-selftest``
+   * - E3
+     - The bench has no free run of the twelve, so new cases have no home.
+     - Leaves the change untested
+     - The new cases join the errors and enable runs, with the revision
+       chosen by a bench define, and each is seen to fail on the released
+       RTL.
+     - Runs errors and enable, ECO 2 run record, section 6
+   * - E4
+     - The command's mutants are drawn over the whole RTL and seldom land on
+       the patched lines.
+     - Leaves the change's terms untested
+     - ECO 2's sign-off configuration plants three deliberate bugs, each
+       dropping one new term, and the bench must fail on each.
+     - ``faults`` in ECO 2's sign-off run
+   * - E5
+     - A claim table read in CI would fail every landing or stop holding the
+       released spare cells.
+     - Breaks CI or the spare rules
+     - The floorplan check reads the claim table only on ECO 2's final
+       layout, and holds every spare cell tied on the other revisions and in
+       CI. Its self-test fails on a claimed cell missing from the table.
+     - ``make flow-check-selftest``, ``checks-floorplan`` on all three
+       revisions

@@ -6,13 +6,15 @@ Ashburton-NTS integration notes
 =========
 
 Ashburton-NTS is delivered as the block ``nts``, which contains eight placed
-copies of the hardened lane partition ``nts_lane``. Two revisions of the block
-are delivered, because the texture unit's next floorplan moves the result bus.
-The ECO revision is made by a script on the routed base database. The
-partitions, the SRAMs and the clock tree are the same in both revisions, and
-the ECO changes at most 500 top-level cells.
+copies of the hardened lane partition ``nts_lane``. Three revisions of the
+block are delivered. The ECO revision is made by a script on the routed base
+database, because the texture unit's next floorplan moves the result bus. The
+partitions, the SRAMs and the clock tree are the same in both, and the ECO
+changes at most 500 top-level cells. Revision ECO 2 is a metal-only change of
+behaviour on the ECO revision's layout, made with spare cells of the top
+(section 12).
 
-The two revisions are given below.
+The three revisions are given below.
 
 .. list-table:: Revisions
    :header-rows: 1
@@ -26,6 +28,10 @@ The two revisions are given below.
      - 400 ps
      - Base lane
    * - ECO
+     - East edge, at the end of the spine
+     - 500 ps
+     - Base lane, unchanged
+   * - ECO 2
      - East edge, at the end of the spine
      - 500 ps
      - Base lane, unchanged
@@ -116,7 +122,8 @@ The pin places in both tables were read from the abstract LEFs that
 
 Every data and handshake port is registered at its edge, and port delays
 count from the mean clock arrival at the port registers. The budgets outside
-the block are given below for both revisions.
+the block are given below for each revision. ECO 2 keeps the ECO
+revision's budgets.
 
 .. list-table:: Block port budgets
    :header-rows: 1
@@ -202,7 +209,7 @@ figures were measured flat across the hierarchy by ``make checks-clock`` and
      - +0.4 ps
      - +0.4 ps
 
-The ECO keeps the clock tree, so both revisions have the same tree. The
+The ECOs keep the clock tree, so all three revisions have the same tree. The
 spare flops are sinks of the ``clk`` tree and are counted in these figures.
 
 
@@ -324,10 +331,11 @@ levels is registered in standard cells.
 9.1 Files
 ---------
 
-``make views`` builds the views of both levels in both revisions into
-``build/views/REVISION/LEVEL``, where REVISION is ``base`` or ``eco`` and
-LEVEL is ``nts_lane`` or ``nts``. ``make views-base`` and ``make views-eco``
-build one revision. The views are built, not kept in the repository. The
+``make views`` builds the views of both levels in all three revisions into
+``build/views/REVISION/LEVEL``, where REVISION is ``base``, ``eco`` or
+``eco2`` and LEVEL is ``nts_lane`` or ``nts``. ``make views-base``,
+``make views-eco`` and ``make views-eco2`` build one revision. The lane's
+views of the two ECO revisions are copies of the base's. The views are built, not kept in the repository. The
 files of each level are given below.
 
 .. list-table:: Files of a level
@@ -488,3 +496,101 @@ An ECO claims a spare cell as follows.
 4. Reroute only the changed nets with the neighbouring wires held, as the
    ECO revision's script does, and sign the revision off again. No cell
    moves, so only metal and via layers change.
+
+
+12. Revision ECO 2
+==================
+
+Revision ECO 2 is the ECO revision with a metal-only change of behaviour,
+asked for by the driver software. Its pins, budgets, views, clock tree,
+partitions and cells are those of the ECO revision, and the lane is the lane
+of release 1.1.
+
+12.1 What software sees
+-----------------------
+
+Two behaviours change, and nothing else (interface definition, section 12).
+They are given below.
+
+.. list-table:: Behaviours of ECO 2
+   :header-rows: 1
+
+   * - Behaviour
+     - Base and ECO
+     - ECO 2
+   * - Accepted fill beat with ``lane_mask`` 0
+     - Writes nothing, counts in ``FILL_COUNT``
+     - The same, and sets ``ERROR.FILL_TARGET`` at E + 1
+   * - ``STALL_COUNT``
+     - Every cycle in which the queue holds a query and none leaves it
+     - Only such cycles with dispatch enabled
+
+A driver that writes a zero mask on purpose must clear ``ERROR.FILL_TARGET``
+afterwards on ECO 2. A driver that reads ``STALL_COUNT`` across a period with
+``CONTROL.ENABLE`` at 0 sees no count for that period on ECO 2.
+
+12.2 Claimed cells
+------------------
+
+Ten spare cells of the top are claimed, in three clusters of the spine. No
+cell is added, moved, resized or removed, and no spare flop is claimed, so
+the 21 scan chains are unchanged. The claimed cells are given below, from the
+claim table that the ECO 2 stage writes (``eco/nts_eco2_claims.tsv``).
+
+.. list-table:: Claimed spare cells
+   :header-rows: 1
+
+   * - Cells
+     - Cluster and place
+     - Function
+   * - ``spare_20_nand2x1_0``, ``spare_20_nand2x1_1``,
+       ``spare_21_nand2x1_0``, ``spare_21_nand2x1_1``
+     - 20 at (265.6, 131.0) um and 21 at (305.1, 131.0) um
+     - Zero test of the lane mask, in pairs of bits
+   * - ``spare_20_nor2x1_0``, ``spare_20_nor2x1_1``
+     - 20
+     - Zero test, halves of the mask
+   * - ``spare_20_aoi22x1_0``, ``spare_20_invx1_0``
+     - 20
+     - Target error term, into the buffer chain to ``ERROR``
+   * - ``spare_15_invx1_0``, ``spare_15_nor2x1_0``
+     - 15 at (69.0, 131.0) um
+     - Next state of the queue's stall register, gated by dispatch enable
+
+The spare cells left in the top are given below, as the floorplan check
+prints them on ECO 2's final layout. Every other cluster still holds its
+whole mix, so 39 of the 42 clusters can serve a fix of any kind, and every
+logic cell lies within 35.1 um of such a cluster. A cell further than 25 um
+from a free spare of the kind it needs takes one from the next cluster.
+
+.. list-table:: Free spare cells of the top after ECO 2
+   :header-rows: 1
+
+   * - Kind
+     - Free
+     - Farthest logic cell from a cluster with a free one
+   * - ``NAND2x1``
+     - 80 of 84
+     - 35.1 um
+   * - ``NOR2x1``
+     - 81 of 84
+     - 30.7 um
+   * - ``INVx1``
+     - 40 of 42
+     - 30.9 um
+   * - ``AOI22x1``
+     - 41 of 42
+     - 30.7 um
+   * - Every other kind
+     - all
+     - 20.7 um
+
+12.3 Masks
+----------
+
+The change is routed on M2 to M5. Its vias are on V1 to V4, and the landing
+pads of its V1 vias are on M1, so the masks M1, V1, M2, V2, M3, V3, M4, V4
+and M5 change. V5 to V8 and M6 to M9, the power grid among them, are
+unchanged, and the sign-off configuration of ECO 2 holds them frozen against
+the ECO revision. Only the 27 nets whose connections changed were rerouted.
+

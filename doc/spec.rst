@@ -992,6 +992,71 @@ latency cycles. The ECO's result is proved equivalent to the base RTL, or to
 the RTL patch if it adds a register, and is signed off again. Its record gives
 the count of cells it disturbed.
 
+11.1 Revision ECO 2
+-------------------
+
+Revision ECO 2 is a functional change made after the base layers are fixed.
+A fill beat with a lane mask of zero sets ``ERROR.FILL_TARGET``, and
+``STALL_COUNT`` leaves out cycles with dispatch disabled (interface
+definition, section 12). The change is an RTL patch in ``eco/``, applied by
+make to copies of the three files that it touches, and a script on the ECO
+revision's routed database. That script claims spare cells of the top, moves
+their inputs from the tie nets to the nets of the fix, drives the loads of the
+fix from their outputs, and routes only the changed nets while every other
+wire is held. No cell is added, moved, resized or removed. The ECO revision's
+final DEF is taken only if its sha256 equals the one recorded for release 1.1.
+
+The patch changes the next state of two registers, ``u_regs.error_flags[2]``
+and ``u_query_in.queue_stall``. Each fix is mapped by hand onto the gates of a
+spare cluster, as given below. The fill beat's register holds the lane mask
+in bits 11 to 18 of ``beat_user``, and the scan flop gives only the inverted
+output, so the zero test is an AND of the eight inverted bits.
+
+.. list-table:: Gates of the fixes
+   :header-rows: 1
+
+   * - Gate
+     - Cell
+     - Inputs
+     - Output
+   * - ``fill_pair_0`` to ``fill_pair_3``
+     - ``NAND2x1``
+     - Inverted mask bits, in pairs
+     - Low when both bits of the pair are zero
+   * - ``fill_half_0``, ``fill_half_1``
+     - ``NOR2x1``
+     - Two pair outputs
+     - High when four mask bits are zero
+   * - ``fill_error_n``
+     - ``AOI22x1``
+     - Both halves, and the inverted target check on both B inputs
+     - Low for a zero mask or an invalid target
+   * - ``fill_error``
+     - ``INVx1``
+     - ``fill_error_n``
+     - Target error term, into the existing buffer chain to the flag
+   * - ``stall_next_n``
+     - ``INVx1``
+     - Old next state of ``queue_stall``
+     - Its inverse
+   * - ``stall_next``
+     - ``NOR2x1``
+     - ``stall_next_n`` and the inverted ``dispatch_enable``
+     - New next state of ``queue_stall``
+
+The fill gates stand beside the fill port registers and feed the buffer
+chain that already carries the target check 240 um west to the error flags,
+so no new long wire is needed. The stall gates stand between the dispatch
+enable register and the queue's stall register, 50 um apart. Both endpoints
+had over 190 ps of setup slack at the slow corner before the change, and the
+paths that bind the block's setup (the query inputs) are not touched.
+
+The result is proved equal to the patched RTL and, on every register but the
+two above, to the ECO revision. Its sign-off configuration freezes the base
+layers, placement, ports, pins, outline and clock tree against the ECO
+revision's final DEF, with no exception, and holds the power layers and every
+signal layer that the change does not use.
+
 
 12. Sizing parameter
 ====================

@@ -34,6 +34,24 @@ nts_eco,synth_cells,9369
 nts_eco,texel_interval_times_columns,80
 nts_eco,timed_endpoints,12826
 nts_eco,wire_length_um,359606
+nts_eco2,bench_cycles_per_texel,5
+nts_eco2,bench_latency_cycles,57
+nts_eco2,bench_mac_columns,16
+nts_eco2,cell_area_um2,3018.54
+nts_eco2,core_area_um2,73455.2
+nts_eco2,die_area_um2,138998
+nts_eco2,eco_cells_disturbed,0
+nts_eco2,excepted_endpoints,0
+nts_eco2,exceptions,2
+nts_eco2,hold_slack_ns,0.007048
+nts_eco2,latency_beyond_mlp_cycles,17
+nts_eco2,period_ns,1
+nts_eco2,power_mw,293.395
+nts_eco2,setup_slack_ns,0.013898
+nts_eco2,synth_cells,9359
+nts_eco2,texel_interval_times_columns,80
+nts_eco2,timed_endpoints,12826
+nts_eco2,wire_length_um,359874
 nts_lane,bench_cycles_per_texel,5
 nts_lane,bench_latency_cycles,57
 nts_lane,bench_mac_columns,16
