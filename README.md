@@ -14,68 +14,69 @@ The routed block of the base revision: four lanes in each row, the spine
 between the rows with the top's logic, the query, AXI and scan pins on the
 west edge and the fill and clock pins on the north edge.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 adds tied-off spare cells to both levels, so that a later logic
-fix changes metal and vias only. It delivers two revisions of the block.
+Release 1.2 adds revision ECO 2 of the block, the first functional change
+made after the base layers were fixed. It delivers three revisions of the
+block. The base and ECO revisions and the lane are those of release 1.1,
+rebuilt to the same final DEFs (`eco/release_1.1.sha256`).
 
 | Revision | Contents |
 |---|---|
 | Base | The block with the result pins on the south edge at the east end, built by `make` from the RTL through synthesis, scan, floorplan, power grid, placement, spare cells, clock tree, routing and the GDS merge |
 | ECO | The routed base block with the 74 `result_*` pins moved to the east edge at the end of the spine and only their nets rerouted (`flow/eco.tcl`). Lanes, macros, spare cells, clock tree, cells and outline are those of the base. |
+| ECO 2 | The ECO revision with two changes of behaviour (interface definition, section 12): a fill beat with a zero lane mask sets `ERROR.FILL_TARGET`, and `STALL_COUNT` leaves out cycles with dispatch disabled. Ten spare cells of the top are claimed and rewired, and only the 27 changed nets are rerouted, on M2 to M5 (`flow/eco2.tcl`). No cell is added, moved, resized or removed. |
 
-The spare cells stand in fixed clusters of 16 cells (two-input NAND and NOR,
-inverters and buffers of two drives, AOI22, OAI22, XOR2, XNOR2, two scan
-flops and two tie cells) on a regular grid: 16 clusters in the lane and 42 in
-the top, so that every logic cell lies within 25 um of one
-(`doc/spec.rst`, section 6.7, and `doc/integration.rst`, section 11).
+The RTL change is a patch (`eco/nts_eco2.patch`) that `make` applies to
+copies of the three files that it touches, so `rtl/` stays as released. The
+mapping onto spare gates is the project's own (specification, section 11.1,
+and `flow/settings/nts_eco2_mapping.toml`), and the stage claims the nearest
+free spare of each kind and writes the claim table `eco/nts_eco2_claims.tsv`.
 
-![Spare clusters of the block](doc/images/nts_spares.png)
+![Claimed spare cells of ECO 2](doc/images/nts_eco2_claims.png)
 
-The placed block with its spare clusters ringed in red: two rows along the
-spine and one above the north lanes. `doc/images/nts_lane_spares.png` shows
-the lane's 4 x 4 grid.
-
-Release 1.1 is commit `ec86729`. `make signoff` on a clean checkout of that
-commit rebuilt both revisions and gave SIGNOFF PASS at the release bars of
-the sign-off command for the lane, the base block and the ECO block, in 36
-minutes, and the project's own checks passed on both revisions
-(`runs/release_1.1.rst`). `make views` then built the hand-off views of both.
-`signoff/pending` is empty.
+ECO 2's claimed cells in green and its changed wires in orange: the stall
+gates in cluster 15 near the dispatch enable register (left) and the fill
+gates in clusters 20 and 21 beside the fill port registers (right).
 
 ## Targets and results
 
-The table gives each target against its measured figure in both revisions.
-The lane is the same in both. The figures come from the whole runs of the
-sign-off command with `--record` on runs lane-19, block-17 and eco-2 of
-`runs/runs.csv` (layouts of commit `3b6ff9f`, recorded in
+The table gives each target against its measured figure in each revision.
+The lane is the same in all three. The base and ECO figures come from the
+whole runs of the sign-off command with `--record` on runs lane-19, block-17
+and eco-2 of `runs/runs.csv` (layouts of commit `3b6ff9f`, recorded in
 `runs/spare_cells.rst`), and the figures across the hierarchy from `make
-checks` and `make checks-eco` on those runs. `make signoff` on the release
-commit `ec86729` repeated them (`runs/release_1.1.rst`).
+checks` and `make checks-eco` on those runs. A clean rebuild of release 1.1
+repeated them (`runs/eco2_spare_cells.rst`, section 1). The ECO 2 figures
+come from run eco2-1, the whole run of the command with `--record` on the
+layout of commit `6713d52`, and from `make checks-eco2` on it
+(`runs/eco2_spare_cells.rst`).
 
-| Target | Limit | Base | ECO | Source |
-|---|---|---|---|---|
-| MAC columns | 8 to 16 | 16 | 16 | bench |
-| Cycles per texel times columns | at most 80 | 80 (5.000 x 16) | 80 | bench `workload` |
-| Latency beyond the MLP | at most 28 cycles | 17 (57 - 640/16) | 17 | bench `latency` |
-| Credit after a query leaves the queue | at most 3 cycles | 1 (RTL assertion) | 1 | every bench run |
-| Setup at SS with OCV | 0 ps or better | lane +49.2, block +14.2, flat +10.7 ps | block +14.2, flat +9.8 ps | level runs, `checks-timing` |
-| Hold at SS and FF | 0 ps or better | lane +10.1, block +7.0, flat +7.0 ps (FF) | block +7.0, flat +7.0 ps | level runs, `checks-timing` |
-| Fill and result ports | 400 ps outside, 500 ps after the ECO | constrained at 500 ps, met | constrained at 500 ps, met | `slack`, `constrained`, `checks-ports` |
-| Result pins | south edge at the east end, east edge after the ECO | south, x = 539.6 to 553.6 um | east, M4, y = 103.0 to 139.0 um | `checks-floorplan` |
-| Cells disturbed by the ECO | at most 500 | | 0 (74 pins moved, 74 nets rerouted) | ECO run, `frozen` |
-| Spare cells | about 1 to 3% of a level's cells, every logic cell within 25 um | lane 256 (1.3%), 14.4 um; top 672 (2.9%), 20.7 um | the same | `checks-floorplan` |
-| `clk` insertion and skew across the hierarchy | 595 ps and 100 ps | 477.9 and 62.2 ps | 477.9 and 62.2 ps | `checks-clock` |
-| `axi_clk` against `clk` insertion | within 100 ps | +0.4 ps | +0.4 ps | `checks-clock` |
-| Static IR drop per rail, VDD / VSS | 1.0% lane, 2.0% top, 3% together | lane 0.13 / 0.13%, top 1.40 / 1.71%, together 1.53 / 1.83% | top 1.40 / 1.71%, together 1.53 / 1.83% | level runs, `checks-ir` |
-| Power at TT, workload | recorded | lane 36.12 mW, block 293.40 mW | block 293.39 mW | level runs |
-| Die area | lane 11,600 um2, block 139,500 um2 | 11,554 and 138,998 um2 | 138,998 um2 | `goals` |
-| SLVT share | at most 25% of cells | 0% | 0% | `checks-slvt` |
-| Scan chains | 21, each shifting | 21 chains, 30,502 flops, no spare flop | the same | `checks-scan`, `checks-floorplan` |
-| Line and branch coverage | at least 90% | 100% and 98.9% | the same | `coverage` |
-| Mutants caught, all and control | the command's bars | block 29/30 and 20/20, lane 29/30 and 19/20 | the same RTL | `mutants` |
-| Placed cells | about 214,000 | 187,000 (8 x 20,462 lane, 23,302 top) | the same | level runs |
-| Partition utilization at the start | 54% | 53.9% | 53.9% | `checks-floorplan` |
+| Target | Limit | Base | ECO | ECO 2 | Source |
+|---|---|---|---|---|---|
+| MAC columns | 8 to 16 | 16 | 16 | 16 | bench |
+| Cycles per texel times columns | at most 80 | 80 (5.000 x 16) | 80 | 80 | bench `workload` |
+| Latency beyond the MLP | at most 28 cycles | 17 (57 - 640/16) | 17 | 17 | bench `latency` |
+| Credit after a query leaves the queue | at most 3 cycles | 1 (RTL assertion) | 1 | 1 | every bench run |
+| Setup at SS with OCV | 0 ps or better | lane +49.2, block +14.2, flat +10.7 ps | block +14.2, flat +9.8 ps | block +13.9, flat +9.7 ps | level runs, `checks-timing` |
+| Hold at SS and FF | 0 ps or better | lane +10.1, block +7.0, flat +7.0 ps (FF) | block +7.0, flat +7.0 ps | block +7.0, flat +7.0 ps | level runs, `checks-timing` |
+| Fill and result ports | 400 ps outside, 500 ps after the ECO | constrained at 500 ps, met | constrained at 500 ps, met | constrained at 500 ps, met | `slack`, `constrained`, `checks-ports` |
+| Result pins | south edge at the east end, east edge after the ECO | south, x = 539.6 to 553.6 um | east, M4, y = 103.0 to 139.0 um | as the ECO | `checks-floorplan` |
+| Cells disturbed | ECO at most 500, ECO 2 none | | 0 (74 pins moved, 74 nets rerouted) | 0 (10 spare cells claimed, 27 nets rerouted) | ECO runs, `frozen`, `goals` |
+| Layers changed by ECO 2 | power layers and unused signal layers frozen | | | M1 (via pads), V1 to V4, M2 to M5; M6 to M9 and V5 to V8 unchanged | `frozen` |
+| Spare cells | about 1 to 3% of a level's cells, every logic cell within 25 um | lane 256 (1.3%), 14.4 um; top 672 (2.9%), 20.7 um | the same | top 662 free, 39 clusters whole | `checks-floorplan` |
+| `clk` insertion and skew across the hierarchy | 595 ps and 100 ps | 477.9 and 62.2 ps | 477.9 and 62.2 ps | 477.9 and 61.9 ps | `checks-clock` |
+| `axi_clk` against `clk` insertion | within 100 ps | +0.4 ps | +0.4 ps | +0.4 ps | `checks-clock` |
+| Static IR drop per rail, VDD / VSS | 1.0% lane, 2.0% top, 3% together | lane 0.13 / 0.13%, top 1.40 / 1.71%, together 1.53 / 1.83% | top 1.40 / 1.71%, together 1.53 / 1.83% | the same | level runs, `checks-ir` |
+| Power at TT, workload | recorded | lane 36.12 mW, block 293.40 mW | block 293.39 mW | block 293.40 mW | level runs |
+| Die area | lane 11,600 um2, block 139,500 um2 | 11,554 and 138,998 um2 | 138,998 um2 | 138,998 um2 | `goals` |
+| SLVT share | at most 25% of cells | 0% | 0% | 0% | `checks-slvt` |
+| Scan chains | 21, each shifting | 21 chains, 30,502 flops, no spare flop | the same | the same | `checks-scan`, `checks-floorplan` |
+| Line and branch coverage | at least 90% | 100% and 98.9% | the same | 100% and 98.9% | `coverage` |
+| Mutants caught, all and control | the command's bars | block 29/30 and 20/20, lane 29/30 and 19/20 | the same RTL | block 29/30 and 20/20 | `mutants` |
+| Deliberate bugs of the patch caught | every one | | | 3 of 3 | `faults` |
+| Placed cells | about 214,000 | 187,000 (8 x 20,462 lane, 23,302 top) | the same | the same | level runs |
+| Partition utilization at the start | 54% | 53.9% | 53.9% | 53.9% | `checks-floorplan` |
 
 The sizing parameter stays at 16 columns, the value nearest the planned cell
 count (`runs/lane_first_synthesis.rst`). The design is not padded to the
@@ -83,34 +84,51 @@ estimate of 214,000 placed cells.
 
 ## Release notes
 
-Changes from release 1.0 (commit `5f1c22a`):
+Changes from release 1.1 (commit `ec86729`):
 
-* Spare cells in both levels, placed by the new `spares` stage of the flow
-  after the first global placement, fixed, with their inputs tied and their
-  flops on the `clk` tree and out of the scan chains. Release 1.0 had none,
-  so a logic fix would have needed every layer again.
-* The floorplan check holds the spare clusters of each level (mix, fixed
-  status, ties, reach) and runs in CI on the lane and on the placed block,
-  which CI now builds as well. It fails on a hand-written case.
-* A project check (`checks-ports`) holds the functional constraints at 500 ps
-  or more on every fill and result port bit. It stands in for the sign-off
-  command there, because the command judges the locked 400 ps port entries
-  first and never the ECO revision's own 500 ps. It fails on a copy at 450 ps.
-* Both revisions were rebuilt, the ECO by its unchanged script, and signed
-  off again. The block's setup margin fell from +36.8 to +14.2 ps on the same
-  query input paths, and the top's clock power rose by 0.18 mW
-  (`runs/spare_cells.rst`).
+* Revision ECO 2: a fill beat with a zero lane mask sets
+  `ERROR.FILL_TARGET`, and `STALL_COUNT` counts only cycles with dispatch
+  enabled, as the driver software asked. The change is an RTL patch and a
+  metal-only stage on the ECO revision's routed layout that claims ten spare
+  cells of the top, with no cell added, moved, resized or removed.
+* A manifest (`eco/release_1.1.sha256`) holds the sha256 of the final DEFs of
+  release 1.1. A clean rebuild of `ec86729` at eight threads gave exactly
+  those checksums, equal to those of another machine, and the ECO 2 stage
+  refuses any other start DEF.
+* The bench checks the new behaviours in its errors and enable runs, chosen
+  by the bench define `NTS_ECO2`, and the model gains the revision's
+  behaviour. Three deliberate bugs of the patch must fail the bench in ECO 2's
+  sign-off run. CI runs the bench and coverage on both behaviours.
+* The floorplan check reads ECO 2's claim table on its final layout only, and
+  still holds every spare cell tied on the other revisions and in CI.
+* The equivalence tool proves ECO 2's routed netlist equal to the patched RTL,
+  and to the ECO revision on every register but the two that the patch
+  changes.
+* An own check runs the flow's DRC deck on the windows that ECO 2's changed
+  nets cross and no sign-off draw checked, and fails on any marker that ECO 2
+  adds there.
+
+Release 1.1 added the tied-off spare cells of both levels: 16 clusters of 16
+cells in the lane and 42 in the top, so that every logic cell lies within
+25 um of one (specification, section 6.7). Release 1.0 was commit `5f1c22a`.
 
 What is closed:
 
-* Both revisions are signed off at every level, with the locked goals on die
-  area. The ECO disturbs no cell, spare cells included, changes only the 74
+* All three revisions are signed off at every level, with the locked goals
+  on die area. ECO 2 gave SIGNOFF PASS with `frozen` holding base layers,
+  placement, ports, pins, pin order, outline and clock tree against the ECO
+  revision with no exception, and M6 to M9 and V5 to V8 unchanged. The ECO disturbs no cell, spare cells included, changes only the 74
   result pins and their nets, and is proved equal to the base by the sign-off
   command's `equiv`, `rtl` and `frozen` checks and by the equivalence tool
   (`make eco-equivalence`).
 * The spare cells needed no entry in the sign-off configurations.
-* `make views` builds the hand-off views of both levels in both revisions
-  (`doc/integration.rst`, section 9).
+* `make views` builds the hand-off views of both levels in all three
+  revisions (`doc/integration.rst`, section 9).
+* Of the 19 DRC windows that ECO 2's changed nets cross, the sign-off
+  command's default draw and two further draws (`--seed 1` and `--seed 2`)
+  checked 18. The own check above ran the flow's deck on the last one
+  (column 7, line 12) and found no marker that ECO 2 adds; it stands in for
+  the command there.
 
 Known weaknesses:
 
@@ -122,13 +140,31 @@ Known weaknesses:
 * The sign-off command does not judge the ECO revision's own 500 ps port
   entries, since the included 400 ps entries bind first
   (`runs/eco_result_pins.rst`). `checks-ports` stands in for it.
-* No spare cell has been claimed by an ECO yet.
+* ECO 2 adds two markers of rule M4.S.5 (parallel run length of two M4
+  wires on adjacent tracks) at (293.3, 130.5) um, in a window that the
+  command checked. The command counts that rule as one that stock blocks
+  break (2,950 such markers in the ECO revision's drawn windows) and does not
+  judge it, so the change breaks no class of rule beyond a stock block's, but
+  the markers are new.
+* The fill fix's setup slack at SS fell from +198.5 to +55.5 ps, since two
+  NAND2x1 outputs each run 39 um between clusters 20 and 21. The block's
+  worst path is elsewhere.
+* The deck drops M2 spacing markers on edges of 36 nm or less, so a short
+  line-end fault on a changed wire would pass both the command and the own
+  window check.
+* The proofs of ECO 2 against the RTL join the router's two clones of the
+  dispatcher's clock gate into the gate in a copy of the netlist, after a
+  structural check of their inputs; that join rests on the check, not on the
+  equivalence tool. Scan mode is not compared against the RTL.
 * The SRAMs have typical-only views with a 10% derate and no layout, so
   every slack, power and IR figure that involves them is an estimate.
 * The kit has no LVS deck: the sign-off command traces the GDS's metal to the
   cells' pins and extracts no device.
 
 What was not run:
+
+* No spare flop has been claimed, so the claim of a flop and its join to a
+  scan chain (specification, section 6.7) are untried.
 
 * The sign-off DRC runs on a random fifth of each die's windows (290 of the
   block's 1,450, 36 of the lane's 126); no run covered every window.
@@ -142,22 +178,27 @@ What was not run:
 
 The test command is `make test`, which `.ci/run` calls. It runs the model's
 tests, the check that the generated cases are current, the bench with
-coverage and mutants through the sign-off command, the lane through global
+coverage and mutants through the sign-off command, the bench and coverage
+again on ECO 2's patched RTL at ECO 2's behaviour, the lane through global
 placement and scan stitching with its floorplan checks and equivalence, the
 block through detailed placement with its floorplan checks, the early
 sign-off of both levels, the self-tests of the project's own checks and of the
 ECO's change check, and the four-state reset check.
 
 Outside CI, `make flow-lane` and `make flow-block` build each level to GDS,
-`make flow-eco` makes the ECO revision from the routed base block, and
-`make views` builds the hand-off views of both levels in both revisions
-(`doc/integration.rst`, section 9). `make signoff` (or `make -j2 signoff`)
-builds both revisions from a clean checkout, runs the sign-off command at the
-release bars on the lane, the block and the ECO block, proves the ECO equal to
-the base with the equivalence tool, and runs the project's own checks on both
-revisions (`make checks`, `make checks-eco`, `checks/README.rst`). `make
-mutant-proofs` repeats the equivalence proofs of the mutant survivors. Every
-result is rebuilt from the committed files.
+`make flow-eco` makes the ECO revision from the routed base block, `make
+flow-eco2` makes ECO 2 from the ECO revision's layout after checking its
+checksum, and `make views` builds the hand-off views of both levels in all
+three revisions (`doc/integration.rst`, section 9). `make signoff` (or `make
+-j2 signoff`) builds every revision from a clean checkout, runs the sign-off
+command at the release bars on the lane and the three blocks, proves the ECO
+equal to the base and ECO 2 equal to its patched RTL and to the ECO
+revision with the equivalence tool, and runs the project's own checks on
+every revision (`make checks`, `make checks-eco`, `make checks-eco2`,
+`checks/README.rst`). `make eco2-drc-windows` runs the own DRC check of the
+windows that the sign-off draws left out, and `make mutant-proofs` repeats
+the equivalence proofs of the mutant survivors. Every result is rebuilt from
+the committed files.
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off, and the tools listed in `tools/README.rst`, which also says which
@@ -174,7 +215,8 @@ tool runs each step. `build/` holds every generated file.
 | `tb/` | self-checking block testbench and the four-state reset check |
 | `tests/` | generator of the test cases and the cases it writes |
 | `constraints/` | SDC of each level in the functional and scan shift modes |
-| `flow/` | layout stages, floorplan, pin, power grid and scan scripts, the ECO stage, GDS merge and hand-off views, settings by level |
+| `eco/` | ECO 2's RTL patch and claim table, and the manifest of the release 1.1 DEFs |
+| `flow/` | layout stages, floorplan, pin, power grid and scan scripts, the ECO stages, GDS merge and hand-off views, settings by level |
 | `tools/` | tool-specific make rules, synthesis script and tool notes |
 | `signoff/` | sign-off configurations and the specification's locked limits |
 | `runs/` | table of layout runs and a record of each run that decided something |
