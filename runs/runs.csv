@@ -35,3 +35,4 @@ eco-1,nts_eco,16,final,36.8,0.0,10.9,-,0,2943.8,9474,eco_result_pins.rst
 lane-19,nts_lane,16,final,49.2,0.0,10.1,0,0,3183.9,17701,spare_cells.rst
 block-17,nts,16,final,14.2,0.0,7.0,0,0,3018.5,9361,spare_cells.rst
 eco-2,nts_eco,16,final,14.2,0.0,7.0,-,0,3018.5,9361,spare_cells.rst
+eco2-1,nts_eco2,16,final,13.9,0.0,7.0,-,0,3018.5,9351,eco2_spare_cells.rst
