@@ -160,7 +160,7 @@ either revision. ``rst_n`` has no outside budget and is given 500 ps outside
 the block. The scan ports are given 100 ps outside the block in the functional
 mode. In the scan shift mode the tester drives and samples every port 4 ns
 from the 10 ns shift edges. Every budget was met in the whole sign-off runs
-of both revisions (block-17 and eco-2).
+of the base and ECO revisions (block-17 and eco-2) and of ECO 2 (eco2-1).
 
 Inside the block, every partition port gives 600 ps of the cycle to the top
 and 400 ps to the partition.

@@ -325,8 +325,8 @@ eco2-drc-windows`` ran the flow's KLayout deck on clips of the ECO revision
 and ECO 2 around it and found 1,454 markers in each and none that ECO 2 adds.
 On the six windows that the first draw had left out it found none either,
 and on a drawn window (column 26, line 13) its 1,237 markers matched the
-command's one for one. Its
-self-test adds an M2 square 10 nm below a changed wire and fails::
+command's one for one. Its self-test adds an M2 square 10 nm below a
+changed wire and fails::
 
     NEW 6,13 M2.S.1 at (68.8300 131.3180 68.9000 131.3280)
     NEW 6,13 M2.S.6 at (68.8795 131.2638 68.9045 131.2883)
