@@ -266,9 +266,26 @@ bench define on the released RTL failed, each run at its first new check::
     fail run/test=fills: fills: end of run, ERROR: register 00c reads 00000000, expected 00000004
     fail run/test=registers: registers: 3 queries held: STALL_COUNT rose by 28 over 28 cycles
 
-A run stops at its first failure, so the later new checks of the errors run
-(a beat with both faults, a clear at the edge of a zero-mask beat and a later
-clear) were not seen to fail on their own in this way.
+A run stops at its first failure, so the later new checks were shown with a
+copy of the bench whose failure task does not stop the run, on the released
+RTL::
+
+    errors: ERROR bit 2 reads 0 after a clear with its event 0 cycles from the clearing edge, empty lane mask
+    errors: ERROR bit 2 reads 0 after a clear with its event 1 cycles from the clearing edge, empty lane mask
+    enable: every buffer full with ENABLE clear: STALL_COUNT rose by 28 over 28 cycles
+    enable: STALL_COUNT rose by 180 over 180 cycles with ENABLE clear for 98 of them, expected 82
+    enable: STALL_COUNT rose by 13 for 8 queries held from edge 4566 until ENABLE was set at edge 4579
+
+The case of a beat with both faults behaves the same in every revision, so it
+cannot fail on the released RTL. It failed on a hand-made RTL that joins the
+two fill terms by XOR, and a stall count that sees ``CONTROL`` one cycle
+early failed the held-queue release check. Neither RTL is kept.
+
+Three weaknesses of the new cases remain. A stall count one cycle late at
+both the start and the end of a disabled period would cancel out and pass.
+No check pins the last cycle in which a query may still leave after
+``ENABLE`` is cleared. That a zero-mask beat writes nothing is checked only
+through queries on the words that they sample.
 
 The twelve runs took 1.92 s of simulation together in ECO 2's sign-off run
 (1.95 s for the ECO revision), against the 40 s allowed. Coverage on the

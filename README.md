@@ -149,6 +149,9 @@ Known weaknesses:
 * The fill fix's setup slack at SS fell from +198.5 to +55.5 ps, since two
   NAND2x1 outputs each run 39 um between clusters 20 and 21. The block's
   worst path is elsewhere.
+* The bench would not see a stall count that is one cycle late at both the
+  start and the end of a disabled period, since the totals cancel
+  (`runs/eco2_spare_cells.rst`, section 6).
 * The deck drops M2 spacing markers on edges of 36 nm or less, so a short
   line-end fault on a changed wire would pass both the command and the own
   window check.
