@@ -33,6 +33,14 @@ mapping onto spare gates is the project's own (specification, section 11.1,
 and `flow/settings/nts_eco2_mapping.toml`), and the stage claims the nearest
 free spare of each kind and writes the claim table `eco/nts_eco2_claims.tsv`.
 
+Release 1.2 is commit `0e13684`. `make signoff` on a clean checkout of that
+commit rebuilt all three revisions, the lane, base and ECO blocks to the
+final DEFs of release 1.1, and gave SIGNOFF PASS at the release bars of the
+sign-off command for the lane and the three blocks in 46 minutes. The proofs
+of both ECOs and the project's own checks on all three revisions passed, and
+`make views` then built the hand-off views of all three
+(`runs/release_1.2.rst`). `signoff/pending` is empty.
+
 ![Claimed spare cells of ECO 2](doc/images/nts_eco2_claims.png)
 
 ECO 2's claimed cells in green and its changed wires in orange: the stall
@@ -50,7 +58,8 @@ checks` and `make checks-eco` on those runs. A clean rebuild of release 1.1
 repeated them (`runs/eco2_spare_cells.rst`, section 1). The ECO 2 figures
 come from run eco2-1, the whole run of the command with `--record` on the
 layout of commit `6713d52`, and from `make checks-eco2` on it
-(`runs/eco2_spare_cells.rst`).
+(`runs/eco2_spare_cells.rst`). `make signoff` on the release commit
+`0e13684` repeated them (`runs/release_1.2.rst`).
 
 | Target | Limit | Base | ECO | ECO 2 | Source |
 |---|---|---|---|---|---|
