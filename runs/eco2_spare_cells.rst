@@ -309,8 +309,10 @@ commit ``6713d52``, 15 min 40 s::
     PASS  goals        6 of 6 items passed
     SIGNOFF PASS nts_eco2: 31 passed; not applicable: antenna, rebuilt, record
 
-The command refuses ``--release`` together with ``--record``, so the release
-bars were applied in the release run of ``make signoff``.
+The two flags were given in two whole runs, not together: ``--record`` in
+this run, which renewed ``runs/signoff.csv``, and ``--release`` in the
+release run of ``make signoff``, whose record check then compared its figures
+with these.
 
 
 8. DRC windows
