@@ -297,6 +297,7 @@ SIGNOFF_FLAGS ?= --release
 
 .PHONY: signoff signoff-lane signoff-block
 signoff: signoff-lane signoff-block signoff-eco signoff-eco2 eco-equivalence eco2-proofs eco2-proofs-selftest
+	$(MAKE) --no-print-directory manifest-check
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory checks-eco
 	$(MAKE) --no-print-directory checks-eco2
