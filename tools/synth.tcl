@@ -11,12 +11,25 @@ file mkdir $reports
 
 set_thread_count $::env(THREADS)
 
+# A level's settings may name its cell sets in a [cells] table; without one
+# the released defaults below hold.
+if {[info exists ::env(SYNTH_SETTINGS)] && $::env(SYNTH_SETTINGS) ne ""} {
+    source $::env(SYNTH_SETTINGS)
+}
+proc cell_setting {key default} {
+    if {[info exists ::settings(cells.$key)]} {
+        return $::settings(cells.$key)
+    }
+    return $default
+}
+
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
-# RVT comes first because the first library sets the time unit (ps). SLVT is
-# left out, which keeps its share of cells far below the 25% limit.
-foreach vt {RVT LVT} {
+# RVT comes first because the first library sets the time unit (ps). By
+# default SLVT is left out, which keeps its share of cells far below the 25%
+# limit.
+foreach vt [cell_setting synth_vts {RVT LVT}] {
     read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
@@ -30,8 +43,9 @@ read_liberty $lib_dir/fakeram7_256x32.lib
 read_liberty $lib_dir/fakeram_256x128.lib
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach lef [cell_setting lefs {asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef}] {
+    read_lef $platform/lef/$lef
+}
 read_lef $platform/lef/fakeram7_256x32.lef
 read_lef $platform/lef/fakeram_256x128.lef
 flow_source $platform/setRC.tcl
@@ -41,7 +55,7 @@ flow_source $platform/setRC.tcl
 # ----------------------------------------------------------------------------
 # Flops map to DFFHQNx1 to DFFHQNx3 only, since the flow swaps each for the
 # SDFH scan flop of the same size, which also has a QN output alone.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+set_dont_use [cell_setting synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}]
 
 # ----------------------------------------------------------------------------
 # Registers
@@ -75,7 +89,7 @@ if {[llength $gates]} {
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-synthesize -stages $reports/stages
+synthesize -stages $reports/stages {*}[cell_setting synth_options {}]
 
 # ----------------------------------------------------------------------------
 # Results

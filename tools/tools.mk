@@ -23,12 +23,14 @@ SRAM_MODELS := sim/fakeram7_256x32.sv sim/fakeram_256x128.sv
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-# $(call run_synthesis,LEVEL,SOURCES,DEFINES,BLACKBOXES,EXTRA_LIBS)
+# TOP is the level's top module where it is not the level's name (a speed
+# grade), and SETTINGS the level's settings as Tcl where they name its cells.
+# $(call run_synthesis,LEVEL,SOURCES,DEFINES,BLACKBOXES,EXTRA_LIBS[,TOP,SETTINGS])
 define run_synthesis
 @mkdir -p $(FLOW_BUILD)/$1/synth
 @$(STAMP) check $@ $^ || { \
     echo "synthesis: $1"; \
-    SYNTH_TOP=$1 SYNTH_SOURCES="$2" SYNTH_DEFINES="$3" SYNTH_BLACKBOXES="$4" \
+    SYNTH_TOP=$(or $6,$1) SYNTH_SETTINGS="$7" SYNTH_SOURCES="$2" SYNTH_DEFINES="$3" SYNTH_BLACKBOXES="$4" \
     SYNTH_EXTRA_LIBS="$5" SYNTH_SDC=constraints/$1_func.sdc \
     SYNTH_NETLIST=$(FLOW_BUILD)/$1/synth.v SYNTH_REPORTS=$(FLOW_BUILD)/$1/synth \
     THREADS=$(THREADS) timeout $(STAGE_TIME) $(SYNTHESIS) tools/synth.tcl \
