@@ -15,8 +15,10 @@ include tools/proofs.mk
 include flow/flow.mk
 include flow/eco.mk
 include flow/eco2.mk
+include flow/grade.mk
 include tools/eco.mk
 include tools/eco2.mk
+include tools/grade.mk
 include flow/views.mk
 include checks/checks.mk
 include tools/checks.mk

@@ -3,6 +3,9 @@
 # ============================================================================
 
 set level    $::env(FLOW_LEVEL)
+# The level's top module, which is the level's own name unless the level is
+# another build of the same module (a speed grade)
+set top      [expr {[info exists ::env(FLOW_TOP)] ? $::env(FLOW_TOP) : $level}]
 set flow_dir $::env(FLOW_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
@@ -16,12 +19,21 @@ source $::env(FLOW_HOOKS)
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
-# Layout repairs at the slow corner with RVT and LVT cells. SLVT stays out, so
-# its share of the cells stays under the 25% limit.
+# A level's settings may name its cell sets in a [cells] table: threshold
+# voltages, cells that repair may not pick, and the cells' LEFs. Without it,
+# layout repairs at the slow corner with RVT and LVT cells and SLVT stays out,
+# so its share of the cells stays under the 25% limit.
+proc cell_setting {key default} {
+    if {[info exists ::settings(cells.$key)]} {
+        return $::settings(cells.$key)
+    }
+    return $default
+}
+
 proc library_files {corner} {
     global lib_dir
     set files {}
-    foreach vt {RVT LVT} {
+    foreach vt [cell_setting vts {RVT LVT}] {
         lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
         lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
         lappend files $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
@@ -54,8 +66,9 @@ proc read_corner_libraries {corners} {
 proc read_physical {} {
     global platform
     read_lef $platform/lef/asap7_tech_1x_201209.lef
-    read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-    read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+    foreach lef [cell_setting lefs {asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef}] {
+        read_lef $platform/lef/$lef
+    }
     read_lef $platform/lef/fakeram7_256x32.lef
     read_lef $platform/lef/fakeram_256x128.lef
     foreach view $::env(FLOW_BLOCK_LEFS) {
@@ -65,7 +78,11 @@ proc read_physical {} {
 
 # Cells that repair may not pick. Flops stay DFFHQN or their SDFH twins.
 proc set_flow_dont_use {} {
-    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+    set_dont_use [cell_setting dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}]
+    set allowed [cell_setting use {}]
+    if {[llength $allowed]} {
+        unset_dont_use $allowed
+    }
 }
 
 # A query in the constraints that finds nothing stops the run.

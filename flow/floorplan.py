@@ -121,6 +121,14 @@ def lane_floorplan(settings, macros, ports, cell_area, flops):
     rows = snap_up(rows, grid_y // ROW_HEIGHT)
     core_height = rows * ROW_HEIGHT
     core_width = snap_up(nm(needed / (core_height / 1000)), grid_x)
+    # A level that must drop into another build's outline gives its core
+    # width, with min_rows for its height.
+    if "core_width" in plan:
+        rows = snap_up(plan["min_rows"], grid_y // ROW_HEIGHT)
+        core_height = rows * ROW_HEIGHT
+        core_width = nm(plan["core_width"])
+        if core_width % grid_x:
+            raise SystemExit("floorplan: core_width is off the grid")
     if core_height < weight["height"]:
         raise SystemExit("floorplan: the core is lower than the weight SRAM")
 
@@ -364,9 +372,25 @@ def block_floorplan(settings, macros, ports, cell_area, flops):
     south = [port["name"] for name in pin_settings["south_groups"] for port in groups[name]]
     span = len(south) * 2 * min_pitch
     east_end = margin + core_width - nm(pin_settings["result_inset"])
-    for pin, x in spread_pins(south, east_end - span, east_end, min_pitch):
+    for pin, x in (spread_pins(south, east_end - span, east_end, min_pitch) if south else []):
         lines.append(f"place_pin -pin_name {{{pin}}} -layer {pin_settings['layer']} "
                      f"-location {{{um(x)} {um(length // 2)}}} -pin_size {{0.024 {um(length)}}}")
+
+    # East edge: groups centred on the spine over east_span, on the tracks of
+    # east_layer, as the ECO revision places the result pins
+    east = [port["name"] for name in pin_settings.get("east_groups", []) for port in groups[name]]
+    if east:
+        span = nm(pin_settings["east_span"])
+        step = span // len(east)
+        if step < min_pitch:
+            raise SystemExit(f"floorplan: {len(east)} pins do not fit in {pin_settings['east_span']} um")
+        start = (spine_low + spine_high - span) // 2
+        for index, pin in enumerate(east):
+            y = start + step // 2 + index * step
+            y = snap_down(y - M4_OFFSET, M4_PITCH) + M4_OFFSET
+            lines.append(f"place_pin -pin_name {{{pin}}} -layer {pin_settings['east_layer']} "
+                         f"-location {{{um(die_width - length // 2)} {um(y)}}} "
+                         f"-pin_size {{{um(length)} 0.024}}")
 
     # Regions at the ends of the spine hold the units that the plan puts there
     for name, region in settings.get("regions", {}).items():

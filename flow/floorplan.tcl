@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 read_libraries SS
 read_physical
 read_verilog $::env(FLOW_NETLIST)
-link_design $level
+link_design $top
 set_flow_dont_use
 read_constraints
 
@@ -36,7 +36,7 @@ foreach port [$block getBTerms] {
 puts $inventory [join [list cells $cell_area $flops] \t]
 close $inventory
 
-exec python3 flow/floorplan.py --level $level --settings $::env(FLOW_SETTINGS) \
+exec python3 flow/floorplan.py --level $top --settings $::env(FLOW_SETTINGS) \
     --inventory $flow_dir/inventory.tsv --die $flow_dir/floorplan_die.tcl \
     --places $flow_dir/floorplan_places.tcl >@ stdout
 

@@ -41,10 +41,12 @@ FLOW_COMMON = flow/common.tcl $(FLOW_HOOKS) $(FLOW_BUILD)/%/settings.tcl constra
 # Stage runner
 # ----------------------------------------------------------------------------
 # $(call router_env,LEVEL,SDC)
-router_env = FLOW_LEVEL=$1 FLOW_DIR=$(FLOW_BUILD)/$1 THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS) \
+# A level whose top module has another name (a speed grade) sets TOP_LEVEL,
+# and a block on another build of the lane sets LANE_CLOCK_LEVEL.
+router_env = FLOW_LEVEL=$1 FLOW_TOP=$(or $(TOP_$1),$1) FLOW_DIR=$(FLOW_BUILD)/$1 THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS) \
              FLOW_SETTINGS=flow/settings/$1.toml FLOW_NETLIST=$(FLOW_BUILD)/$1/synth.v \
              FLOW_SDC=$2 FLOW_BLOCK_LEFS="$(BLOCK_LEFS_$1)" FLOW_BLOCK_LIBS="$(BLOCK_LIBS_$1)" \
-             FLOW_BLOCK_GDS="$(BLOCK_GDS_$1)" FLOW_LANE_CLOCK=$(LANE_DIR)/views/nts_lane_clock_SS.txt
+             FLOW_BLOCK_GDS="$(BLOCK_GDS_$1)" FLOW_LANE_CLOCK=$(or $(LANE_CLOCK_$1),$(LANE_DIR)/views/nts_lane_clock_SS.txt)
 
 # The optional third argument is a command that runs after the router session
 # and before the stamp is written.
@@ -70,13 +72,15 @@ CELL_LEFS  := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
               $(ASAP7)/lef/fakeram7_256x32.lef $(ASAP7)/lef/fakeram_256x128.lef
 CELL_GDS   := $(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds
 
+# A level with its own cell sets names them as CELL_LEFS_LEVEL and
+# CELL_GDS_LEVEL.
 # $(call merge_gds,LEVEL,DIR,SETTINGS)
 define merge_gds
 { echo "flow: $1 GDS merge"; \
   timeout $(STAGE_TIME) $(PYTHON) flow/merge_gds.py $2/final.def $2/final.gds \
     --technology $(ASAP7)/KLayout/asap7.lyt --settings $3 \
-    $(foreach lef,$(CELL_LEFS) $(BLOCK_LEFS_$1),--lef $(lef)) \
-    $(foreach gds,$(CELL_GDS) $(BLOCK_GDS_$1),--gds $(gds)) > $2/merge_gds.log 2>&1 \
+    $(foreach lef,$(or $(CELL_LEFS_$1),$(CELL_LEFS)) $(BLOCK_LEFS_$1),--lef $(lef)) \
+    $(foreach gds,$(or $(CELL_GDS_$1),$(CELL_GDS)) $(BLOCK_GDS_$1),--gds $(gds)) > $2/merge_gds.log 2>&1 \
   || { tail -20 $2/merge_gds.log; echo "flow: $1 GDS merge failed, see $2/merge_gds.log"; false; }; }
 endef
 

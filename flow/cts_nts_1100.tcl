@@ -1,0 +1,4 @@
+# ============================================================================
+# cts_nts_1100.tcl : clock trees of the 1100 MHz grade, as in cts_nts.tcl
+# ============================================================================
+source [file join [file dirname [info script]] cts_nts.tcl]

@@ -1,0 +1,4 @@
+# ============================================================================
+# power_nts_1100.tcl : supply grid of the 1100 MHz grade, as in power_nts.tcl
+# ============================================================================
+source [file join [file dirname [info script]] power_nts.tcl]
