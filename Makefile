@@ -19,6 +19,7 @@ include flow/grade.mk
 include tools/eco.mk
 include tools/eco2.mk
 include tools/grade.mk
+include tools/grade_proofs.mk
 include flow/views.mk
 include checks/checks.mk
 include tools/checks.mk

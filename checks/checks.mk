@@ -14,7 +14,8 @@ PYTHON         ?= python3
 # Revision
 # ----------------------------------------------------------------------------
 # The base block or its ECO, which differ in the block's layout, sign-off run
-# and pin edges. Each revision's checks write a folder of their own.
+# and pin edges. Each revision's checks write a folder of their own. The
+# 1100 MHz grade has a lane, constraints, settings and bars of its own.
 CHECKS_REVISION ?= base
 ifeq ($(CHECKS_REVISION),base)
 BLOCK_LEVEL           ?= nts
@@ -32,9 +33,29 @@ CHECKS_BLOCK_SETTINGS ?= $(FLOW_BUILD)/nts_eco2/settings.toml
 CHECKS_BLOCK_STAGE    ?= final
 CHECKS_BLOCK_CLAIMS   ?= eco/nts_eco2_claims.tsv
 CHECKS_XCHECK_ARGS    ?= SIM_RTL="$(ECO2_SIM_RTL)" SIM_BUILD=build/tb-eco2
+else ifeq ($(CHECKS_REVISION),1100)
+CHECKS_LANE_LEVEL     ?= nts_lane_1100
+BLOCK_LEVEL           ?= nts_1100
+CHECKS_BUILD          ?= build/checks-1100
+CHECKS_CONSTRAINTS    ?= nts_1100
+CHECKS_LANE_SETTINGS  ?= flow/settings/nts_lane_1100.toml
+CHECKS_BLOCK_SETTINGS ?= flow/settings/nts_1100.toml
+CHECKS_BLOCK_CHAINS   ?= $(FLOW_BUILD)/nts_1100/scan_chains.tsv
+CHECKS_XCHECK_ARGS    ?= SIM_RTL="$(patsubst rtl/%,$(GRADE_RTL)/%,$(SIM_RTL))" SIM_BUILD=build/tb-g1100
+CHECKS_IR_LIMITS      ?= --lane-limit 1.0 --top-limit 2.0
+CHECKS_PORTS_SDC      ?= constraints/nts_1100_func.sdc constraints/nts_1100_common.sdc
+CHECKS_PORT_GROUPS    ?= query_* fill_* result_* s_axi_*
+CHECKS_PORT_BUDGETS   ?= --budget query_=650:clk --budget fill_=500:clk --budget result_=500:clk \
+                         --budget s_axi_=900:axi_clk --min-limit 0
+CHECKS_ALL            ?= timing clock floorplan slvt ir scan ports xcheck xnetlist
 else
-$(error CHECKS_REVISION must be base, eco or eco2, not $(CHECKS_REVISION))
+$(error CHECKS_REVISION must be base, eco, eco2 or 1100, not $(CHECKS_REVISION))
 endif
+
+# Lane level, constraints and lane settings where the revision names none
+CHECKS_LANE_LEVEL    ?= nts_lane
+CHECKS_CONSTRAINTS   ?= nts
+CHECKS_LANE_SETTINGS ?= flow/settings/nts_lane.toml
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -45,7 +66,7 @@ CHECKS_INPUT       ?= final
 CHECKS_STAGE       ?= detail_place
 CHECKS_LANE_STAGE  ?= $(CHECKS_STAGE)
 CHECKS_BLOCK_STAGE ?= $(CHECKS_STAGE)
-LANE_RUN     ?= $(SIGNOFF_RUNS)/nts_lane
+LANE_RUN     ?= $(SIGNOFF_RUNS)/$(CHECKS_LANE_LEVEL)
 BLOCK_RUN    ?= $(SIGNOFF_RUNS)/$(BLOCK_LEVEL)
 
 ifeq ($(CHECKS_INPUT),final)
@@ -56,11 +77,11 @@ CHECKS_BLOCK_SPEF    ?= $(BLOCK_RUN)/parasitics/CORNER.spef
 CHECKS_LANE_DEF      ?= $(LANE_RUN)/layout/final.def
 CHECKS_BLOCK_DEF     ?= $(BLOCK_RUN)/layout/final.def
 else ifeq ($(CHECKS_INPUT),placed)
-CHECKS_LANE_NETLIST  ?= $(CHECKS_BUILD)/placed/nts_lane.v
+CHECKS_LANE_NETLIST  ?= $(CHECKS_BUILD)/placed/$(CHECKS_LANE_LEVEL).v
 CHECKS_BLOCK_NETLIST ?= $(CHECKS_BUILD)/placed/$(BLOCK_LEVEL).v
-CHECKS_LANE_SPEF     ?= $(CHECKS_BUILD)/placed/nts_lane.spef
+CHECKS_LANE_SPEF     ?= $(CHECKS_BUILD)/placed/$(CHECKS_LANE_LEVEL).spef
 CHECKS_BLOCK_SPEF    ?= $(CHECKS_BUILD)/placed/$(BLOCK_LEVEL).spef
-CHECKS_LANE_DEF      ?= $(FLOW_BUILD)/nts_lane/$(CHECKS_LANE_STAGE).def
+CHECKS_LANE_DEF      ?= $(FLOW_BUILD)/$(CHECKS_LANE_LEVEL)/$(CHECKS_LANE_STAGE).def
 CHECKS_BLOCK_DEF     ?= $(FLOW_BUILD)/$(BLOCK_LEVEL)/$(CHECKS_BLOCK_STAGE).def
 else
 $(error CHECKS_INPUT must be final or placed, not $(CHECKS_INPUT))
@@ -68,10 +89,10 @@ endif
 
 CHECKS_LANE_SCAN      ?= $(CHECKS_LANE_NETLIST)
 CHECKS_BLOCK_SCAN     ?= $(CHECKS_BLOCK_NETLIST)
-CHECKS_LANE_CHAINS    ?= $(FLOW_BUILD)/nts_lane/scan_chains.tsv
+CHECKS_LANE_CHAINS    ?= $(FLOW_BUILD)/$(CHECKS_LANE_LEVEL)/scan_chains.tsv
 CHECKS_BLOCK_CHAINS   ?= $(FLOW_BUILD)/nts/scan_chains.tsv
-CHECKS_LANE_START_DEF ?= $(FLOW_BUILD)/nts_lane/scan_swap.def
-CHECKS_LANE_LEF       ?= $(FLOW_BUILD)/nts_lane/views/nts_lane.lef
+CHECKS_LANE_START_DEF ?= $(FLOW_BUILD)/$(CHECKS_LANE_LEVEL)/scan_swap.def
+CHECKS_LANE_LEF       ?= $(FLOW_BUILD)/$(CHECKS_LANE_LEVEL)/views/$(CHECKS_LANE_LEVEL).lef
 CHECKS_LANE_REPORT    ?= $(LANE_RUN)/report.json
 CHECKS_BLOCK_REPORT   ?= $(BLOCK_RUN)/report.json
 
@@ -153,9 +174,9 @@ checks-clock: $(CHECKS_TIMING)/func_SS.tsv
 checks-floorplan:
 	@$(call checks_require,$(CHECKS_LANE_START_DEF) $(CHECKS_LANE_DEF) $(CHECKS_BLOCK_DEF) $(CHECKS_LANE_LEF) \
 	    $(CHECKS_BLOCK_SETTINGS) $(CHECKS_BLOCK_CHAINS) $(CHECKS_LANE_CHAINS))
-	@$(PYTHON) flow/check_floorplan.py --settings flow/settings/nts_lane.toml --def $(CHECKS_LANE_DEF) \
+	@$(PYTHON) flow/check_floorplan.py --settings $(CHECKS_LANE_SETTINGS) --def $(CHECKS_LANE_DEF) \
 	    --chains $(CHECKS_LANE_CHAINS) \
-	    || { echo "floorplan: FAIL the lane breaks the rules of flow/settings/nts_lane.toml"; exit 1; }
+	    || { echo "floorplan: FAIL the lane breaks the rules of $(CHECKS_LANE_SETTINGS)"; exit 1; }
 	@$(PYTHON) flow/check_floorplan.py --settings $(CHECKS_BLOCK_SETTINGS) --def $(CHECKS_BLOCK_DEF) \
 	    --chains $(CHECKS_BLOCK_CHAINS) --lef $(CHECKS_LANE_LEF) \
 	    $(if $(CHECKS_BLOCK_CLAIMS),--claims $(CHECKS_BLOCK_CLAIMS)) \
@@ -175,7 +196,7 @@ checks-slvt:
 .PHONY: checks-ir
 checks-ir:
 	@$(call checks_require,$(CHECKS_LANE_REPORT) $(CHECKS_BLOCK_REPORT))
-	@$(PYTHON) checks/ir_drop.py --lane $(CHECKS_LANE_REPORT) --block $(CHECKS_BLOCK_REPORT)
+	@$(PYTHON) checks/ir_drop.py --lane $(CHECKS_LANE_REPORT) --block $(CHECKS_BLOCK_REPORT) $(CHECKS_IR_LIMITS)
 
 # ----------------------------------------------------------------------------
 # Port budgets of the functional mode
@@ -186,13 +207,14 @@ checks-ir:
 # view, since only the block's ports are judged.
 CHECKS_PORTS         ?= $(CHECKS_BUILD)/ports
 CHECKS_PORTS_NETLIST ?= $(CHECKS_BLOCK_NETLIST)
-CHECKS_PORTS_LANE    ?= $(FLOW_BUILD)/nts_lane/views/nts_lane_SS.lib
+CHECKS_PORTS_LANE    ?= $(FLOW_BUILD)/$(CHECKS_LANE_LEVEL)/views/$(CHECKS_LANE_LEVEL)_SS.lib
 CHECKS_PORTS_SDC     ?= $(ECO_SDC)
+CHECKS_PORT_GROUPS   ?= fill_* result_*
 
 .PHONY: checks-ports
 checks-ports: $(CHECKS_PORTS)/func.sdc
 	@$(PYTHON) checks/port_budgets.py --sdc $(CHECKS_PORTS)/func.sdc \
-	    --ports $(CHECKS_PORTS)/ports.tsv --units $(CHECKS_PORTS)/units.txt
+	    --ports $(CHECKS_PORTS)/ports.tsv --units $(CHECKS_PORTS)/units.txt $(CHECKS_PORT_BUDGETS)
 
 # ----------------------------------------------------------------------------
 # Scan shift bench inputs
@@ -257,6 +279,12 @@ checks-eco:
 .PHONY: checks-eco2
 checks-eco2:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks CHECKS_REVISION=eco2
+
+# And on the 1100 MHz grade, whose lane, constraints and bars are its own. Its
+# four-state simulation runs the grade's RTL and both routed netlists.
+.PHONY: checks-1100
+checks-1100:
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks CHECKS_REVISION=1100
 
 # ----------------------------------------------------------------------------
 # Each check against a bad input
@@ -323,3 +351,57 @@ checks-selftest-files: $(FLOW_BUILD)/nts_eco/settings.toml $(CHECKS_CASES)/ports
 	    CHECKS_PORTS_LANE=$(CHECKS_SELFTEST_LANE) \
 	    CHECKS_PORTS_SDC="$(CHECKS_CASES)/ports_sdc/nts_func.sdc $(CHECKS_CASES)/ports_sdc/nts_common.sdc",\
 	    fill_tvalid input delay 450.0 ps)
+
+# ----------------------------------------------------------------------------
+# Bad inputs of the 1100 MHz grade
+# ----------------------------------------------------------------------------
+# The grade's own bars: SLVT at the top, each level's share of the IR drop,
+# the query, AXI and min port budgets and the result pins under the grade's
+# settings. The netlist x-check and the scan shift need the routed netlists.
+CHECKS_GRADE_CASES := $(CHECKS_CASES)/g1100
+CHECKS_GRADE_SDC   := $(CHECKS_GRADE_CASES)/ports_sdc
+
+# A copy of the grade's functional constraints with the query budgets at
+# 600 ps and the AXI inputs' min delay at 20 ps
+$(CHECKS_GRADE_SDC)/nts_1100_func.sdc: constraints/nts_1100_func.sdc constraints/nts_1100_common.sdc
+	@mkdir -p $(@D)
+	@cp constraints/nts_1100_common.sdc $(@D)/nts_1100_common.sdc
+	@sed -E -e '/query/s/-max 650 /-max 600 /' -e '/axi_inputs$$/s/-min 0 /-min 20 /' constraints/nts_1100_func.sdc > $@.tmp
+	@test "$$(diff constraints/nts_1100_func.sdc $@.tmp | grep -c '^>')" = 3 \
+	    || { echo "selftest ports: FAIL the two query budgets and the AXI min delay were not found"; exit 1; }
+	@mv $@.tmp $@
+
+# The cases of checks-selftest-files judge the scripts that the grade runs
+# at the same bars, so they run here too.
+.PHONY: checks-selftest-1100 checks-selftest-1100-files
+checks-selftest-1100: checks-selftest-files checks-selftest-1100-files
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks-selftest-scan checks-selftest-xnetlist \
+	    CHECKS_REVISION=1100
+	@echo "checks-selftest-1100: every check of the grade failed on its bad input"
+
+checks-selftest-1100-files: $(CHECKS_GRADE_SDC)/nts_1100_func.sdc \
+        $(filter-out $(wildcard $(CHECKS_SELFTEST_NETLIST) $(CHECKS_SELFTEST_LANE)),$(CHECKS_SELFTEST_NETLIST) $(CHECKS_SELFTEST_LANE))
+	@$(call checks_expect_failure,slvt_top_1100,$(PYTHON) checks/slvt_share.py \
+	    --lane tests/cases/slvt_lane_1100.def --block tests/cases/slvt_top_1100.def \
+	    $(foreach lef,$(CHECKS_CELL_LEFS),--lef $(lef)),over 25%: top 33.3%)
+	@$(call checks_expect_failure,ir_lane_1100,$(PYTHON) checks/ir_drop.py \
+	    --lane tests/cases/ir_drop_lane_1100.json --block tests/cases/ir_drop_top_1100.json \
+	    --lane-limit 1.0 --top-limit 2.0,lane VDD 1.050% over 1.0%)
+	@$(call checks_expect_failure,ir_top_1100,$(PYTHON) checks/ir_drop.py \
+	    --lane tests/cases/ir_drop_lane_1100.json --block tests/cases/ir_drop_top_1100.json \
+	    --lane-limit 1.0 --top-limit 2.0,top VSS 2.050% over 2.0%)
+	@$(call checks_expect_failure,floorplan_pins_1100,$(PYTHON) flow/check_floorplan.py \
+	    --settings flow/settings/nts_1100.toml --def tests/cases/floorplan_result_south.def,\
+	    result_valid of the result group stands on the south edge)
+	@$(call checks_expect_failure,ports_query_1100,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory \
+	    checks-ports CHECKS_REVISION=1100 CHECKS_BUILD=$(CHECKS_GRADE_CASES)/build \
+	    CHECKS_PORTS=$(CHECKS_GRADE_CASES)/ports CHECKS_PORTS_NETLIST=$(CHECKS_SELFTEST_NETLIST) \
+	    CHECKS_PORTS_LANE=$(CHECKS_SELFTEST_LANE) \
+	    CHECKS_PORTS_SDC="$(CHECKS_GRADE_SDC)/nts_1100_func.sdc $(CHECKS_GRADE_SDC)/nts_1100_common.sdc",\
+	    query_valid input delay 600.0 ps under 650 ps)
+	@$(call checks_expect_failure,ports_min_1100,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory \
+	    checks-ports CHECKS_REVISION=1100 CHECKS_BUILD=$(CHECKS_GRADE_CASES)/build \
+	    CHECKS_PORTS=$(CHECKS_GRADE_CASES)/ports CHECKS_PORTS_NETLIST=$(CHECKS_SELFTEST_NETLIST) \
+	    CHECKS_PORTS_LANE=$(CHECKS_SELFTEST_LANE) \
+	    CHECKS_PORTS_SDC="$(CHECKS_GRADE_SDC)/nts_1100_func.sdc $(CHECKS_GRADE_SDC)/nts_1100_common.sdc",\
+	    s_axi_awvalid min input delay 20.0 ps over 0 ps)

@@ -42,6 +42,8 @@ def main():
     parser = argparse.ArgumentParser(description="static IR drop of both levels added up by rail")
     parser.add_argument("--lane", required=True, help="sign-off report of the lane")
     parser.add_argument("--block", required=True, help="sign-off report of the top level")
+    parser.add_argument("--lane-limit", type=float, help="drop allowed in the lane on each rail, in %%")
+    parser.add_argument("--top-limit", type=float, help="drop allowed in the top on each rail, in %%")
     options = parser.parse_args()
 
     levels = {}
@@ -67,10 +69,24 @@ def main():
 
     faults = [rail for rail, total in totals.items() if total > TOTAL_LIMIT_PCT]
     figure = ", ".join(f"{rail} {total:.3f}%" for rail, total in totals.items())
-    if faults:
-        print(f"ir drop: FAIL {figure}, over {TOTAL_LIMIT_PCT:.0f}% per rail: {', '.join(faults)}")
+
+    # Each level against its own share of the drop, rail by rail where its
+    # report gives the rails and on its worst rail otherwise
+    bars, shares = [f"at most {TOTAL_LIMIT_PCT:.0f}% per rail"], []
+    for name, limit in (("lane", options.lane_limit), ("top", options.top_limit)):
+        if limit is None:
+            continue
+        bars.append(f"{name} at most {limit:.1f}%")
+        worst, rails, _ = levels[name]
+        for rail, value in sorted(rails.items()) or [("worst rail", worst)]:
+            if value > limit:
+                shares.append(f"{name} {rail} {value:.3f}% over {limit:.1f}%")
+
+    if faults or shares:
+        over = [f"over {TOTAL_LIMIT_PCT:.0f}% per rail: {', '.join(faults)}"] if faults else []
+        print(f"ir drop: FAIL {figure}, {'; '.join(over + shares)}")
         return 1
-    print(f"ir drop: PASS {figure}, lane and top added, at most {TOTAL_LIMIT_PCT:.0f}% per rail")
+    print(f"ir drop: PASS {figure}, lane and top added, {', '.join(bars)}")
     return 0
 
 

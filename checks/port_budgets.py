@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# port_budgets.py : fill and result port budgets of the functional mode
+# port_budgets.py : port budgets of the functional mode
 # ============================================================================
 
 import argparse
@@ -10,6 +10,7 @@ from pathlib import Path
 
 BUDGET_PS = 500.0
 CLOCK = "clk"
+BUDGETS = (("fill_", BUDGET_PS, CLOCK), ("result_", BUDGET_PS, CLOCK))
 GROUPS = ("fill_tvalid", "fill_tready", "fill_tuser[", "fill_tdata[",
           "result_valid", "result_ready", "result_data[")
 
@@ -88,8 +89,9 @@ def delay(command):
 
 
 def read_sdc(path, scale):
-    """Every max delay by port and direction, and the clocks created."""
-    delays, clocks, constants = {}, set(), set()
+    """Every max and min delay by port and direction, the clocks created and
+    the ports that they are created on."""
+    delays, minimums, clocks, constants, sources = {}, {}, set(), set(), set()
     text = Path(path).read_text().replace("\\\n", " ")
     for number, line in enumerate(text.splitlines(), start=1):
         line = line.strip()
@@ -100,22 +102,36 @@ def read_sdc(path, scale):
             name = command[0]
             if name in ("set_input_delay", "set_output_delay"):
                 ports, value, clock, edges, sides = delay(command)
-                if "max" in sides:
-                    kind = "input" if name == "set_input_delay" else "output"
-                    for port in ports:
+                kind = "input" if name == "set_input_delay" else "output"
+                for port in ports:
+                    if "max" in sides:
                         delays.setdefault((port, kind), []).append((value * scale, clock, edges))
+                    if "min" in sides:
+                        minimums.setdefault((port, kind), []).append((value * scale, clock, edges))
             elif name == "create_clock" and "-name" in command:
                 clocks.add(command[command.index("-name") + 1])
+                if command[-1].startswith("[get_ports"):
+                    sources.update(objects(command[-1], "get_ports"))
             elif name == "set_case_analysis":
                 constants.update(objects(command[-1], "get_ports"))
             elif name not in PLAIN_COMMANDS:
                 raise Unreadable(f"command {name} is not judged by this check")
         except (Unreadable, ValueError, IndexError) as error:
             raise Unreadable(f"{path} line {number} cannot be read ({error}): {line[:100]}")
-    return delays, clocks, constants
+    return delays, minimums, clocks, constants, sources
 
 
-def read_ports(path):
+def read_budget(text):
+    """A budget given as PREFIX=PS:CLOCK."""
+    try:
+        prefix, rest = text.split("=", 1)
+        value, clock = rest.split(":", 1)
+        return prefix, float(value), clock
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"'{text}' is not PREFIX=PS:CLOCK")
+
+
+def read_ports(path, budgets):
     lines = Path(path).read_text().splitlines()
     if not lines or lines[0] != "port\tdirection":
         raise Unreadable(f"{path} has no port table header")
@@ -125,7 +141,8 @@ def read_ports(path):
         if len(fields) != 2 or fields[1] not in ("input", "output"):
             raise Unreadable(f"{path} line {number} cannot be read: {line}")
         ports.append(tuple(fields))
-    missing = [group for group in GROUPS if not any(port.startswith(group) for port, _ in ports)]
+    groups = GROUPS + tuple(prefix for prefix, _, _ in budgets if prefix not in GROUPS)
+    missing = [group for group in groups if not any(port.startswith(group) for port, _ in ports)]
     if missing:
         raise Unreadable(f"the design has no port {', '.join(group + ('*]' if group.endswith('[') else '') for group in missing)}")
     return ports
@@ -141,60 +158,111 @@ def read_scale(path):
     raise Unreadable(f"{path} gives no time unit")
 
 
-def judge(port, kind, found, constants):
+def judge(port, kind, found, constants, budget, clock):
     """The port's least max delay and what is wrong with it, if anything."""
     if port in constants:
         return None, "held constant by set_case_analysis"
     if not found:
         return None, f"no max {kind} delay"
     least = min(value for value, _, _ in found)
-    others = sorted({str(clock) for _, clock, _ in found if clock != CLOCK})
+    others = sorted({str(other) for _, other, _ in found if other != clock})
     if others:
-        return least, f"max {kind} delay on {', '.join(others)}, not {CLOCK}"
+        return least, f"max {kind} delay on {', '.join(others)}, not {clock}"
     edges = set().union(*(edges for _, _, edges in found))
     if edges != {"rise", "fall"}:
         return least, f"no max {kind} delay for the {({'rise', 'fall'} - edges).pop()} edge"
-    if least < BUDGET_PS:
-        return least, f"{kind} delay {least:.1f} ps under {BUDGET_PS:.0f} ps"
+    if least < budget:
+        return least, f"{kind} delay {least:.1f} ps under {budget:.0f} ps"
     return least, None
 
 
+def judge_minimum(kind, found, clock, limit):
+    """What is wrong with the port's min delays, if anything. A min delay
+    above the limit would take hold time from outside that is not there."""
+    if not found:
+        return f"no min {kind} delay"
+    others = sorted({str(other) for _, other, _ in found if other != clock})
+    if others:
+        return f"min {kind} delay on {', '.join(others)}, not {clock}"
+    edges = set().union(*(edges for _, _, edges in found))
+    if edges != {"rise", "fall"}:
+        return f"no min {kind} delay for the {({'rise', 'fall'} - edges).pop()} edge"
+    largest = max(value for value, _, _ in found)
+    if largest > limit:
+        return f"min {kind} delay {largest:.1f} ps over {limit:.0f} ps"
+    return None
+
+
+def budget_of(port, budgets):
+    """The budget of the longest prefix that the port starts with."""
+    found = [budget for budget in budgets if port.startswith(budget[0])]
+    return max(found, key=lambda budget: len(budget[0])) if found else None
+
+
 def main():
-    parser = argparse.ArgumentParser(description="fill and result port budgets of the functional mode")
+    parser = argparse.ArgumentParser(description="port budgets of the functional mode")
     parser.add_argument("--sdc", required=True, help="constraints as written back by the timer")
-    parser.add_argument("--ports", required=True, help="fill and result ports of the design")
+    parser.add_argument("--ports", required=True, help="judged ports of the design")
     parser.add_argument("--units", required=True, help="units report of the timer")
+    parser.add_argument("--budget", action="append", type=read_budget, default=[],
+                        help="PREFIX=PS:CLOCK, least max delay of the ports that start with PREFIX "
+                             "(fill_ and result_ at 500 ps on clk where none is given)")
+    parser.add_argument("--min-limit", type=float, help="largest min delay allowed on a judged port, in ps")
     options = parser.parse_args()
+    budgets = options.budget or list(BUDGETS)
 
     try:
         scale = read_scale(options.units)
-        ports = read_ports(options.ports)
-        delays, clocks, constants = read_sdc(options.sdc, scale)
-        if CLOCK not in clocks:
-            raise Unreadable(f"the constraints create no clock {CLOCK}")
+        ports = read_ports(options.ports, budgets)
+        delays, minimums, clocks, constants, sources = read_sdc(options.sdc, scale)
+        wanted = sorted({clock for _, _, clock in budgets})
+        absent = [clock for clock in wanted if clock not in clocks]
+        if absent:
+            raise Unreadable(f"the constraints create no clock {', '.join(absent)}")
     except (OSError, Unreadable) as error:
         print(f"ports: FAIL {error}")
         return 1
 
-    counts = {"fill": 0, "result": 0}
+    counts = {prefix: 0 for prefix, _, _ in budgets}
     faults, least = [], None
     for port, kind in ports:
-        counts[port.split("_")[0]] += 1
-        value, fault = judge(port, kind, delays.get((port, kind), []), constants)
-        if value is not None and (least is None or value < least[0]):
-            least = (value, port)
+        if port in sources:
+            continue
+        budget = budget_of(port, budgets)
+        if budget is None:
+            faults.append(f"{port} has no budget given to this check")
+            continue
+        prefix, value_ps, clock = budget
+        counts[prefix] += 1
+        value, fault = judge(port, kind, delays.get((port, kind), []), constants, value_ps, clock)
+        if value is not None and (least is None or value - value_ps < least[0] - least[2]):
+            least = (value, port, value_ps)
         if fault:
             faults.append(f"{port} {fault}")
+        if options.min_limit is not None and port not in constants:
+            fault = judge_minimum(kind, minimums.get((port, kind), []), clock, options.min_limit)
+            if fault:
+                faults.append(f"{port} {fault}")
 
-    held = f"{counts['fill']} fill and {counts['result']} result ports"
-    smallest = f"least {least[0]:.1f} ps ({least[1]})" if least else "no max delay found"
+    names = [f"{number} {prefix.rstrip('_')}" for prefix, number in counts.items()]
+    held = f"{', '.join(names[:-1])} and {names[-1]} ports" if len(names) > 1 else f"{names[0]} ports"
+    if len({(value, clock) for _, value, clock in budgets}) == 1:
+        _, value_ps, clock = budgets[0]
+        bar = f"{value_ps:.0f} ps or more on {clock}"
+        smallest = f"least {least[0]:.1f} ps ({least[1]})" if least else "no max delay found"
+    else:
+        bar = "their budgets (" + ", ".join(f"{prefix.rstrip('_')} {value:.0f} ps on {clock}"
+                                            for prefix, value, clock in budgets) + ")"
+        smallest = (f"least margin {least[0] - least[2]:.1f} ps ({least[1]}, {least[0]:.1f} ps)"
+                    if least else "no max delay found")
+    if options.min_limit is not None:
+        bar += f", min delays at most {options.min_limit:.0f} ps"
     for fault in faults:
         print(f"  {fault}")
     if faults:
-        print(f"ports: FAIL {len(faults)} of the {held} under {BUDGET_PS:.0f} ps on {CLOCK} "
-              f"or without a budget, {smallest}")
+        print(f"ports: FAIL {len(faults)} faults on the {held}, against {bar}, {smallest}")
         return 1
-    print(f"ports: PASS {held} at {BUDGET_PS:.0f} ps or more on {CLOCK}, {smallest}")
+    print(f"ports: PASS {held} at {bar}, {smallest}")
     return 0
 
 

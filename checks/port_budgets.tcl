@@ -22,9 +22,13 @@ link_design nts
 read_sdc $::env(CHECKS_SDC)
 report_units > $output/units.txt
 
+set groups {fill_* result_*}
+if {[info exists ::env(CHECKS_PORT_GROUPS)] && $::env(CHECKS_PORT_GROUPS) ne ""} {
+    set groups $::env(CHECKS_PORT_GROUPS)
+}
 set ports [open $output/ports.tsv w]
 puts $ports "port\tdirection"
-foreach port [get_ports {fill_* result_*}] {
+foreach port [get_ports $groups] {
     puts $ports "[get_full_name $port]\t[get_property $port direction]"
 }
 close $ports

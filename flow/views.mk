@@ -1,5 +1,5 @@
 # ============================================================================
-# views.mk : hand-off views of both levels in every revision
+# views.mk : hand-off views of both levels in every revision and grade
 # ============================================================================
 # Included by the Makefile after flow/flow.mk, whose stage runner it uses.
 # Each level's views land in $(VIEWS_BUILD)/REVISION/LEVEL and are read back
@@ -28,26 +28,28 @@ $(call router_env,$1,$2) HANDOFF_DATABASE=$3/final.odb HANDOFF_DIR=$4 $6 \
     || { tail -20 $4/work/$7.log; echo "views: $4 $7 failed, see $4/work/$7.log"; exit 1; }
 endef
 
-# The read-back takes the lane's views from the same revision's folder.
-# $(call handoff_checks,LEVEL,FOLDER,LANE_FOLDER)
+# The read-back takes the lane's views from the same revision's folder. The
+# views carry the name of the level's top module, DESIGN, which differs from
+# the level's name only in a speed grade.
+# $(call handoff_checks,LEVEL,FOLDER,LANE_FOLDER[,DESIGN])
 define handoff_checks
-HANDOFF_DESIGN=$1 HANDOFF_DIR=$2 timeout $(STAGE_TIME) $(ROUTER) flow/handoff_check_abstract.tcl \
+HANDOFF_DESIGN=$(or $4,$1) HANDOFF_DIR=$2 timeout $(STAGE_TIME) $(ROUTER) flow/handoff_check_abstract.tcl \
     > $2/work/check_abstract.log 2>&1; status=$$?; grep "^handoff check" $2/work/check_abstract.log; \
     [ $$status -eq 0 ] || exit 1; \
 for mode in $(VIEWS_MODES); do \
     $(call router_env,$1,none) FLOW_BLOCK_LIBS="$(if $3,$3/nts_lane_CORNER.lib)" \
-        HANDOFF_DESIGN=$1 HANDOFF_DIR=$2 HANDOFF_MODE=$$mode \
+        HANDOFF_DESIGN=$(or $4,$1) HANDOFF_DIR=$2 HANDOFF_MODE=$$mode \
         timeout $(STAGE_TIME) $(ROUTER) flow/handoff_check_timing.tcl > $2/work/check_$$mode.log 2>&1; \
     status=$$?; grep "^handoff check" $2/work/check_$$mode.log; \
     [ $$status -eq 0 ] || { tail -5 $2/work/check_$$mode.log; exit 1; }; \
 done; \
-$(PYTHON) flow/handoff_check_gds.py $2/$1.gds --top $1 --lef $2/$1.lef $(if $3,--block nts_lane=8)
+$(PYTHON) flow/handoff_check_gds.py $2/$(or $4,$1).gds --top $(or $4,$1) --lef $2/$(or $4,$1).lef $(if $3,--block nts_lane=8)
 endef
 
 # Liberty, SPEF and the LEF one corner a session, from constraints without
 # driving cells, then the SDC of each mode with them, then the netlist and
 # the merged GDS as the level's last stage wrote them.
-# $(call build_views,LEVEL,SOURCE,LANE_FOLDER)
+# $(call build_views,LEVEL,SOURCE,LANE_FOLDER[,DESIGN])
 define build_views
 @mkdir -p $(@D)/work
 @$(STAMP) check $@ $^ || { \
@@ -59,8 +61,8 @@ define build_views
     for mode in $(VIEWS_MODES); do \
         $(call handoff_session,$1,constraints/$1_$$mode.sdc,$2,$(@D),handoff_sdc,HANDOFF_MODE=$$mode,$$mode); \
     done && \
-    cp $2/final.v $(@D)/$1.v && cp $2/final.gds $(@D)/$1.gds && \
-    { $(call handoff_checks,$1,$(@D),$3); } && \
+    cp $2/final.v $(@D)/$(or $4,$1).v && cp $2/final.gds $(@D)/$(or $4,$1).gds && \
+    { $(call handoff_checks,$1,$(@D),$3,$4); } && \
     $(STAMP) write $@ $^; }
 endef
 
@@ -110,10 +112,31 @@ $(VIEWS_BUILD)/eco2/nts/views.stamp: $(ECO2_DIR)/final.odb $(ECO2_DIR)/final.v $
 	$(call build_views,nts,$(ECO2_DIR),$(VIEWS_BUILD)/eco2/nts_lane)
 
 # ----------------------------------------------------------------------------
+# 1100 MHz grade
+# ----------------------------------------------------------------------------
+# Both levels are built again for the grade, from its own constraints and
+# with its own cell sets. Their views keep the names of the modules, nts_lane
+# and nts, so that the grade drops in where the 1000 MHz block stands.
+LANE_G_SDC  := constraints/nts_lane_1100_func.sdc constraints/nts_lane_1100_shift.sdc \
+               constraints/nts_lane_1100_common.sdc
+BLOCK_G_SDC := constraints/nts_1100_func.sdc constraints/nts_1100_shift.sdc constraints/nts_1100_common.sdc
+
+$(VIEWS_BUILD)/g1100/nts_lane_1100/views.stamp: $(LANE_G_DIR)/final.odb $(LANE_G_DIR)/final.v \
+        $(LANE_G_DIR)/final.gds $(LANE_G_SDC) $(HANDOFF_SCRIPTS)
+	$(call build_views,nts_lane_1100,$(LANE_G_DIR),,nts_lane)
+
+$(VIEWS_BUILD)/g1100/nts_1100/views.stamp: $(BLOCK_G_DIR)/final.odb $(BLOCK_G_DIR)/final.v \
+        $(BLOCK_G_DIR)/final.gds $(LANE_G_VIEWS) $(VIEWS_BUILD)/g1100/nts_lane_1100/views.stamp \
+        $(BLOCK_G_SDC) $(HANDOFF_SCRIPTS)
+	$(call build_views,nts_1100,$(BLOCK_G_DIR),$(VIEWS_BUILD)/g1100/nts_lane_1100,nts)
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: views views-base views-eco views-eco2
+.PHONY: views views-base views-eco views-eco2 views-1100
 views: views-base views-eco views-eco2
 views-base: $(VIEWS_BUILD)/base/nts_lane/views.stamp $(VIEWS_BUILD)/base/nts/views.stamp
 views-eco: $(VIEWS_BUILD)/eco/nts_lane/views.stamp $(VIEWS_BUILD)/eco/nts/views.stamp
 views-eco2: $(VIEWS_BUILD)/eco2/nts_lane/views.stamp $(VIEWS_BUILD)/eco2/nts/views.stamp
+views-1100: $(VIEWS_BUILD)/g1100/nts_lane_1100/views.stamp $(VIEWS_BUILD)/g1100/nts_1100/views.stamp
+views: views-1100
