@@ -22,6 +22,11 @@ sign-off command's notes. It found the two changes of behaviour right and
 five faults elsewhere, cases E1 to E5, whose fixes are in the plan, the
 specification (section 11.1) and the flow.
 
+The plan of the 1100 MHz speed grade was read the same way against the
+released flow, the sign-off limits and the 1000 MHz figures. It found five
+faults, cases G1 to G5, whose fixes are in the plan, the specification
+(section 15) and the grade's own settings.
+
 Coverage is given by the runs of the top-level testbench (``+test=NAME``) and
 by the flow and its checks.
 
@@ -233,3 +238,57 @@ or the reason for none, and the run that covers it.
        CI. Its self-test fails on a claimed cell missing from the table.
      - ``make flow-check-selftest``, ``checks-floorplan`` on all three
        revisions
+   * - G1
+     - Port budgets given as shares of the cycle would give the query inputs
+       591 ps outside the block (65% of 909 ps) and 318 ps inside. The
+       neighbours are not retimed for the grade and still take 650 ps, which
+       leaves 259 ps inside, so a block closed to the share misses by 59 ps.
+       The 1000 MHz block's query window of 336 ps would miss by 77 ps.
+     - Breaks timing at integration
+     - Budgets outside the block are kept in ps (650, 500, 500 and 900 ps),
+       leaving 259, 409, 409 and 918 ps inside. The query input window is
+       designed from its terms (specification, section 15.3).
+     - The locked limits and sign-off run of ``nts_1100`` with
+       ``--release``, the port budget check of ``make checks-1100``, and the
+       query window figures of the speed grade run record
+   * - G2
+     - A fix for the grade made in ECO 2's patched copies would change the
+       released ECO 2, and ECO 2's build, which copies the touched files
+       again and applies its patch, could delete it.
+     - Breaks a released revision
+     - The grade has its own copies of all of ``rtl/`` under ``build/``, made
+       from ``rtl/`` with ECO 2's patch (``make grade-rtl``). A patch of the
+       grade's own, if one is ever needed, is applied after ECO 2's to those
+       copies only.
+     - ECO 2's proofs and sign-off run passing in the release run
+       (``make signoff``), and the grade's design descriptions, which name
+       only its own copies
+   * - G3
+     - SLVT and delay cells are barred in files that both grades read.
+       Opening them there would let the 1000 MHz levels pick them and move
+       their released final DEFs.
+     - Breaks a released revision
+     - Each level's settings name its threshold voltages, cells not used,
+       cell LEFs and cell GDS. The 1000 MHz settings name none and keep the
+       defaults.
+     - DRC and LVS in the grade's sign-off runs, and the check of the four
+       1000 MHz final DEFs against the release 1.2 manifest in
+       ``make signoff``
+   * - G4
+     - The plan counted the SRAMs at their 1000 MHz power of 3 and 6 mW,
+       although their power scales with the clock, so the grade's IR drop
+       and power would read low.
+     - Understates IR drop and power
+     - 3.3 mW per ``fakeram7_256x32`` and 6.6 mW per ``fakeram_256x128``,
+       held in the lane's locked limits.
+     - The IR drop and power figures of the grade's sign-off runs and of
+       ``make checks-1100``, given in the speed grade run record
+   * - G5
+     - The lock allows any row in the list of open items, so an open item of
+       the grade could be carried under a row.
+     - Minor
+     - None. Every level is signed off with ``--release``, under which
+       nothing may be open, and the project keeps one list of open items in
+       ``signoff/pending``.
+     - The release run of all six levels with ``--release``
+       (``make signoff``)

@@ -12,7 +12,8 @@ database, because the texture unit's next floorplan moves the result bus. The
 partitions, the SRAMs and the clock tree are the same in both, and the ECO
 changes at most 500 top-level cells. Revision ECO 2 is a metal-only change of
 behaviour on the ECO revision's layout, made with spare cells of the top
-(section 12).
+(section 12). A speed grade of ECO 2 at 1.1 GHz, in the same outline and with
+the same pins, is described in section 13.
 
 The three revisions are given below.
 
@@ -594,3 +595,120 @@ and M5 change. V5 to V8 and M6 to M9, the power grid among them, are
 unchanged, and the sign-off configuration of ECO 2 holds them frozen against
 the ECO revision. Only the 27 nets whose connections changed were rerouted.
 
+
+
+13. Speed grade 1100 MHz
+========================
+
+The 1100 MHz speed grade is a faster build of revision ECO 2 for the same
+place in the texture unit. It has ECO 2's behaviour (section 12.1), the ECO
+revision's pins and the same 574.560 x 241.920 um outline, and it is closed at
+a 909 ps core clock at SS. Its lane and top are built again from synthesis as
+the levels ``nts_lane_1100`` and ``nts_1100``, whose modules keep the names
+``nts_lane`` and ``nts``. The three 1000 MHz revisions are delivered as
+before.
+
+13.1 What changes
+-----------------
+
+The differences from revision ECO 2 that the integrator sees are given below.
+
+.. list-table:: Grade against ECO 2
+   :header-rows: 1
+
+   * - Item
+     - ECO 2
+     - 1100 MHz grade
+   * - ``clk`` period in the functional mode
+     - 1.000 ns
+     - 0.909 ns
+   * - ``s_axi_aclk`` period, ``clk`` divided by 2
+     - 2.000 ns
+     - 1.818 ns
+   * - Throughput of the block, 5 cycles a texel
+     - 200 Mtexel/s
+     - 220 Mtexel/s
+   * - Latency bound, 68 cycles
+     - 68.0 ns
+     - 61.8 ns
+   * - Threshold voltages of the cells
+     - RVT and LVT
+     - RVT, LVT and SLVT
+   * - Lane partition
+     - Base lane of release 1.1
+     - Lane of the grade, built again
+
+As in section 4, ``s_axi_aclk`` is generated outside the block with its
+rising edges aligned to those of ``clk``. The block times the
+paths between the two clocks with a 909 ps edge spacing. In scan shift both
+clocks still run at 100 MHz.
+
+13.2 What stays
+---------------
+
+The pins are those of the ECO revision (section 2.1), with the 74 result pins
+on the east edge at the end of the spine on M4, from y = 102.96 to 138.96 um.
+The grade's floorplan places them there from the start. Every other pin, the
+port names and the behaviour are those of ECO 2.
+
+The budgets outside the block are those of the ECO revision in picoseconds,
+because the neighbours' paths to the pins are not retimed for this grade. The
+shorter cycle is taken from the time inside the block, as given below.
+
+.. list-table:: Port budgets of the grade
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block
+     - Inside the block
+   * - ``query_*``, in and out
+     - ``clk``
+     - 650 ps
+     - 259 ps
+   * - ``s_axi_*``, in and out
+     - ``axi_clk``
+     - 900 ps
+     - 918 ps
+   * - ``fill_*``, in and out
+     - ``clk``
+     - 500 ps
+     - 409 ps
+   * - ``result_*``, in and out
+     - ``clk``
+     - 500 ps
+     - 409 ps
+
+Every port has a minimum of 0 ps outside, and port delays count from the mean
+clock arrival at the port registers, as in section 3. The clock limits of
+section 4 hold unchanged in picoseconds: ``clk`` insertion delay at most
+595 ps at SS, skew across the hierarchy at most 100 ps, and the mean
+``axi_clk`` insertion within 100 ps of that of ``clk``.
+
+The bumps, the feed points and the static drop budget of section 7 are
+unchanged (1.0% in a lane, 2.0% at the top, 3% per rail). The IR-drop
+analysis counts each SRAM at 3.3 mW (``fakeram7_256x32``) or 6.6 mW
+(``fakeram_256x128``), the 1000 MHz figures scaled with the clock. The SRAM
+views and the estimates that rest on them are those of section 8.
+
+13.3 Power and leakage
+----------------------
+
+The grade's power is higher than ECO 2's, because the logic switches 10% more
+often and the SLVT cells leak more than RVT and LVT cells. SLVT cells are at
+most 25% of the cells of each level and of the block. The power at TT on the
+testbench's workload, with its leakage and clock parts, and the SLVT share of
+each level are given in the speed grade run record. The chip's power budget
+should take the grade's figures from there, not from section 7.
+
+13.4 Hand-off views
+-------------------
+
+``make views`` builds the grade's views with those of the three revisions,
+and ``make views-1100`` builds the grade's alone. The views land in
+``build/views/g1100/nts_lane_1100`` and ``build/views/g1100/nts_1100``, with
+the files of section 9.1. The files carry the module names (``nts_lane.lef``,
+``nts_SS.lib`` and so on), so that the grade replaces the 1000 MHz views
+without a change to the chip's scripts. The merged GDS of each level holds
+the layouts of the ASAP7 RVT, LVT and SLVT cells. The block's views are made
+against the grade's own lane, whose views stand beside them.

@@ -11,7 +11,8 @@ vectors at two grid resolutions, interpolates them into 16 INT8 features,
 evaluates a 16-32-4 MLP with INT8 weights and 24-bit accumulators, and returns
 four FP16 channels with the query's tag. Results leave in query order.
 
-The block is built in ASAP7 for 1.0 GHz at the slow corner. It consists of a
+The block is built in ASAP7 for 1.0 GHz at the slow corner, and a speed grade
+at 1.1 GHz in the same outline is described in section 15. It consists of a
 top level and eight copies of one hardened lane partition, about 214,000
 placed cells and 40 SRAM macros in all. The ports, registers, memory layouts
 and arithmetic are defined in the Ashburton-NTS interface definition. This
@@ -1144,3 +1145,325 @@ that calls for an RTL change, and line and branch coverage of the testbench
 is above 90% and runs in CI with every landing. A later RTL change needs a
 reason from a report, a review or a failing test, which its commit message
 gives.
+
+
+15. Speed grade 1100 MHz
+========================
+
+The 1100 MHz speed grade is the block of revision ECO 2, with the pins of the
+ECO revision, closed at a 909 ps core clock at SS in the same outline. It
+drops into the same place in the texture unit as the 1000 MHz block. The grade
+is built again from synthesis as two levels, ``nts_lane_1100`` (the lane,
+placed 8 times) and ``nts_1100`` (the top), whose top modules keep the names
+``nts_lane`` and ``nts``. The three 1000 MHz revisions are unchanged.
+Sections 1 to 14 hold for the grade except where this section states
+otherwise.
+
+15.1 Clocks, modes and corners
+------------------------------
+
+The core period is 1 / 1.1 GHz = 909.09 ps, rounded to 909 ps. ``axi_clk``
+stays at half the core clock with rising edges aligned, and paths between the
+two clocks are timed as synchronous with a 909 ps edge spacing. The clocks of
+the grade are given below.
+
+.. list-table:: Clocks of the grade
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in ``func``
+     - Period in ``shift``
+     - Source
+   * - ``clk``
+     - ``clk``
+     - 0.909 ns
+     - 10.0 ns
+     - Texture unit clock
+   * - ``axi_clk``
+     - ``s_axi_aclk``
+     - 1.818 ns
+     - 10.0 ns
+     - ``clk`` divided by 2 outside the block, rising edges aligned
+
+The modes, the uncertainty (30 ps setup, 8 ps hold), the derates (5% on cells
+and nets, 10% on the SRAM instances) and the corners SS, TT and FF are those
+of sections 3.2 and 3.3. Setup is closed at SS at 1.1 GHz, and hold at SS and
+FF.
+
+15.2 Port budgets
+-----------------
+
+The budgets outside the block are kept in picoseconds. The neighbours' paths
+to the pins are not retimed for this grade and still take the time that they
+took at 1000 MHz, so the shorter cycle comes entirely out of the time inside
+the block. A budget given as a share of the cycle would assume faster
+neighbours. Port delays count from the mean clock arrival at the port
+registers (section 9.1), and every port has a minimum of 0 ps outside. The
+budgets are given below.
+
+.. list-table:: Block port budgets of the grade
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block
+     - Inside at 909 ps
+     - Inside at 1000 ps
+   * - ``query_*``, in and out
+     - ``clk``
+     - 650 ps
+     - 259 ps
+     - 350 ps
+   * - ``s_axi_*``, in and out
+     - ``axi_clk``
+     - 900 ps
+     - 918 ps
+     - 1,100 ps
+   * - ``fill_*``, in and out
+     - ``clk``
+     - 500 ps
+     - 409 ps
+     - 500 ps
+   * - ``result_*``, in and out
+     - ``clk``
+     - 500 ps
+     - 409 ps
+     - 500 ps
+
+The fill and result ports take the ECO revision's 500 ps. ``rst_n`` is
+constrained at 500 ps outside the block and the scan ports at 100 ps in the
+functional mode. In the scan shift mode the tester drives and samples every
+port 4 ns from the 10 ns shift edges, as in the 1000 MHz grade.
+
+The partition ports lie inside the block, and both their sides are built
+again for the grade, so their budgets are derived again from the cycle. Each
+partition port keeps the 1000 MHz split of section 9.2, 60% of the cycle to
+the top and 40% to the partition, so that the spine wires and the lane's
+pin-to-register paths keep the shares in which they closed. 60% of 909 ps is
+545.4 ps, rounded to 545 ps. The split is given below.
+
+.. list-table:: Partition port budgets of the grade
+   :header-rows: 1
+
+   * - Side
+     - Share
+     - At 909 ps
+     - At 1000 ps
+   * - Top, from the spine register to the partition pin
+     - 60%
+     - 545 ps
+     - 600 ps
+   * - Partition, from the pin to its register
+     - 40%
+     - 364 ps
+     - 400 ps
+
+The fill register stage in the spine drives the fill registers of all eight
+lanes within the top's 545 ps.
+
+15.3 Query input window
+-----------------------
+
+The query inputs have the least time inside the block. At SS a query bit has
+259 ps inside the block to reach its capture register, and at FF the 0 ps
+minimum leaves no hold time outside the block. The 1000 MHz block used 336 ps
+there in run block-17, with five hold buffers on the input and the capture
+clock ahead of the mean arrival, which does not fit in 259 ps. The window is
+therefore designed from its terms. For one bit, d is the delay from the pin to
+the capture register's D pin, and c is the capture register's clock arrival
+minus the mean arrival at the port registers, both at the corner named:
+
+::
+
+   setup at SS:   650 + d(SS) + setup time + 30   <=   909 + c(SS)
+   hold at FF:      0 + d(FF)                     >=   hold time + 8 + c(FF)
+
+The terms are set as follows.
+
+* Capture clock. The capture registers are placed on a leaf at or just before
+  the mean arrival, within the bound that sign-off sets on port registers, 5%
+  of the period (45 ps at 909 ps) at every corner. An earlier leaf eases hold
+  at FF but takes its lead out of setup at SS.
+* Input buffer and wire. Each query pin drives one input buffer, and the
+  capture registers stand at the west edge beside the pins (section 6.5), so
+  the wire adds little at either corner.
+* Hold delay. Only the delay that hold at FF still needs after the buffer and
+  wire is added, in the fewest delay cells, next to the register. Each
+  picosecond added for FF costs more than one at SS, because the slow corner
+  stretches every cell.
+
+The ``query_credit`` output has the same 259 ps. The credit register's clock
+to output, the output buffer and the wire must fit in 909 - 650 - 30 = 229 ps
+plus the lead of the register's clock on the mean arrival. Its hold at FF
+against 0 ps outside is covered by the register's clock to output. The
+figures of the worst bit of each at SS and FF are given in the speed grade
+run record.
+
+15.4 Clock tree
+---------------
+
+The limits of section 7 are kept in picoseconds, because the neighbours'
+budgets assume them as absolute values. The insertion delay at SS to every
+core sink, the SRAM clock pins included, is at most 595 ps, the skew across
+the hierarchy at most 100 ps, and the mean ``axi_clk`` insertion within 100 ps
+of that of ``clk``. The tree keeps the shape of section 7. Note that 595 ps is
+65% of the 909 ps cycle, against 60% at 1000 MHz.
+
+15.5 Threshold voltages and cell sets
+-------------------------------------
+
+The grade may use SLVT cells on the cones that miss with RVT and LVT, and the
+ASAP7 delay cells (``HB*xp67``) for hold. The 1000 MHz levels use neither.
+Each level's layout settings name its own cell sets, which synthesis and every
+layout stage read. The 1000 MHz settings name none and keep the defaults, so
+the released levels build as before. The cell sets are given below.
+
+.. list-table:: Cell sets
+   :header-rows: 1
+
+   * - Setting
+     - 1000 MHz levels, defaults
+     - Grade's levels
+   * - Threshold voltages in synthesis and repair
+     - RVT, LVT
+     - RVT, LVT, SLVT
+   * - Cells not used
+     - ``*x1p*``, ``*xp*``, ``SDF*``, ``ICG*``, ``DFFHQx4*``, ``DFFL*``,
+       ``DFFASRHQN*``, ``DHL*``, ``DLL*``
+     - The same, with ``HB*xp67`` allowed
+   * - Cell LEFs and cell GDS
+     - R and L libraries
+     - R, L and SL libraries
+   * - Fillers
+     - R and L
+     - R, L and SL
+
+SLVT cells are at most 25% of the cells of each level and of the whole block.
+The block's share counts the top and the eight lanes together, as
+(8 S_lane + S_top) / (8 N_lane + N_top), where S is a level's SLVT cells and N
+its cells. SLVT cells leak more and are faster at FF, which makes hold harder.
+The lane therefore keeps a hold margin for flat timing across the hierarchy,
+where hold inside a partition reads worse than in the partition alone. The
+merged GDS of each level takes the cell layouts of the sets that the level
+uses. The spare cells stay RVT (section 6.7).
+
+15.6 Power and IR drop
+----------------------
+
+The SRAMs' power scales with the clock. The fixed figures per macro for the
+IR-drop analysis are those of section 8.2 times 1.1, as given below.
+
+.. list-table:: SRAM power of the grade
+   :header-rows: 1
+
+   * - Macro
+     - 1000 MHz
+     - 1100 MHz
+   * - ``fakeram7_256x32``, each
+     - 3 mW
+     - 3.3 mW
+   * - ``fakeram_256x128``, each
+     - 6 mW
+     - 6.6 mW
+   * - SRAMs of one lane, 4 + 1
+     - 18 mW
+     - 19.8 mW
+   * - SRAMs of the block, 40
+     - 144 mW
+     - 158.4 mW
+
+The static drop budget of section 8.3 is unchanged. It allows 3% per rail,
+1.0% (6.3 mV) inside a partition from its M5 pins and 2.0% (12.6 mV) at the
+top from the bumps, with the same bumps and feed points. Logic power rises
+with the clock and with the leakage of the SLVT cells. The power at TT on the
+workload, with its leakage and clock parts, is given in the speed grade run
+record.
+
+15.7 Floorplan
+--------------
+
+The grade keeps the 1000 MHz floorplan: the partition outline, the macro
+places (section 6.2), the partition pins (section 6.3), the block outline
+(section 6.4) and the spare clusters of section 6.7 at both levels. The
+outlines are given below.
+
+.. list-table:: Outlines of the grade
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Area
+     - Limit
+   * - ``nts_lane_1100``
+     - 130.464 x 88.560 um
+     - 11,553.9 um2
+     - 11,600 um2
+   * - ``nts_1100``
+     - 574.560 x 241.920 um
+     - 138,997.6 um2
+     - 139,500 um2
+
+The block pins are those of the ECO revision (section 6.5). The 74 result pins
+stand on the east edge at the end of the spine, on M4 over 36 um centred on
+the spine. The grade's floorplan places them there from the start, where the
+ECO revision moved them by a script.
+
+15.8 Function and throughput
+----------------------------
+
+The grade has the function of ECO 2 (section 11.1) and the cycle behaviour of
+the 1000 MHz grade. The same cycles at a shorter period give 10% more texels
+per second, as given below for N = 16.
+
+.. list-table:: Throughput and latency of the grade
+   :header-rows: 1
+
+   * - Figure
+     - Cycles
+     - At 1000 MHz
+     - At 1100 MHz
+   * - Texel interval of the block, 80/N
+     - 5
+     - 200 Mtexel/s
+     - 220 Mtexel/s
+   * - Latency bound, 28 + 640/N
+     - 68
+     - 68.0 ns
+     - 61.8 ns
+   * - Credit return bound
+     - 3
+     - 3.0 ns
+     - 2.7 ns
+
+15.9 RTL of the grade
+---------------------
+
+The grade's RTL is ``rtl/`` with ECO 2's patch. The build copies every file
+of ``rtl/`` into the grade's own folder under ``build/`` and applies the patch
+there, and the grade's design descriptions name only those copies. ``rtl/``
+and ECO 2's copies stay as released. No RTL change is planned.
+
+If a path cannot be closed by implementation, an RTL change must keep to the
+rules below.
+
+* It is named from a timing report of the grade.
+* It keeps every cycle of behaviour, so the testbench passes unchanged.
+* It is a patch of the grade's own in ``eco/``, applied after ECO 2's patch to
+  the grade's copies only.
+* Its equivalence to the grade's RTL without it is proved.
+
+15.10 Verification
+------------------
+
+The grade is verified as the 1000 MHz levels are (section 13), at the grade's
+clocks. The testbench runs with ECO 2's behaviour at 909 ps and 1818 ps, and
+its twelve runs must take under 40 s in all. The three deliberate bugs of
+ECO 2's patch must each fail the testbench on the grade's RTL too. The
+project's checks of section 13 run on the grade's levels, with the limits of
+this section. They cover flat timing of both clocks at 909 ps, insertion delay,
+skew and the ``axi_clk`` offset, IR drop per level, scan shift, the floorplan
+and spare cells, the SLVT share of each level and of the block, the four-state
+reset simulation and the port budgets of section 15.2. The equivalence tool
+proves each routed netlist equal to the grade's RTL, the top with the lanes
+compared at their ports.
