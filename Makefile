@@ -31,27 +31,33 @@ CI_BUILD := build/ci
 # ----------------------------------------------------------------------------
 # The lock, design.json, every bench run, coverage and the mutants, by the sign-off
 # command. The lane is tested where it stands, by the block's bench. The bench
-# also runs on ECO 2's patched RTL at ECO 2's behaviour.
+# also runs on ECO 2's patched RTL at ECO 2's behaviour, and on the 1100 MHz
+# grade's RTL at its clocks.
 .PHONY: function
-function: eco2-rtl
+function: eco2-rtl grade-rtl
 	@mkdir -p $(CI_BUILD)
 	signoff run signoff/nts.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/nts-function
 	signoff run signoff/nts_lane.toml --only lock,design --out $(CI_BUILD)/nts_lane-function
 	signoff run signoff/nts_eco2.toml --only design,bench,coverage --out $(CI_BUILD)/nts_eco2-function
+	signoff run signoff/nts_1100.toml --only lock,design,bench,coverage --out $(CI_BUILD)/nts_1100-function
+	signoff run signoff/nts_lane_1100.toml --only lock,design --out $(CI_BUILD)/nts_lane_1100-function
 
 # ----------------------------------------------------------------------------
 # Early sign-off
 # ----------------------------------------------------------------------------
-# Constraints and taps of each level before routing: the lane on its placed
-# DEF, the block on its synthesized netlist.
+# Constraints and taps of each level before routing: the lanes on their
+# placed DEF, the blocks on their synthesized netlist, in both grades.
 .PHONY: early
-early: $(LANE_DIR)/scan_stitch.stamp $(BLOCK_DIR)/synth.stamp
+early: $(LANE_DIR)/scan_stitch.stamp $(BLOCK_DIR)/synth.stamp $(LANE_G_DIR)/scan_stitch.stamp $(BLOCK_G_DIR)/synth.stamp
 	@mkdir -p $(CI_BUILD)
 	signoff run signoff/nts_lane.toml --early $(LANE_DIR)/scan_stitch.def --out $(CI_BUILD)/nts_lane-early
 	signoff run signoff/nts.toml --early $(BLOCK_DIR)/synth.v --out $(CI_BUILD)/nts-early
+	signoff run signoff/nts_lane_1100.toml --early $(LANE_G_DIR)/scan_stitch.def --out $(CI_BUILD)/nts_lane_1100-early
+	signoff run signoff/nts_1100.toml --early $(BLOCK_G_DIR)/synth.v --out $(CI_BUILD)/nts_1100-early
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: test
-test: model-test cases-check checks-selftest-files flow-eco-selftest function flow-ci early xcheck
+test: model-test cases-check checks-selftest-files checks-selftest-1100-files flow-eco-selftest function flow-ci \
+      grade-lane-stitched early xcheck

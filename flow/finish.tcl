@@ -4,7 +4,9 @@
 source [file join [file dirname [info script]] common.tcl]
 # Port budgets count from the registers' mean clock arrival on the built tree.
 set ::clock_tree_built 1
-load_stage route $::settings(cts.corners)
+# A level with an ECO stage after routing names it as finish.start.
+load_stage [expr {[info exists ::settings(finish.start)] ? $::settings(finish.start) : "route"}] \
+    $::settings(cts.corners)
 
 set block [ord::get_db_block]
 set reports $flow_dir/reports

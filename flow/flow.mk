@@ -289,9 +289,11 @@ flow-ci: flow-check-selftest flow-lane-checks lane-equivalence flow-block-checks
 # ----------------------------------------------------------------------------
 # Sign-off of every level and revision
 # ----------------------------------------------------------------------------
-# Outside CI: every level of all three revisions from synthesis to GDS, then
-# the sign-off command at the release bars on the lane and the three blocks,
-# the proofs of the ECOs, and the project's own checks on each revision. The
+# Outside CI: every level of all three revisions and of the 1100 MHz grade
+# from synthesis to GDS, then the sign-off command at the release bars on the
+# six levels, the proofs of the ECOs and of the grade, the four 1000 MHz DEFs
+# against release 1.2's manifest, and the project's own checks on each
+# revision and on the grade. The
 # blocks' runs read the lane's report, so the lane runs first, and two blocks
 # can run side by side (make -j2 signoff). The feed points in each block's configuration
 # must match the block's grid as built. SIGNOFF_FLAGS= gives a plain whole
@@ -300,11 +302,13 @@ SIGNOFF_RUNS  ?= build/signoff-runs
 SIGNOFF_FLAGS ?= --release
 
 .PHONY: signoff signoff-lane signoff-block
-signoff: signoff-lane signoff-block signoff-eco signoff-eco2 eco-equivalence eco2-proofs eco2-proofs-selftest
+signoff: signoff-lane signoff-block signoff-eco signoff-eco2 eco-equivalence eco2-proofs eco2-proofs-selftest \
+        signoff-block-1100 grade-proofs grade-proofs-selftest
 	$(MAKE) --no-print-directory manifest-check
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory checks-eco
 	$(MAKE) --no-print-directory checks-eco2
+	$(MAKE) --no-print-directory checks-1100
 
 signoff-lane: flow-lane
 	@mkdir -p $(SIGNOFF_RUNS)

@@ -77,6 +77,16 @@ $(BLOCK_G_DIR)/floorplan.stamp: $(LANE_G_VIEWS)
 $(BLOCK_G_DIR)/cts.stamp: $(LANE_CLOCK_nts_1100)
 $(BLOCK_G_DIR)/final.stamp: $(LANE_G_DIR)/final.gds
 
+# The top's last setup misses are mended on the routed database by faster
+# cells of the same footprint, and the finish starts from that stage.
+GRADE_BLOCK_COMMON := flow/common.tcl $(FLOW_HOOKS) $(BLOCK_G_DIR)/settings.tcl \
+                      constraints/nts_1100_func.sdc constraints/nts_1100_common.sdc
+.PRECIOUS: $(BLOCK_G_DIR)/vt_eco.stamp $(BLOCK_G_DIR)/vt_eco.odb
+$(BLOCK_G_DIR)/vt_eco.stamp: $(BLOCK_G_DIR)/route.odb flow/vt_eco.tcl $(GRADE_BLOCK_COMMON)
+	$(call run_stage,vt_eco,nts_1100)
+$(BLOCK_G_DIR)/vt_eco.odb: $(BLOCK_G_DIR)/vt_eco.stamp ;
+$(BLOCK_G_DIR)/final.stamp: $(BLOCK_G_DIR)/vt_eco.odb
+
 # ----------------------------------------------------------------------------
 # Views of the grade's routed lane for its top
 # ----------------------------------------------------------------------------
@@ -133,3 +143,17 @@ grade-path-classes: $(LANE_DIR)/final.stamp $(BLOCK_DIR)/final.stamp \
 	$(call path_classes,nts,final)
 	$(call path_classes,nts_lane_1100,final)
 	$(call path_classes,nts_1100,final)
+
+# ----------------------------------------------------------------------------
+# Sign-off of the grade
+# ----------------------------------------------------------------------------
+# The top's run reads the lane's report, so the lane runs first. The faults of
+# ECO 2's patch are rebuilt with make grade-rtl.
+.PHONY: signoff-lane-1100 signoff-block-1100
+signoff-lane-1100: flow-lane-1100 grade-rtl
+	@mkdir -p $(SIGNOFF_RUNS)
+	signoff run signoff/nts_lane_1100.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/nts_lane_1100
+
+signoff-block-1100: signoff-lane-1100 flow-block-1100 grade-rtl
+	$(PYTHON) flow/bump_sources.py $(BLOCK_G_DIR)/final.def --check signoff/nts_1100.toml
+	signoff run signoff/nts_1100.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/nts_1100

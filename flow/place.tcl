@@ -42,6 +42,35 @@ foreach port [$block getBTerms] {
         -buffer_name ${name}_input -net_name ${name}_buffered
 }
 
+# A level whose timing repair would take a port's buffer out again (the
+# grade's critical query inputs) holds the buffers of the ports that match
+# place.hold_port_buffers.
+if {[info exists ::settings(place.hold_port_buffers)]} {
+    set held {}
+    foreach port [$block getBTerms] {
+        set net [$port getNet]
+        if {$net eq "NULL" || [$port getSigType] ne "SIGNAL" || [$port getName] in $clock_ports} {
+            continue
+        }
+        set matched 0
+        foreach pattern $::settings(place.hold_port_buffers) {
+            if {[string match $pattern [$port getName]]} {
+                set matched 1
+            }
+        }
+        if {!$matched} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend held [$inst getName]
+            }
+        }
+    }
+    set_dont_touch [get_cells $held]
+    puts "place: [llength $held] port buffers held"
+}
 global_placement -incremental -timing_driven -density $::settings(place.density)
 
 estimate_parasitics -placement

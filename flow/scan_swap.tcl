@@ -16,6 +16,9 @@ if {$enable eq "NULL"} {
 # The scan twin has two more pins, so each flop is made anew under its own
 # name and in its own placement group, which keeps register names for the
 # equivalence check.
+# A level's settings may give scan.vt_patterns, pairs of an instance pattern
+# and a Vt, for registers whose scan twin takes another Vt than synthesis gave.
+set vt_patterns [expr {[info exists ::settings(scan.vt_patterns)] ? $::settings(scan.vt_patterns) : {}}]
 set swapped 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -25,6 +28,11 @@ foreach inst [$block getInsts] {
             error "scan_swap: [$inst getName] is a $kind, which has no scan twin"
         }
         continue
+    }
+    foreach {pattern wanted} $vt_patterns {
+        if {[string match $pattern [$inst getName]]} {
+            set vt $wanted
+        }
     }
     set twin [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
     if {$twin eq "NULL"} {
