@@ -67,3 +67,18 @@ nts_lane,setup_slack_ns,0.049234
 nts_lane,synth_cells,17705
 nts_lane,timed_endpoints,14876
 nts_lane,wire_length_um,149379
+nts_lane_1100,bench_cycles_per_texel,5
+nts_lane_1100,bench_latency_cycles,57
+nts_lane_1100,bench_mac_columns,16
+nts_lane_1100,cell_area_um2,3182.33
+nts_lane_1100,core_area_um2,8329.15
+nts_lane_1100,die_area_um2,11553.9
+nts_lane_1100,excepted_endpoints,0
+nts_lane_1100,exceptions,2
+nts_lane_1100,hold_slack_ns,0.010171
+nts_lane_1100,period_ns,0.909
+nts_lane_1100,power_mw,39.5161
+nts_lane_1100,setup_slack_ns,0.013145
+nts_lane_1100,synth_cells,17485
+nts_lane_1100,timed_endpoints,14876
+nts_lane_1100,wire_length_um,142666
