@@ -157,3 +157,15 @@ signoff-lane-1100: flow-lane-1100 grade-rtl
 signoff-block-1100: signoff-lane-1100 flow-block-1100 grade-rtl
 	$(PYTHON) flow/bump_sources.py $(BLOCK_G_DIR)/final.def --check signoff/nts_1100.toml
 	signoff run signoff/nts_1100.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/nts_1100
+
+# ----------------------------------------------------------------------------
+# Pictures of the grade
+# ----------------------------------------------------------------------------
+# The picture script reads the RVT and LVT cells; the grade adds SLVT.
+SLVT_LEF := $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+.PHONY: flow-1100-pictures
+flow-1100-pictures: $(LANE_G_DIR)/final.stamp $(BLOCK_G_DIR)/final.stamp flow/picture.tcl
+	@mkdir -p doc/images
+	$(call draw,$(LANE_G_DIR)/final.def,doc/images/nts_lane_1100_routed.png,$(SLVT_LEF),520,,M1 M2 M3 M4 M5)
+	$(call draw,$(BLOCK_G_DIR)/final.def,doc/images/nts_1100_routed.png,$(SLVT_LEF) $(BLOCK_LEFS_nts_1100),780,,M1 M2 M3 M4 M5 M6 M7)

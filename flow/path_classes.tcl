@@ -5,7 +5,8 @@
 # parasitics, or final, extracted) and the classes of flow/path_classes.toml
 # for the level's top module. Writes reports/paths_by_class_STAGE.txt with
 # the worst setup slack at SS and the worst hold slack at SS and FF of each
-# class, and the worst setup path of each class in full.
+# class, and the worst setup path at SS and hold path at FF of each class in
+# full.
 source [file join [file dirname [info script]] common.tcl]
 
 set stage $::env(PATHS_STAGE)
@@ -102,8 +103,11 @@ foreach {name registers from to} $classes {
         set to [lindex $class [expr {[lsearch $class -to] + 1}]]
         report_checks -path_delay max -scenes SS -from $from -format full_clock_expanded >> $detail
         report_checks -path_delay max -scenes SS -to $to -format full_clock_expanded >> $detail
+        report_checks -path_delay min -scenes FF -from $from -format full_clock_expanded >> $detail
+        report_checks -path_delay min -scenes FF -to $to -format full_clock_expanded >> $detail
     } else {
         report_checks -path_delay max -scenes SS {*}$class -format full_clock_expanded >> $detail
+        report_checks -path_delay min -scenes FF {*}$class -format full_clock_expanded >> $detail
     }
 }
 close $stream
