@@ -16,6 +16,23 @@ nts,synth_cells,9369
 nts,texel_interval_times_columns,80
 nts,timed_endpoints,12826
 nts,wire_length_um,364084
+nts_1100,bench_cycles_per_texel,5
+nts_1100,bench_latency_cycles,57
+nts_1100,bench_mac_columns,16
+nts_1100,cell_area_um2,3008.86
+nts_1100,core_area_um2,73455.2
+nts_1100,die_area_um2,138998
+nts_1100,excepted_endpoints,0
+nts_1100,exceptions,2
+nts_1100,hold_slack_ns,0.001424
+nts_1100,latency_beyond_mlp_cycles,17
+nts_1100,period_ns,0.909
+nts_1100,power_mw,321.629
+nts_1100,setup_slack_ns,0.002961
+nts_1100,synth_cells,9312
+nts_1100,texel_interval_times_columns,80
+nts_1100,timed_endpoints,12826
+nts_1100,wire_length_um,371891
 nts_eco,bench_cycles_per_texel,5
 nts_eco,bench_latency_cycles,57
 nts_eco,bench_mac_columns,16
