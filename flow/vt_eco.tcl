@@ -28,6 +28,30 @@ proc report_line {label} {
     return "$label: setup SS [format %.1f [worst max SS]] ps, hold SS [format %.1f [worst min SS]] ps,\
             hold FF [format %.1f [worst min FF]] ps"
 }
+# A buffer on a net of a port
+proc port_buffer {inst} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getBTerms]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc swap_cell {inst master held} {
+    if {$held} {
+        $inst setDoNotTouch 0
+    }
+    replace_cell [$inst getName] $master
+    if {$held} {
+        $inst setDoNotTouch 1
+    }
+}
+
 set reports $flow_dir/reports
 set log [open $reports/vt_eco.txt w]
 puts $log [report_line before]
@@ -49,7 +73,13 @@ for {set round 1} {$round <= $::settings(vt_eco.rounds)} {incr round} {
                 continue
             }
             set inst [$block findInst [get_full_name [$pin instance]]]
-            if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+            if {$inst eq "NULL"} {
+                continue
+            }
+            # A held port buffer may change Vt; it was held only so that
+            # repair would not take it out.
+            set held [$inst isDoNotTouch]
+            if {$held && ![port_buffer $inst]} {
                 continue
             }
             set master [[$inst getMaster] getName]
@@ -61,10 +91,10 @@ for {set round 1} {$round <= $::settings(vt_eco.rounds)} {incr round} {
                 continue
             }
             set hold_floor [expr {min($hold_margin, $hold_start)}]
-            replace_cell [$inst getName] $twin
+            swap_cell $inst $twin $held
             set now [get_property [lindex [find_timing_paths -path_delay max -scenes SS -to $end] 0] slack]
             if {$now <= $before || [hold_worst] < $hold_floor} {
-                replace_cell [$inst getName] $master
+                swap_cell $inst $master $held
                 continue
             }
             puts $log [format "swap %-28s %-24s -> %-24s %s %+.1f -> %+.1f ps" [$inst getName] $master $twin $end $before $now]
