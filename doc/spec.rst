@@ -1279,19 +1279,27 @@ minus the mean arrival at the port registers, both at the corner named:
    setup at SS:   650 + d(SS) + setup time + 30   <=   909 + c(SS)
    hold at FF:      0 + d(FF)                     >=   hold time + 8 + c(FF)
 
-The terms are set as follows.
+Both clock arrivals carry the 5% derate, late for the launch and early for
+the capture at SS and the other way at FF. The launch reference and the
+capture register share only the clock root, so about 40 ps of setup at SS and
+20 ps of hold at FF go to variation before any other term. The terms are set
+as follows.
 
-* Capture clock. The capture registers are placed on a leaf at or just before
+* Capture clock. The capture registers hang on the register tree at about
   the mean arrival, within the bound that sign-off sets on port registers, 5%
   of the period (45 ps at 909 ps) at every corner. An earlier leaf eases hold
   at FF but takes its lead out of setup at SS.
-* Input buffer and wire. Each query pin drives one input buffer, and the
-  capture registers stand at the west edge beside the pins (section 6.5), so
-  the wire adds little at either corner.
-* Hold delay. Only the delay that hold at FF still needs after the buffer and
-  wire is added, in the fewest delay cells, next to the register. Each
-  picosecond added for FF costs more than one at SS, because the slow corner
-  stretches every cell.
+* Capture register. The query capture registers are SLVT scan flops, whose
+  setup time at SS is 21 ps against 36 ps for RVT.
+* Input buffer and wire. Each query pin drives one input buffer, held
+  through timing repair, and the capture registers stand at the west edge
+  beside the pins (section 6.5).
+* Hold delay. Only the delay that hold at FF needs after the buffer and wire
+  is added. A cell is 1.65 (SLVT) to 1.95 (RVT) times slower at SS than at
+  FF, and wire delay is the same at both, so the delay cells of the top are
+  LVT, and a last stage on the routed top swaps the buffers of bits that
+  still miss setup to the next faster threshold voltage of the same
+  footprint while hold keeps its margin.
 
 The ``query_credit`` output has the same 259 ps. The credit register's clock
 to output, the output buffer and the wire must fit in 909 - 650 - 30 = 229 ps

@@ -36,3 +36,16 @@ lane-19,nts_lane,16,final,49.2,0.0,10.1,0,0,3183.9,17701,spare_cells.rst
 block-17,nts,16,final,14.2,0.0,7.0,0,0,3018.5,9361,spare_cells.rst
 eco-2,nts_eco,16,final,14.2,0.0,7.0,-,0,3018.5,9361,spare_cells.rst
 eco2-1,nts_eco2,16,final,13.9,0.0,7.0,-,0,3018.5,9351,eco2_spare_cells.rst
+g1100-lane-1,nts_lane_1100,16,final,30.7,0.0,5.0,0,0,-,-,speed_grade_1100.rst
+g1100-lane-2,nts_lane_1100,16,final,33.4,0.0,8.9,0,0,-,-,speed_grade_1100.rst
+g1100-lane-3,nts_lane_1100,16,route,-,-,-,2,not routed,-,-,speed_grade_1100.rst
+g1100-lane-4,nts_lane_1100,16,route,-,-,-,1,not routed,-,-,speed_grade_1100.rst
+g1100-lane-5,nts_lane_1100,16,route,-,-,-,1,not routed,-,-,speed_grade_1100.rst
+g1100-lane-6,nts_lane_1100,16,final,15.3,0.0,6.1,0,0,3182.3,20966,speed_grade_1100.rst
+g1100-block-1,nts_1100,16,route,1.3,-,-12.1,1,not routed,-,-,speed_grade_1100.rst
+g1100-block-2,nts_1100,16,route,2.9,-,-16.9,1,not routed,-,-,speed_grade_1100.rst
+g1100-block-3,nts_1100,16,final,-1.2,-1.8,-10.0,0,0,-,-,speed_grade_1100.rst
+g1100-block-4,nts_1100,16,final,2.0,0.0,10.1,0,0,-,-,speed_grade_1100.rst
+g1100-block-5,nts_1100,16,final,-2.8,-8.2,1.7,0,0,-,-,speed_grade_1100.rst
+g1100-block-6,nts_1100,16,final,1.3,0.0,1.7,0,0,-,-,speed_grade_1100.rst
+g1100-block-7,nts_1100,16,final,9.4,0.0,3.9,0,0,-,23363,speed_grade_1100.rst

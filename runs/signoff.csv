@@ -27,8 +27,8 @@ nts_1100,exceptions,2
 nts_1100,hold_slack_ns,0.001424
 nts_1100,latency_beyond_mlp_cycles,17
 nts_1100,period_ns,0.909
-nts_1100,power_mw,321.629
-nts_1100,setup_slack_ns,0.002961
+nts_1100,power_mw,321.63
+nts_1100,setup_slack_ns,0.014227
 nts_1100,synth_cells,9312
 nts_1100,texel_interval_times_columns,80
 nts_1100,timed_endpoints,12826
