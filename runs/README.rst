@@ -13,7 +13,9 @@ names the record (``.rst``) of what it decided. The columns are given below.
    * - ``run``
      - Name of the run, in order for each level.
    * - ``level``, ``mac_columns``
-     - ``nts_lane`` or ``nts``, and the sizing parameter of the RTL.
+     - ``nts_lane`` or ``nts`` (and the ECO revisions and the 1100 MHz
+       grade's ``nts_lane_1100`` and ``nts_1100``), and the sizing parameter
+       of the RTL.
    * - ``stage_reached``
      - Last flow stage that the run finished.
    * - ``setup_wns_ps``, ``setup_tns_ps``, ``hold_wns_ps``
