@@ -699,7 +699,11 @@ often and the SLVT cells leak more than RVT and LVT cells. SLVT cells are at
 most 25% of the cells of each level and of the block. The power at TT on the
 testbench's workload, with its leakage and clock parts, and the SLVT share of
 each level are given in the speed grade run record. The chip's power budget
-should take the grade's figures from there, not from section 7.
+should take the grade's figures from there, not from section 7. In the
+grade's recorded sign-off runs (g1100-lane-6 and g1100-block-7) the block
+took 321.6 mW at TT on the workload, against 293.4 mW for ECO 2, of which
+316.1 mW are the SRAMs; SLVT is 10.0% of the lane's cells, 22.0% of the
+top's and 11.5% of the block's.
 
 13.4 Hand-off views
 -------------------
