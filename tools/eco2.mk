@@ -94,6 +94,12 @@ eco2-merge-selftest: tests/cases/eco2_clone_other_enable.v flow/eco2_netlist.py
 # The spare cells of the ECO's routed netlist connected as ECO 2's gates, by a
 # text edit, must equal the patched RTL and differ from the released RTL in
 # exactly the two changed registers. It needs no layout of ECO 2.
+#
+# A case that must fail passes on NOT-EQUIVALENT (exit 1) or INCONCLUSIVE
+# (exit 2) when its failing points are exactly the expected registers: with
+# the same inputs eqcheck gave exit 1 in the release 1.2 run and exit 2 in the
+# release 1.3 run, where its search for a trace from power-up ran out of time
+# after it had found the two failing points. Exit 0 fails every such case.
 .PHONY: eco2-mapping
 eco2-mapping: $(ECO2_PROOFS)/mapping.stamp
 
@@ -109,7 +115,7 @@ $(ECO2_PROOFS)/mapping.stamp: $(ECO_DIR)/final.v $(ECO2_BLOCK_RTL) $(BLOCK_RTL) 
 	    if [ $$status -ne 0 ]; then echo "equivalence: the mapping is not proved (exit $$status)"; exit 1; fi; \
 	    $(call eco2_rtl_proof,$(ECO2_EQ)/mapping/final.v,$(BLOCK_RTL),$(ECO2_EQ)/mapping/released); \
 	    status=$$?; $(ECO2_FAILING) $(ECO2_EQ)/mapping/released/report.json $(ECO2_EXPECT); points=$$?; \
-	    if [ $$status -ne 1 ] || [ $$points -ne 0 ]; then \
+	    if [ $$status -ne 1 ] && [ $$status -ne 2 ] || [ $$points -ne 0 ]; then \
 	        echo "equivalence: the mapping against the released RTL gave exit $$status, not the two changed registers"; exit 1; fi; \
 	    echo "equivalence: the mapping equals the patched RTL and differs from the released RTL as it must"; \
 	    $(STAMP) write $@ $^; }
@@ -133,8 +139,8 @@ $(ECO2_PROOFS)/rtl.stamp: $(ECO2_NETLIST) $(ECO2_BLOCK_RTL) $(ECO2_RTL_PROOF_INP
 eco2-equivalence-selftest: $(ECO2_NETLIST) $(BLOCK_RTL) $(ECO2_RTL_PROOF_INPUTS)
 	@$(call eco2_rtl_proof,$(ECO2_NETLIST),$(BLOCK_RTL),$(ECO2_EQ)/rtl-selftest); \
 	status=$$?; $(ECO2_FAILING) $(ECO2_EQ)/rtl-selftest/report.json $(ECO2_EXPECT); points=$$?; \
-	if [ $$status -eq 1 ] && [ $$points -eq 0 ]; then \
-	    echo "equivalence selftest: the released RTL fails as it must"; \
+	if { [ $$status -eq 1 ] || [ $$status -eq 2 ]; } && [ $$points -eq 0 ]; then \
+	    echo "equivalence selftest: the released RTL fails as it must (exit $$status)"; \
 	else \
 	    echo "equivalence selftest: FAIL the released RTL gave exit $$status"; exit 1; \
 	fi
@@ -183,8 +189,8 @@ $(ECO2_PROOFS)/registers.stamp: $(ECO2_REGISTER_INPUTS)
 define eco2_register_selftest
 $(call eco2_register_proof,$1,$3); \
 status=$$?; $(ECO2_FAILING) $3/report.json $2; points=$$?; \
-if [ $$status -eq 1 ] && [ $$points -eq 0 ]; then \
-    echo "equivalence selftest: $(notdir $3) fails as it must"; \
+if { [ $$status -eq 1 ] || [ $$status -eq 2 ]; } && [ $$points -eq 0 ]; then \
+    echo "equivalence selftest: $(notdir $3) fails as it must (exit $$status)"; \
 else \
     echo "equivalence selftest: FAIL $(notdir $3) gave exit $$status"; exit 1; \
 fi
