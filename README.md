@@ -6,13 +6,78 @@ at two grid resolutions, interpolates them into 16 INT8 features, runs a
 16-32-4 MLP with INT8 weights on a MAC array and returns four FP16 channels,
 in query order. It is built on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as one
 top level (`nts`) and eight copies of one hardened lane partition
-(`nts_lane`), with 40 SRAM macros.
+(`nts_lane`), with 40 SRAM macros, and as a speed grade at 1.1 GHz
+(`nts_1100` on eight `nts_lane_1100`) in the same outline.
 
 ![Routed block](doc/images/nts_routed.png)
 
 The routed block of the base revision: four lanes in each row, the spine
 between the rows with the top's logic, the query, AXI and scan pins on the
 west edge and the fill and clock pins on the north edge.
+
+## Release 1.3
+
+Release 1.3 adds the 1100 MHz speed grade of the block: ECO 2's function
+with the ECO revision's pins, built again from synthesis at a 909 ps core
+clock and an 1818 ps AXI4-Lite clock at the same slow corner (SS, 0.63 V,
+100 C), in the same outline and pin places, as two levels of its own
+(specification, section 15). The three 1000 MHz revisions of release 1.2 stay
+as released: `make` rebuilds their four final DEFs to the checksums of
+`eco/release_1.2.sha256`, which equal those of release 1.2's clean rebuild
+on this machine and on another.
+
+| Level | Contents |
+|---|---|
+| `nts_lane_1100` | The lane from `rtl/` at 909 ps, with SLVT cells where synthesis and repair need them and delay cells for hold, in the 1000 MHz lane's floorplan with its macro places, pins and spare cells |
+| `nts_1100` | The top from `rtl/` with ECO 2's patch, at 909 and 1818 ps, on eight routed `nts_lane_1100`, with the result pins on the east edge placed by the floorplan where the ECO revision put them, the query input window of section 15.3, and its spare cells |
+
+The grade's RTL is `rtl/` with ECO 2's patch, in copies under
+`build/g1100/rtl` that `make grade-rtl` writes; no RTL change of its own was
+needed. Each level's settings name its cell sets (`[cells]` in
+`flow/settings/nts_lane_1100.toml` and `nts_1100.toml`); the 1000 MHz
+settings keep the released defaults. The last setup misses on the query
+inputs are mended on the routed top by swapping buffers and delay cells to a
+faster threshold voltage of the same footprint (`flow/vt_eco.tcl`, 160
+swaps). The grade's runs are recorded in `runs/speed_grade_1100.rst`.
+
+`make -j2 signoff THREADS=8` on a clean checkout of the release 1.3 commit
+is recorded in `runs/release_1.3.rst`. `signoff/pending` is empty.
+
+![Routed top of the 1100 MHz grade](doc/images/nts_1100_routed.png)
+
+The routed top of the grade: the floorplan of the 1000 MHz block, with the
+result pins on the east edge at the end of the spine.
+
+### Targets of the grade
+
+The grade's figures come from the whole runs of the sign-off command with
+`--record` on the final layouts, runs g1100-lane-6 and g1100-block-7 of
+`runs/runs.csv`, recorded in `runs/signoff.csv` at commit `5437412` (the
+final layouts; the release commit rebuilds them), and
+from `make checks-1100` on them. The 1000 MHz column gives ECO 2's run
+eco2-1 and the lane's run lane-19, as in the table further down.
+
+| Target | Limit | 1000 MHz (ECO 2) | 1100 MHz grade | Source |
+|---|---|---|---|---|
+| Core and AXI clock | 909 and 1818 ps for the grade | 1000 and 2000 ps | 909 and 1818 ps | level runs |
+| Cycles per texel times columns | at most 80 | 80 | 80 (5.000 x 16), 220 Mtexel/s | bench `workload` |
+| Latency beyond the MLP | at most 28 cycles | 17 | 17 (57 cycles, 51.8 ns) | bench `latency` |
+| Setup at SS with OCV | 0 ps or better | lane +49.2, top +13.9, flat +9.7 ps | lane +13.1, top +14.2, flat +7.9 ps | level runs, `checks-timing` |
+| Hold at SS and FF | 0 ps or better | lane +10.1, top +7.0, flat +7.0 ps (FF) | lane +10.2, top +1.4, flat +10.4 ps (FF) | level runs, `checks-timing` |
+| Query input window | 650 ps outside, 0 ps minimum | setup +13.9 ps (SS) | setup +16.6 ps (SS, flow), hold +1.4 ps (FF, sign-off) | `runs/speed_grade_1100.rst`, section 4 |
+| Port budgets outside | query 650, fill and result 500, s_axi 900 ps | met | met | `slack`, `constrained`, `checks-ports` |
+| Result pins | east edge, as the ECO revision | M4, y = 103.0 to 139.0 um | the same places, by the floorplan | `checks-floorplan` |
+| `clk` insertion and skew across the hierarchy | 595 ps and 100 ps | 477.9 and 61.9 ps | 479.9 and 57.1 ps | `checks-clock` |
+| `axi_clk` against `clk` insertion | within 100 ps | +0.4 ps | +5.8 ps | `checks-clock` |
+| Static IR drop per rail, VDD / VSS | 1.0% lane, 2.0% top, 3% together | lane 0.13 / 0.13%, top 1.40 / 1.71% | lane 0.14 / 0.14%, top 1.53 / 1.87%, together 1.68 / 2.01% | level runs, `checks-ir` |
+| SLVT share | at most 25% of cells at each level and across the block | 0% | lane 10.0%, top 22.0%, block 11.5% | `checks-slvt` |
+| Power at TT, workload | recorded | lane 36.12 mW, block 293.40 mW | lane 39.52 mW, block 321.63 mW | level runs |
+| Die area | lane 11,600 um2, block 139,500 um2 | 11,554 and 138,998 um2 | 11,554 and 138,998 um2 | `goals` |
+| Scan chains | 21, each shifting | 21 chains, 30,502 flops | 21 chains, 30,502 flops | `checks-scan` |
+| Line and branch coverage | at least 90% | 100% and 98.9% | 100% and 98.9% | `coverage` |
+| Mutants caught, all and control | the command's bars | block 29/30 and 20/20 | block 29/30 and 20/20, lane 29/30 and 19/20 | `mutants` |
+| ECO 2's deliberate bugs caught | every one | 3 of 3 | 3 of 3 | `faults` |
+| Placed cells | about 214,000 | 187,000 (8 x 20,462 lane, 23,302 top) | 191,091 (8 x 20,966 lane, 23,363 top) | final DEFs |
 
 ## Release 1.2
 
@@ -93,7 +158,33 @@ estimate of 214,000 placed cells.
 
 ## Release notes
 
-Changes from release 1.1 (commit `ec86729`):
+Changes in release 1.3 from release 1.2 (commit `0e13684`):
+
+* The 1100 MHz speed grade, `nts_lane_1100` and `nts_1100`, with its
+  constraints, settings, sign-off configurations (including the
+  specification's locked limits of both levels), design descriptions, own
+  checks (`make checks-1100`), proofs (`make grade-proofs`) and hand-off
+  views. `make signoff` builds and signs off all six levels, checks the four
+  1000 MHz DEFs against `eco/release_1.2.sha256`, and runs every proof and
+  own check; CI runs the grade's bench, coverage and early checks.
+* Shared flow scripts take a level's own cell sets, top module name, fixed
+  core width, east-edge pins, held port buffers, SLVT scan flops by pattern
+  and an ECO stage after routing, each only where the level's settings name
+  it; the four 1000 MHz layouts rebuild to the same DEFs.
+* The locked bench and its data are those of release 1.2, copied in from the
+  specification's lock.
+
+What is closed in 1.3: both levels of the grade give SIGNOFF PASS, the
+project's own checks pass on the grade (9 of 9), the locked bench passes
+unchanged at 909 ps, both routed levels are proved equal to the grade's RTL,
+and the 1000 MHz revisions rebuild to release 1.2's DEFs. What is open or
+weak in 1.3, beyond the points below: the top's hold at FF is only +1.4 ps
+and rests on 160 threshold swaps after routing; the top holds every port
+buffer against repair; its SLVT share is 22.0% of a 25% limit; its global
+route reserve is 0.10 against 0.15 at 1000 MHz
+(`runs/speed_grade_1100.rst`, section 8).
+
+Changes in release 1.2 from release 1.1 (commit `ec86729`):
 
 * Revision ECO 2: a fill beat with a zero lane mask sets
   `ERROR.FILL_TARGET`, and `STALL_COUNT` counts only cycles with dispatch
@@ -197,16 +288,23 @@ block through detailed placement with its floorplan checks, the early
 sign-off of both levels, the self-tests of the project's own checks and of the
 ECO's change check, and the four-state reset check.
 
+CI also runs the grade's bench and coverage, its early sign-off, the
+self-tests of its own checks and the proof of its stitched lane.
+
 Outside CI, `make flow-lane` and `make flow-block` build each level to GDS,
+`make flow-lane-1100` and `make flow-block-1100` build the grade,
 `make flow-eco` makes the ECO revision from the routed base block, `make
 flow-eco2` makes ECO 2 from the ECO revision's layout after checking its
 checksum, and `make views` builds the hand-off views of both levels in all
-three revisions (`doc/integration.rst`, section 9). `make signoff` (or `make
--j2 signoff`) builds every revision from a clean checkout, runs the sign-off
-command at the release bars on the lane and the three blocks, proves the ECO
+three revisions and of the grade (`doc/integration.rst`, sections 9 and
+13). `make signoff` (or `make -j2 signoff`) builds every revision and the
+grade from a clean checkout, runs the sign-off command at the release bars on
+the two lanes and the four tops, checks the 1000 MHz DEFs against
+`eco/release_1.2.sha256`, proves the grade's routed levels equal to its RTL, proves the ECO
 equal to the base and ECO 2 equal to its patched RTL and to the ECO
 revision with the equivalence tool, and runs the project's own checks on
-every revision (`make checks`, `make checks-eco`, `make checks-eco2`,
+every revision and on the grade (`make checks`, `make checks-eco`,
+`make checks-eco2`, `make checks-1100`,
 `checks/README.rst`). `make eco2-drc-windows` runs the own DRC check of the
 windows that the sign-off draws left out, and `make mutant-proofs` repeats
 the equivalence proofs of the mutant survivors. Every result is rebuilt from
@@ -227,8 +325,8 @@ tool runs each step. `build/` holds every generated file.
 | `tb/` | self-checking block testbench and the four-state reset check |
 | `tests/` | generator of the test cases and the cases it writes |
 | `constraints/` | SDC of each level in the functional and scan shift modes |
-| `eco/` | ECO 2's RTL patch and claim table, and the manifest of the release 1.1 DEFs |
+| `eco/` | ECO 2's RTL patch and claim table, and the manifests of the release 1.1 and 1.2 DEFs |
 | `flow/` | layout stages, floorplan, pin, power grid and scan scripts, the ECO stages, GDS merge and hand-off views, settings by level |
 | `tools/` | tool-specific make rules, synthesis script and tool notes |
-| `signoff/` | sign-off configurations and the specification's locked limits |
+| `signoff/` | sign-off configurations of all six levels and the specification's locked limits |
 | `runs/` | table of layout runs and a record of each run that decided something |
