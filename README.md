@@ -40,8 +40,15 @@ inputs are mended on the routed top by swapping buffers and delay cells to a
 faster threshold voltage of the same footprint (`flow/vt_eco.tcl`, 160
 swaps). The grade's runs are recorded in `runs/speed_grade_1100.rst`.
 
-`make -j2 signoff THREADS=8` on a clean checkout of the release 1.3 commit
-is recorded in `runs/release_1.3.rst`. `signoff/pending` is empty.
+Release 1.3 is commit `dc67428`. `make -j2 signoff THREADS=8` on a clean
+checkout of that commit built all six levels, gave SIGNOFF PASS at the
+release bars of the sign-off command for `nts_lane`, `nts`, `nts_eco`,
+`nts_eco2`, `nts_lane_1100` and `nts_1100`, rebuilt the four 1000 MHz DEFs
+to the checksums of `eco/release_1.2.sha256` and the grade's two DEFs to
+those of its recorded runs, passed every proof and its failing case, and
+passed the project's own checks on all three revisions and the grade (8, 8,
+8 and 9 of each), in 88 minutes; `make views` then built and read back every
+level's views (`runs/release_1.3.rst`). `signoff/pending` is empty.
 
 ![Routed top of the 1100 MHz grade](doc/images/nts_1100_routed.png)
 
