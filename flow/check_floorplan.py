@@ -245,7 +245,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--chains", help="chain order written by scan_chains.py")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block")
-    parser.add_argument("--claims", help="claim table of the spare cells that an ECO has taken")
+    parser.add_argument("--claims", action="append",
+                        help="claim table of the spare cells that an ECO has taken, once for each ECO")
     args = parser.parse_args()
 
     with open(args.settings, "rb") as stream:
@@ -362,21 +363,32 @@ def main():
             faults.append(f"supply metal on {layer}, above {top_supply}")
 
     # Spare cell clusters
+    claims = None
     if "spares" in settings:
-        claims = None
         if args.claims:
-            claims, problems = read_claims(args.claims)
-            faults += problems
+            claims = {"rows": {}}
+            for path in args.claims:
+                table, problems = read_claims(path)
+                faults += problems
+                faults += [f"claim tables list {cell} twice, last in {path}"
+                           for cell in sorted(set(table["rows"]) & set(claims["rows"]))]
+                claims["rows"].update(table["rows"])
             spares = settings["spares"]
             claims["pins"] = read_lef_pins(lefs, set(spares["mix"]) | {spares["tie"]})
         faults += check_spares(settings["spares"], components, nets, sizes, claims)
     elif args.claims:
-        faults.append(f"claim table {args.claims} given, but the settings have no spare cells")
+        faults.append(f"claim table {' '.join(args.claims)} given, but the settings have no spare cells")
 
     # Scan chains: every scan flop in one chain, linked QN to SI, ends at ports
+    claimed = None
+    if claims is not None:
+        claimed = claimed_flops(claims, components, settings["spares"]["prefix"])
     if args.chains:
         faults += check_chains(args.chains, settings["scan"], components, nets, pins,
-                               settings.get("spares", {}).get("prefix"))
+                               settings.get("spares"), claimed)
+    elif claimed:
+        faults.append(f"claimed flop {sorted(claimed)[0]} must stand in a scan chain, "
+                      f"but no chain table is given")
 
     return report(faults, utilization)
 
@@ -639,33 +651,116 @@ def report_free(mix, free, boxes, centres, claimed):
         print(f"  {label:<22}{count:5d}  {farthest:5.1f} um ({far_cell})")
 
 
-def check_chains(path, scan, components, nets, pins, spare_prefix=None):
-    faults = []
-    with open(path) as stream:
-        rows = [line.rstrip("\n").split("\t") for line in stream][1:]
-    chains = {}
-    for chain, position, flop, clock in rows:
-        chains.setdefault(int(chain), []).append((int(position), plain(flop), clock))
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+CHAIN_COLUMNS = ["chain", "position", "flop", "clock"]
+
+
+def claimed_flops(claims, components, prefix):
+    """Spare flops that the claim table takes, by plain name."""
+    masters = {plain(name): comp["master"] for name, comp in components.items()}
+    return {cell for cell in claims["rows"]
+            if cell.startswith(prefix) and masters.get(cell, "").startswith("SDF")}
+
+
+def read_chains(path):
+    """Chain table as {chain: [(position, flop, clock)]}, and what is wrong with it."""
+    chains, faults = {}, []
+    try:
+        with open(path) as stream:
+            lines = [line.rstrip("\n") for line in stream
+                     if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        return chains, [f"chain table {path} can't be read: {error.strerror}"]
+    if not lines or lines[0].split("\t") != CHAIN_COLUMNS:
+        return chains, [f"chain table {path} does not start with the columns {' '.join(CHAIN_COLUMNS)}"]
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != len(CHAIN_COLUMNS) or not fields[0].isdigit() or not fields[1].isdigit():
+            faults.append(f"chain table row {number} does not read as {' '.join(CHAIN_COLUMNS)}")
+            continue
+        chains.setdefault(int(fields[0]), []).append((int(fields[1]), plain(fields[2]), fields[3]))
+    return chains, faults
+
+
+def describe_source(source):
+    kind, where, _ = source
+    if kind == "port":
+        return f"port {where}"
+    if kind == "cell":
+        return f"{where[0]}/{where[1]}"
+    return "no port or cell"
+
+
+def check_chains(path, scan, components, nets, pins, spares=None, claimed=None):
+    """Chain table against the layout's scan flops and QN to SI links.
+
+    Claimed spare flops count as scan flops. With no claim table (claimed is
+    None) every spare flop stays out of the chains.
+    """
+    chains, faults = read_chains(path)
+    if faults:
+        return faults
     nets = {plain(name): [(plain(owner), pin) for owner, pin in members]
             for name, members in nets.items()}
     net_of = {member: name for name, members in nets.items() for member in members}
     components = {plain(name): comp for name, comp in components.items()}
     ports = set(pins)
+    prefix = spares["prefix"] if spares else None
+    taken = claimed or set()
 
-    flops = {name for name, comp in components.items() if comp["master"].startswith("SDF")
-             and not (spare_prefix and name.startswith(spare_prefix))}
+    scan_flops = {name for name, comp in components.items() if comp["master"].startswith("SDF")}
+    spare_flops = {name for name in scan_flops if prefix and name.startswith(prefix)}
+    flops = (scan_flops - spare_flops) | (taken & spare_flops)
     named = [flop for members in chains.values() for _, flop, _ in members]
-    if spare_prefix and any(flop.startswith(spare_prefix) for flop in named):
-        faults.append("a spare flop stands in a scan chain")
-    if sorted(chains) != sorted(scan["ports"]):
+    chain_of = {flop: chain for chain, members in chains.items() for _, flop, _ in members}
+    clock_of = {flop: clock for members in chains.values() for _, flop, clock in members}
+
+    # Chains, positions and clocks as the settings give
+    expected = dict(zip(scan["ports"], scan["clocks"]))
+    if sorted(chains) != sorted(expected):
         faults.append(f"chains {sorted(chains)} differ from the settings {sorted(scan['ports'])}")
-    if len(named) != len(set(named)) or set(named) != flops:
-        faults.append(f"{len(flops)} scan flops but {len(set(named))} in chains")
+    for chain, members in sorted(chains.items()):
+        if sorted(position for position, _, _ in members) != list(range(len(members))):
+            faults.append(f"chain {chain} has positions that do not run from 0 to {len(members) - 1}")
+        clocks = sorted({clock for _, _, clock in members})
+        if chain in expected and clocks != [expected[chain]]:
+            faults.append(f"chain {chain} lists flops on {' '.join(clocks)}, "
+                          f"not on {expected[chain]} as the settings give")
+
+    # Spare flops: claimed ones in a chain, the others out
+    for flop in sorted((spare_flops & set(named)) - taken):
+        if claimed is None:
+            faults.append(f"spare flop {flop} stands in scan chain {chain_of[flop]}")
+        else:
+            faults.append(f"spare flop {flop} stands in scan chain {chain_of[flop]}, "
+                          f"but the claim table does not claim it")
+    for flop in sorted(taken - set(named)):
+        faults.append(f"claimed flop {flop} stands in no scan chain")
+    for flop in sorted(taken & set(named)):
+        if clock_of[flop] != spares["clock"]:
+            faults.append(f"claimed flop {flop} stands in chain {chain_of[flop]} on {clock_of[flop]}, "
+                          f"not on {spares['clock']}")
+
+    # Every other scan flop in exactly one chain
+    counts = {}
+    for flop in named:
+        counts[flop] = counts.get(flop, 0) + 1
+    twice = sorted(flop for flop, count in counts.items() if count > 1)
+    missing = sorted(flops - set(named) - taken)
+    strangers = sorted(set(named) - flops - spare_flops)
+    if twice or missing or strangers:
+        first = (f"{missing[0]} in none" if missing else
+                 f"{strangers[0]} is no scan flop of the layout" if strangers else
+                 f"{twice[0]} listed twice")
+        faults.append(f"{len(flops)} scan flops but {len(set(named))} in chains, first {first}")
     for clock in set(scan["clocks"]):
         lengths = [len(members) for members in chains.values() if members[0][2] == clock]
         if lengths and max(lengths) - min(lengths) > 1:
             faults.append(f"chains on {clock} are not balanced: {lengths}")
 
+    # Links from scan_in through QN to SI to scan_out
     for chain, members in sorted(chains.items()):
         order = [flop for _, flop, _ in sorted(members)]
         first = trace_driver(net_of.get((order[0], "SI")), nets, net_of, components, ports)
@@ -681,11 +776,18 @@ def check_chains(path, scan, components, nets, pins, spare_prefix=None):
         if tail[:2] != ("cell", (order[-1], "QN")):
             faults.append(f"chain {chain} ends at {tail[1]}, not at its last flop {order[-1]}")
 
+    # Scan enables, and the clocks of the claimed flops
     enables = [flop for flop in sorted(flops)
                if trace_driver(net_of.get((flop, "SE")), nets, net_of, components, ports)[:2]
                != ("port", "scan_en")]
     if enables:
         faults.append(f"{len(enables)} scan flops have SE off the scan_en tree, first {enables[0]}")
+    for flop in sorted(taken):
+        net = net_of.get((flop, "CLK"))
+        source = trace_driver(net, nets, net_of, components, ports)
+        if source[:2] != ("port", spares["clock"]):
+            faults.append(f"claimed flop {flop} has CLK on {net or 'no net'}, driven from "
+                          f"{describe_source(source)}, not from the {spares['clock']} tree")
     return faults
 
 

@@ -192,7 +192,8 @@ flow-block-checks: $(BLOCK_DIR)/detail_place.stamp flow/checks.tcl flow/check_fl
 # interior macro column, and a loose spare cell with a logic cell far from
 # every cluster. A layout with claimed spare gates must fail without a claim
 # table and with one that leaves a claimed gate out, and pass with the full
-# table.
+# table. A claimed spare flop must pass only in its chain, on scan_en and on
+# the clock tree, and an unclaimed one must fail in a chain.
 # $(call floorplan_selftest,NAME,DEF,TEXT[,OPTIONS])
 define floorplan_selftest
 @if $(PYTHON) flow/check_floorplan.py --settings flow/settings/nts_lane.toml \
@@ -209,11 +210,12 @@ endef
 define floorplan_selftest_pass
 @$(PYTHON) flow/check_floorplan.py --settings flow/settings/nts_lane.toml \
         --def $2 $3 > $(FLOW_BUILD)/check_selftest_$1.log 2>&1 \
-    || { grep "FAIL" $(FLOW_BUILD)/check_selftest_$1.log; echo "flow: the floorplan check failed on $2 $3"; exit 1; }
-@tail -1 $(FLOW_BUILD)/check_selftest_$1.log; echo "flow: the floorplan check passed $2 $3, as it must"
+    || { grep "FAIL" $(FLOW_BUILD)/check_selftest_$1.log; echo "flow: the floorplan check failed on $(strip $2 $3)"; exit 1; }
+@tail -1 $(FLOW_BUILD)/check_selftest_$1.log; echo "flow: the floorplan check passed $(strip $2 $3), as it must"
 endef
 
 SPARE_CLAIMED := tests/cases/floorplan_spare_claimed.def
+SPARE_FLOP    := tests/cases/floorplan_spare_flop
 
 .PHONY: flow-check-selftest
 flow-check-selftest:
@@ -225,6 +227,18 @@ flow-check-selftest:
 	$(call floorplan_selftest,spares_unlisted,$(SPARE_CLAIMED),is claimed but not in the claim table,\
 	    --claims tests/cases/floorplan_spare_unlisted.tsv)
 	$(call floorplan_selftest_pass,spares_listed,$(SPARE_CLAIMED),--claims tests/cases/floorplan_spare_claims.tsv)
+	$(call floorplan_selftest,flop_unlisted,$(SPARE_FLOP)_chained.def,spare flop spare_00_sdfhx1_0 stands in scan chain 0,\
+	    --chains $(SPARE_FLOP)_chained_chains.tsv)
+	$(call floorplan_selftest,flop_unclaimed,$(SPARE_FLOP)_unclaimed.def,but the claim table does not claim it,\
+	    --chains $(SPARE_FLOP)_unclaimed_chains.tsv --claims $(SPARE_FLOP)_chained_claims.tsv)
+	$(call floorplan_selftest,flop_unchained,$(SPARE_FLOP)_unchained.def,claimed flop spare_00_sdfhx1_0 stands in no scan chain,\
+	    --chains $(SPARE_FLOP)_unchained_chains.tsv --claims $(SPARE_FLOP)_unchained_claims.tsv)
+	$(call floorplan_selftest,flop_enable,$(SPARE_FLOP)_unchained.def,SE off the scan_en tree,\
+	    --chains $(SPARE_FLOP)_unchained_chains.tsv --claims $(SPARE_FLOP)_unchained_claims.tsv)
+	$(call floorplan_selftest,flop_clock,$(SPARE_FLOP)_unclocked.def,not from the clk tree,\
+	    --chains $(SPARE_FLOP)_chained_chains.tsv --claims $(SPARE_FLOP)_chained_claims.tsv)
+	$(call floorplan_selftest_pass,flop_chained,$(SPARE_FLOP)_chained.def,\
+	    --chains $(SPARE_FLOP)_chained_chains.tsv --claims $(SPARE_FLOP)_chained_claims.tsv)
 
 # ----------------------------------------------------------------------------
 # Views of the routed lane for the block
