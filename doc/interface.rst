@@ -534,7 +534,8 @@ and registers on ``axi_clk`` in the register domain.
      - ``clk``
      - 0
      - Bits 3:0 queue occupancy (0 to 8), bits 8:4 collector entries in use
-       (0 to 16). Other bits read 0.
+       (0 to 16). In revision ECO 3, bits 12:9 ``QUEUE_PEAK`` (section 12.1).
+       Other bits read 0.
    * - 0x00C
      - ``ERROR``
      - W1C
@@ -778,11 +779,12 @@ cases are listed below.
 12. Revisions
 =============
 
-The block is delivered in three revisions. The ECO revision differs from the
-base only in the place of the result pins, so software sees the same block in
-both. Revision ECO 2 changes two behaviours that the driver asked for, and
-nothing else: every port, register address, latency and throughput is that of
-the other revisions. The two behaviours are given below.
+The block is delivered in four revisions, and the 1100 MHz speed grade in two.
+The ECO revision differs from the base only in the place of the result pins,
+so software sees the same block in both. Revision ECO 2 changes two behaviours
+that the driver asked for, and nothing else: every port, register address,
+latency and throughput is that of the other revisions. The two behaviours are
+given below.
 
 .. list-table:: Behaviours by revision
    :header-rows: 1
@@ -811,3 +813,58 @@ that cycle on, queries stop leaving the queue or may leave it again, and in
 revision ECO 2 stall cycles stop or start counting in that same cycle. With
 ``ENABLE`` at 0, a queue that holds queries therefore adds nothing to
 ``STALL_COUNT`` in ECO 2 and one count per cycle in the other revisions.
+
+The speed grade behaves as revision ECO 2. Revision ECO 3, made on ECO 2 and
+on the grade alike, adds the field of section 12.1.
+
+.. list-table:: STATUS bits 12:9 by revision
+   :header-rows: 1
+
+   * - Revision
+     - Bits 12:9
+   * - Base, ECO, ECO 2, 1100 MHz grade
+     - Read 0
+   * - ECO 3 of both grades
+     - ``QUEUE_PEAK``
+
+12.1 Queue peak
+---------------
+
+``STATUS.QUEUE_PEAK`` is the largest queue occupancy, 0 to 8, since the last
+core reset. It is read-only. A core reset clears it together with the
+occupancy, and scan shift destroys it as it destroys all state. The peak
+includes the occupancy of the current cycle, so both fields change at the same
+``clk`` edge and a read never returns a peak below the occupancy field of the
+same read.
+
+The occupancy counts the queries that wait in the queue. It changes at the
+edges given below, where E is the edge that samples a query on ``query_data``.
+
+.. list-table:: Occupancy edges
+   :header-rows: 1
+
+   * - Event
+     - Edge
+   * - A query is written into a queue that holds queries
+     - Occupancy rises at E + 1
+   * - A query is written into an empty queue and the dispatcher takes it in
+       the cycle after E (bypass)
+     - Occupancy stays 0
+   * - A query is written into an empty queue and is not taken in the cycle
+       after E
+     - Occupancy rises at E + 1
+   * - The dispatcher takes the query at the head of a queue that holds
+       queries
+     - Occupancy falls at the edge that ends the cycle of the take
+   * - A query is written and another leaves in the same cycle
+     - Occupancy unchanged
+
+A dropped query (section 3.3) does not enter the occupancy. The dispatcher
+takes a query only while ``CONTROL.ENABLE`` is 1 as it sees it (section 12). A
+query that leaves the queue, or passes it by the bypass, returns its credit in
+the cycle that starts at the edge ending the cycle of the take, exactly one
+cycle after the take, and the 8 initial credits take the cycles in which no
+credit is returned. At the ports, the occupancy after an edge T is therefore
+the number of queries sampled at edges before T and not dropped, less the
+returned credits that are high in cycles starting at T or earlier, and the
+peak is the largest occupancy after any edge since the core reset.

@@ -1,0 +1,100 @@
+{
+  "top": "nts",
+  "files": [
+    "build/g1100/rtl/nts_pkg.sv",
+    "build/g1100/rtl/nts_clock_gate.sv",
+    "build/g1100/rtl/nts_sram_latent.sv",
+    "build/g1100/rtl/nts_sram_weight.sv",
+    "build/g1100/rtl/nts_lane_fill.sv",
+    "build/g1100/rtl/nts_lane_addr.sv",
+    "build/g1100/rtl/nts_lane_gather.sv",
+    "build/g1100/rtl/nts_lane_interp.sv",
+    "build/g1100/rtl/nts_lane_mlp.sv",
+    "build/g1100/rtl/nts_lane_requant.sv",
+    "build/g1100/rtl/nts_lane.sv",
+    "build/g1100/rtl/nts_reset.sv",
+    "build/eco3/rtl/nts_query_in.sv",
+    "build/g1100/rtl/nts_dispatch.sv",
+    "build/eco3/rtl/nts_fill.sv",
+    "build/g1100/rtl/nts_collect.sv",
+    "build/eco3/rtl/nts_regs.sv",
+    "build/eco3/rtl/nts.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "s_axi_aclk",
+      "period_ns": 1.818,
+      "target_ns": 1.818
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "s_axi_aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "nts_tb",
+    "files": [
+      "tb/nts_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=fills",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=enable",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ],
+    "defines": [
+      "NTS_ECO2",
+      "NTS_ECO3"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/nts_model.py",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x128",
+    "nts_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings/nts_1100.toml",
+    "sdc": [
+      "constraints/nts_1100_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "texel_interval_times_columns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
