@@ -16,6 +16,7 @@ include flow/flow.mk
 include flow/eco.mk
 include flow/eco2.mk
 include flow/grade.mk
+include flow/eco3.mk
 include tools/eco.mk
 include tools/eco2.mk
 include tools/grade.mk

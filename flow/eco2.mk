@@ -79,13 +79,14 @@ eco2_start_check = expected=$$(awk '$$2 == "$(ECO2_START)" {print $$1}' $(ECO2_M
 eco2-start: $(ECO_DIR)/final.stamp
 	@$(call eco2_start_check,$(ECO2_START))
 
-# The final DEFs of the four 1000 MHz layouts against release 1.2, for the
+# The final DEFs of the six released layouts against release 1.3, for the
 # release run: a rebuild that drifted from the release stops here.
-RELEASE_MANIFEST := eco/release_1.2.sha256
+RELEASE_MANIFEST := eco/release_1.3.sha256
 
-manifest-check: $(LANE_DIR)/final.stamp $(BLOCK_DIR)/final.stamp $(ECO_DIR)/final.stamp $(ECO2_DIR)/final.stamp
+manifest-check: $(LANE_DIR)/final.stamp $(BLOCK_DIR)/final.stamp $(ECO_DIR)/final.stamp $(ECO2_DIR)/final.stamp \
+        $(FLOW_BUILD)/nts_lane_1100/final.stamp $(FLOW_BUILD)/nts_1100/final.stamp
 	@count=$$(grep -c '^[0-9a-f]\{64\}  ' $(RELEASE_MANIFEST)); \
-	if [ "$$count" -ne 4 ]; then echo "manifest: $(RELEASE_MANIFEST) holds $$count checksums, not 4"; exit 1; fi
+	if [ "$$count" -ne 6 ]; then echo "manifest: $(RELEASE_MANIFEST) holds $$count checksums, not 6"; exit 1; fi
 	grep '^[0-9a-f]\{64\}  ' $(RELEASE_MANIFEST) | sha256sum -c -
 
 # ----------------------------------------------------------------------------

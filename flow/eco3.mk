@@ -1,0 +1,172 @@
+# ============================================================================
+# eco3.mk : revisions ECO 3 of both grades, on spare cells with flops
+# ============================================================================
+# Included by the Makefile after flow/eco2.mk and flow/grade.mk. ECO 3's patch
+# is applied after ECO 2's, to copies of the files that either touches, below
+# $(ECO3_RTL). Both ECO 3 levels name these copies.
+
+ECO3_RTL   := build/eco3/rtl
+ECO3_PATCH := eco/nts_eco3.patch
+
+# ----------------------------------------------------------------------------
+# Patched RTL
+# ----------------------------------------------------------------------------
+ECO3_TOUCHED   := $(sort $(ECO2_TOUCHED) $(shell sed -n 's|^+++ b/||p' $(ECO3_PATCH)))
+ECO3_RTL_FILES := $(patsubst rtl/%,$(ECO3_RTL)/%,$(ECO3_TOUCHED))
+ECO3_BLOCK_RTL := $(foreach file,$(BLOCK_RTL),$(if $(filter $(file),$(ECO3_TOUCHED)),$(patsubst rtl/%,$(ECO3_RTL)/%,$(file)),$(file)))
+ECO3_SIM_RTL   := $(foreach file,$(SIM_RTL),$(if $(filter $(file),$(ECO3_TOUCHED)),$(patsubst rtl/%,$(ECO3_RTL)/%,$(file)),$(file)))
+
+$(ECO3_RTL)/patch.stamp: $(ECO2_PATCH) $(ECO3_PATCH) $(ECO3_TOUCHED)
+	@$(STAMP) check $@ $^ || { \
+	    echo "eco3: patching $(ECO3_TOUCHED)"; \
+	    rm -rf $(ECO3_RTL) && mkdir -p $(ECO3_RTL) && \
+	    cp $(ECO3_TOUCHED) $(ECO3_RTL)/ && \
+	    for patch in $(ECO2_PATCH) $(ECO3_PATCH); do \
+	        patch -p1 -d $(dir $(ECO3_RTL)) --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	    done; \
+	    $(STAMP) write $@ $^; }
+
+$(ECO3_RTL_FILES): $(ECO3_RTL)/patch.stamp ;
+
+.PHONY: eco3-rtl
+eco3-rtl: $(ECO3_RTL)/patch.stamp
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+# nts_eco3 is made on ECO 2's routed top, nts_1100_eco3 on the grade's. Each
+# takes its start's settings, views, constraints and chain table.
+ECO3_LEVELS   := nts_eco3 nts_1100_eco3
+ECO3_MANIFEST := eco/release_1.3.sha256
+
+ECO3_FROM_nts_eco3      := nts_eco2
+ECO3_FROM_nts_1100_eco3 := nts_1100
+ECO3_SDC_nts_eco3       := nts
+ECO3_SDC_nts_1100_eco3  := nts_1100
+ECO3_BASE_nts_eco3      := $(ECO2_DIR)/settings.toml
+ECO3_BASE_nts_1100_eco3 := flow/settings/nts_1100.toml
+ECO3_CHAINS_nts_eco3      := $(BLOCK_DIR)/scan_chains.tsv
+ECO3_CHAINS_nts_1100_eco3 := $(BLOCK_G_DIR)/scan_chains.tsv
+
+TOP_nts_eco3             := nts
+TOP_nts_1100_eco3        := nts
+BLOCK_LEFS_nts_eco3      := $(BLOCK_LEFS_nts)
+BLOCK_LIBS_nts_eco3      := $(BLOCK_LIBS_nts)
+BLOCK_GDS_nts_eco3       := $(BLOCK_GDS_nts)
+BLOCK_LEFS_nts_1100_eco3 := $(BLOCK_LEFS_nts_1100)
+BLOCK_LIBS_nts_1100_eco3 := $(BLOCK_LIBS_nts_1100)
+BLOCK_GDS_nts_1100_eco3  := $(BLOCK_GDS_nts_1100)
+LANE_CLOCK_nts_1100_eco3 := $(LANE_CLOCK_nts_1100)
+CELL_LEFS_nts_1100_eco3  := $(CELL_LEFS_nts_1100)
+CELL_GDS_nts_1100_eco3   := $(CELL_GDS_nts_1100)
+ECO3_VIEWS_nts_eco3      := $(LANE_VIEWS) $(LANE_DIR)/final.gds
+ECO3_VIEWS_nts_1100_eco3 := $(LANE_G_VIEWS) $(LANE_G_DIR)/final.gds
+
+# $(call eco3_start_check,DEF,MANIFEST_PATH)
+eco3_start_check = expected=$$(awk '$$2 == "$2" {print $$1}' $(ECO3_MANIFEST)); \
+    actual=$$(sha256sum < $1 | cut -d' ' -f1); \
+    if [ -z "$$expected" ] || [ "$$actual" != "$$expected" ]; then \
+        echo "eco3: $1 is not $2 of release 1.3 (sha256 $$actual, manifest $$expected)"; exit 1; \
+    fi
+
+# ----------------------------------------------------------------------------
+# Stage of each level
+# ----------------------------------------------------------------------------
+# The start DEF, the lane's views and its GDS count in the stamp but are no
+# prerequisites, so that a released layout is never rebuilt from here. The
+# stage fails if its start is not the released one, if a cell changed or a
+# wire changed on a net whose connections did not (flow/eco2_changes.py), or
+# if its claims differ from the committed table.
+# $(call eco3_level,LEVEL)
+define eco3_level
+$1_DIR   := $(FLOW_BUILD)/$1
+$1_START := $(FLOW_BUILD)/$(ECO3_FROM_$1)/final.def
+$1_CLAIMS := eco/$1_claims.tsv
+
+$$($1_DIR)/settings.toml: $(ECO3_BASE_$1) flow/settings/$1.toml flow/eco_settings.py
+	@mkdir -p $$(@D)
+	$(PYTHON) flow/eco_settings.py $(ECO3_BASE_$1) flow/settings/$1.toml $$@
+
+$$($1_DIR)/settings.tcl: $$($1_DIR)/settings.toml flow/settings.py
+	$(PYTHON) flow/settings.py $$< $$@
+
+$$($1_DIR)/mapping.tcl: flow/settings/$1_mapping.toml flow/settings.py
+	@mkdir -p $$(@D)
+	$(PYTHON) flow/settings.py $$< $$@
+
+.PHONY: $1-start
+$1-start: $(FLOW_BUILD)/$(ECO3_FROM_$1)/final.stamp
+	@$$(call eco3_start_check,$$($1_START),$$($1_START))
+
+$$($1_DIR)/final.stamp: $1-start flow/eco3.tcl flow/eco2_changes.py flow/eco_changes.py flow/merge_gds.py \
+        flow/common.tcl $(FLOW_HOOKS) $$($1_DIR)/settings.tcl $$($1_DIR)/settings.toml $$($1_DIR)/mapping.tcl \
+        constraints/$(ECO3_SDC_$1)_func.sdc constraints/$(ECO3_SDC_$1)_shift.sdc constraints/$(ECO3_SDC_$1)_common.sdc \
+        $(ECO3_MANIFEST) $$($1_CLAIMS)
+	@$$(STAMP) check $$@ $$(filter-out $1-start,$$^) $$($1_START) $(ECO3_CHAINS_$1) $(ECO3_VIEWS_$1) || { \
+	    echo "flow: $1"; \
+	    mkdir -p $$($1_DIR)/reports && \
+	    $$(call router_env,$1,constraints/$(ECO3_SDC_$1)_func.sdc) FLOW_START=$$($1_START) \
+	        FLOW_SHIFT_SDC=constraints/$(ECO3_SDC_$1)_shift.sdc FLOW_CHAINS=$(ECO3_CHAINS_$1) \
+	        timeout $(STAGE_TIME) $(ROUTER) flow/eco3.tcl > $$($1_DIR)/eco3.log 2>&1 \
+	        || { tail -20 $$($1_DIR)/eco3.log; echo "flow: $1 failed, see $$($1_DIR)/eco3.log"; exit 1; }; \
+	    grep -E '^eco3: (endpoint|at|antennas|new scan|peak_n|the link)|^(peak_n|read|block|1[6-9] ) ' $$($1_DIR)/eco3.log; \
+	    $$(call merge_gds,$1,$$($1_DIR),$$($1_DIR)/settings.toml) || exit 1; \
+	    $(PYTHON) flow/eco2_changes.py --start $$($1_START) --eco $$($1_DIR)/final.def \
+	        --settings $$($1_DIR)/settings.toml --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+	        --output $$($1_DIR)/reports/eco3_changes.txt || exit 1; \
+	    diff $$($1_CLAIMS) $$($1_DIR)/claims.tsv \
+	        || { echo "flow: the claims of this run differ from $$($1_CLAIMS)"; exit 1; }; \
+	    $$(STAMP) write $$@ $$(filter-out $1-start,$$^) $$($1_START) $(ECO3_CHAINS_$1) $(ECO3_VIEWS_$1); }
+
+$$($1_DIR)/final.def $$($1_DIR)/final.odb $$($1_DIR)/final.gds $$($1_DIR)/final.v $$($1_DIR)/scan_chains.tsv: $$($1_DIR)/final.stamp ;
+endef
+$(foreach level,$(ECO3_LEVELS),$(eval $(call eco3_level,$(level))))
+
+.PHONY: flow-eco3 flow-1100-eco3
+flow-eco3: $(nts_eco3_DIR)/final.stamp
+flow-1100-eco3: $(nts_1100_eco3_DIR)/final.stamp
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+# The rules of the start revision on ECO 3's layout, with the revision's own
+# chain table. The check reads every claim table of the layout: ECO 2's gates
+# stand in nts_eco3 too.
+ECO3_CLAIMED_nts_eco3      := $(ECO2_CLAIMS) $(nts_eco3_CLAIMS)
+ECO3_CLAIMED_nts_1100_eco3 := $(nts_1100_eco3_CLAIMS)
+
+# $(call eco3_floorplan,LEVEL)
+eco3_floorplan = $(PYTHON) flow/check_floorplan.py --settings $($1_DIR)/settings.toml \
+    --def $($1_DIR)/final.def --chains $($1_DIR)/scan_chains.tsv \
+    $(foreach table,$(ECO3_CLAIMED_$1),--claims $(table)) $(foreach lef,$(BLOCK_LEFS_$1),--lef $(lef))
+
+.PHONY: flow-eco3-checks
+flow-eco3-checks: $(nts_eco3_DIR)/final.stamp $(nts_1100_eco3_DIR)/final.stamp flow/check_floorplan.py
+	$(call eco3_floorplan,nts_eco3)
+	$(call eco3_floorplan,nts_1100_eco3)
+
+# ----------------------------------------------------------------------------
+# Checks of the checks
+# ----------------------------------------------------------------------------
+# The start check of each level must refuse a copy of its start DEF with one
+# byte changed, and must name the manifest's checksum while doing so.
+# $(call eco3_start_selftest,LEVEL)
+define eco3_start_selftest
+@mkdir -p $($1_DIR)/selftest
+@cp $($1_START) $($1_DIR)/selftest/altered.def
+@printf 'v' | dd of=$($1_DIR)/selftest/altered.def bs=1 count=1 conv=notrunc status=none
+@if cmp -s $($1_START) $($1_DIR)/selftest/altered.def; then \
+    echo "flow: the altered copy equals $($1_START)"; exit 1; fi
+@if ( $(call eco3_start_check,$($1_DIR)/selftest/altered.def,$($1_START)) ) > $($1_DIR)/selftest/start.log 2>&1; then \
+    echo "flow: $1's start check took an altered DEF"; exit 1; \
+elif grep -q "is not $($1_START) of release 1.3 (sha256 [0-9a-f]*, manifest [0-9a-f]\{64\})" $($1_DIR)/selftest/start.log; then \
+    cat $($1_DIR)/selftest/start.log; echo "flow: $1's start check refused the altered DEF as it must"; \
+else \
+    cat $($1_DIR)/selftest/start.log; echo "flow: $1's start check failed for another reason"; exit 1; \
+fi
+endef
+
+.PHONY: flow-eco3-selftest
+flow-eco3-selftest:
+	$(call eco3_start_selftest,nts_eco3)
+	$(call eco3_start_selftest,nts_1100_eco3)
