@@ -99,6 +99,34 @@ proc is_tie_net {net} {
     return [expr {[$master getName] eq $::settings(spares.tie)}]
 }
 
+# Routing layers above the change's top layer that a net's wire uses
+proc upper_layers {net} {
+    set top [[[ord::get_db_tech] findLayer $::settings(eco.top_layer)] getRoutingLevel]
+    set wire [$net getWire]
+    set found {}
+    if {$wire eq "NULL"} {
+        return $found
+    }
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set layer [$via getTopLayer]
+        } else {
+            set layer [$shape getTechLayer]
+        }
+        if {[$layer getRoutingLevel] > $top} {
+            lappend found [$layer getName]
+        }
+    }
+    return [lsort -unique $found]
+}
+
 proc sta_pin {iterm} {
     sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -213,6 +241,11 @@ foreach key [lsort [array names ::settings nets.*]] {
     set net [[named_pin $::settings($key)] getNet]
     if {$net eq "NULL"} {
         error "eco3: $::settings($key) is on no net"
+    }
+    # The change routes below the held layers, so a tapped net must have no
+    # wire there, or its rerouting would alter them.
+    if {[llength [upper_layers $net]]} {
+        error "eco3: [$net getName], tapped as [string range $key 5 end], has wire on [upper_layers $net]"
     }
     dict set sources [string range $key 5 end] $net
 }
@@ -639,8 +672,13 @@ foreach function $flops {
             if {$skip || ![ungated $inst]} {
                 continue
             }
-            # The wire that the link adds to the chain
+            # The link's net loses its load, so it must have no wire on the
+            # held layers either.
             set next [$block findInst [lindex [lindex $members [expr {$index + 1}]] 1]]
+            if {[llength [upper_layers [[$next findITerm SI] getNet]]]} {
+                continue
+            }
+            # The wire that the link adds to the chain
             lassign [inst_centre $inst] px py
             lassign [inst_centre $next] nx ny
             set distance [expr {abs($px - $x) + abs($py - $y) + abs($nx - $x) + abs($ny - $y)
