@@ -33,6 +33,30 @@ CHECKS_BLOCK_SETTINGS ?= $(FLOW_BUILD)/nts_eco2/settings.toml
 CHECKS_BLOCK_STAGE    ?= final
 CHECKS_BLOCK_CLAIMS   ?= eco/nts_eco2_claims.tsv
 CHECKS_XCHECK_ARGS    ?= SIM_RTL="$(ECO2_SIM_RTL)" SIM_BUILD=build/tb-eco2
+else ifeq ($(CHECKS_REVISION),eco3)
+BLOCK_LEVEL           ?= nts_eco3
+CHECKS_BUILD          ?= build/checks-eco3
+CHECKS_BLOCK_SETTINGS ?= $(FLOW_BUILD)/nts_eco3/settings.toml
+CHECKS_BLOCK_STAGE    ?= final
+CHECKS_BLOCK_CHAINS   ?= $(FLOW_BUILD)/nts_eco3/scan_chains.tsv
+CHECKS_BLOCK_CLAIMS   ?= eco/nts_eco2_claims.tsv eco/nts_eco3_claims.tsv
+CHECKS_XCHECK_ARGS    ?= SIM_RTL="$(ECO3_SIM_RTL)" SIM_BUILD=build/tb-eco3-xcheck
+else ifeq ($(CHECKS_REVISION),1100_eco3)
+CHECKS_LANE_LEVEL     ?= nts_lane_1100
+BLOCK_LEVEL           ?= nts_1100_eco3
+CHECKS_BUILD          ?= build/checks-1100-eco3
+CHECKS_CONSTRAINTS    ?= nts_1100
+CHECKS_LANE_SETTINGS  ?= flow/settings/nts_lane_1100.toml
+CHECKS_BLOCK_SETTINGS ?= $(FLOW_BUILD)/nts_1100_eco3/settings.toml
+CHECKS_BLOCK_CHAINS   ?= $(FLOW_BUILD)/nts_1100_eco3/scan_chains.tsv
+CHECKS_BLOCK_CLAIMS   ?= eco/nts_1100_eco3_claims.tsv
+CHECKS_XCHECK_ARGS    ?= SIM_RTL="$(patsubst rtl/%,$(GRADE_RTL)/%,$(ECO3_SIM_RTL))" SIM_BUILD=build/tb-g1100-eco3-xcheck
+CHECKS_IR_LIMITS      ?= --lane-limit 1.0 --top-limit 2.0
+CHECKS_PORTS_SDC      ?= constraints/nts_1100_func.sdc constraints/nts_1100_common.sdc
+CHECKS_PORT_GROUPS    ?= query_* fill_* result_* s_axi_*
+CHECKS_PORT_BUDGETS   ?= --budget query_=650:clk --budget fill_=500:clk --budget result_=500:clk \
+                         --budget s_axi_=900:axi_clk --min-limit 0
+CHECKS_ALL            ?= timing clock floorplan slvt ir scan ports xcheck xnetlist
 else ifeq ($(CHECKS_REVISION),1100)
 CHECKS_LANE_LEVEL     ?= nts_lane_1100
 BLOCK_LEVEL           ?= nts_1100
@@ -49,7 +73,7 @@ CHECKS_PORT_BUDGETS   ?= --budget query_=650:clk --budget fill_=500:clk --budget
                          --budget s_axi_=900:axi_clk --min-limit 0
 CHECKS_ALL            ?= timing clock floorplan slvt ir scan ports xcheck xnetlist
 else
-$(error CHECKS_REVISION must be base, eco, eco2 or 1100, not $(CHECKS_REVISION))
+$(error CHECKS_REVISION must be base, eco, eco2, eco3, 1100 or 1100_eco3, not $(CHECKS_REVISION))
 endif
 
 # Lane level, constraints and lane settings where the revision names none
@@ -179,7 +203,7 @@ checks-floorplan:
 	    || { echo "floorplan: FAIL the lane breaks the rules of $(CHECKS_LANE_SETTINGS)"; exit 1; }
 	@$(PYTHON) flow/check_floorplan.py --settings $(CHECKS_BLOCK_SETTINGS) --def $(CHECKS_BLOCK_DEF) \
 	    --chains $(CHECKS_BLOCK_CHAINS) --lef $(CHECKS_LANE_LEF) \
-	    $(if $(CHECKS_BLOCK_CLAIMS),--claims $(CHECKS_BLOCK_CLAIMS)) \
+	    $(foreach table,$(CHECKS_BLOCK_CLAIMS),--claims $(table)) \
 	    || { echo "floorplan: FAIL the block breaks the rules of $(CHECKS_BLOCK_SETTINGS)"; exit 1; }
 	@$(PYTHON) checks/floorplan_figures.py --lane-start $(CHECKS_LANE_START_DEF) \
 	    --lane $(CHECKS_LANE_DEF) --block $(CHECKS_BLOCK_DEF) \
@@ -279,6 +303,14 @@ checks-eco:
 .PHONY: checks-eco2
 checks-eco2:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks CHECKS_REVISION=eco2
+
+# And on both revisions ECO 3, whose chain tables and claims are their own
+.PHONY: checks-eco3 checks-1100-eco3
+checks-eco3:
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks CHECKS_REVISION=eco3
+
+checks-1100-eco3:
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks CHECKS_REVISION=1100_eco3
 
 # And on the 1100 MHz grade, whose lane, constraints and bars are its own. Its
 # four-state simulation runs the grade's RTL and both routed netlists.

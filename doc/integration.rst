@@ -716,3 +716,110 @@ the files of section 9.1. The files carry the module names (``nts_lane.lef``,
 without a change to the chip's scripts. The merged GDS of each level holds
 the layouts of the ASAP7 RVT, LVT and SLVT cells. The block's views are made
 against the grade's own lane, whose views stand beside them.
+
+
+14. Revision ECO 3
+==================
+
+Revision ECO 3 adds one read-only field for the driver, on both grades: as
+``nts_eco3``, made on ECO 2's routed top at 1000 MHz, and as
+``nts_1100_eco3``, made on the grade's routed top. Ports, pins, budgets,
+views, clock trees, partitions and cells are those of its start revision,
+and the lanes are those of release 1.3.
+
+14.1 What software sees
+-----------------------
+
+``STATUS`` bits 12:9 read ``QUEUE_PEAK``, the largest queue occupancy since
+the last core reset (interface definition, section 12.1). It never reads
+below the occupancy field of the same read, it is cleared with the occupancy
+by a core reset, and it is lost in scan shift with all other state. On every
+other revision these bits read 0, so a driver that finds 0 in bits 12:9 after
+a query has waited in the queue is on a revision without the field. No
+other field, address, latency or throughput changes. A driver that sizes its
+bursts by the peak should read it after a workload and before the next core
+reset.
+
+14.2 Claimed cells
+------------------
+
+The fix claims spare cells of the top only. No cell is added, moved, resized
+or removed. Four spare flops hold the peak register, and each of them stands
+in one of the top's ``clk`` scan chains, which grow from 580, 579, 579 and 579
+flops to 581, 580, 580 and 580. The other 17 chains and the scan ports are
+unchanged. The claim tables (``eco/nts_eco3_claims.tsv`` and
+``eco/nts_1100_eco3_claims.tsv``) give each claimed cell, its kind, cluster
+and place, its nets and its distance to what it drives. Most cells stand in
+the clusters between the queue and the register block (0, 14, 1, 15 and 16
+on the spine's west end), and the buffers of the longer scan links stand near
+the chain flops that they follow.
+
+.. list-table:: Claimed spare cells by grade
+   :header-rows: 1
+
+   * - Grade
+     - Flops
+     - Gates
+     - Buffers
+     - Clusters used
+   * - 1000 MHz (``nts_eco3``)
+     - 4
+     - 33
+     - 6
+     - 0, 1, 3, 14, 15, 16
+   * - 1100 MHz (``nts_1100_eco3``)
+     - 4
+     - 34
+     - 6
+     - 0, 1, 4, 14, 15, 16, 20
+
+The spare cells that stay free are given below, as the floorplan check
+prints them on each final layout. The clusters at the spine's west end have
+given up most of their gates, so a later fix there takes cells from the next
+clusters east, up to about 100 um away.
+
+.. list-table:: Free spare cells of the top after ECO 3
+   :header-rows: 1
+
+   * - Kind
+     - 1000 MHz, free of 84 or 42
+     - 1100 MHz, free of 84 or 42
+   * - ``NAND2x1``
+     - 74
+     - 76
+   * - ``NOR2x1``
+     - 72
+     - 80
+   * - ``INVx1``, ``INVx2``
+     - 36, 38
+     - 38, 39
+   * - ``BUFx2``, ``BUFx4``
+     - 40, 38
+     - 40, 38
+   * - ``AOI22x1``, ``OAI22x1``
+     - 37, 38
+     - 39, 38
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 42, 40
+     - 38, 38
+   * - ``SDFHx1``
+     - 80
+     - 80
+
+14.3 Masks
+----------
+
+On both grades the change is routed on M2 to M5, with vias on V1 to V4 and
+the landing pads of the V1 vias on M1. The masks M1, V1, M2, V2, M3, V3, M4,
+V4 and M5 therefore change, and V5 to V8 and M6 to M9, the power grid among
+them, are unchanged. The sign-off configurations hold those layers, the base
+layers, placement, pins and clock tree frozen against the start revision.
+
+14.4 Hand-off views
+-------------------
+
+``make views`` builds the views of both ECO 3 revisions with the others, into
+``build/views/eco3/nts`` and ``build/views/g1100-eco3/nts_1100``, beside
+copies of each grade's lane views. Each top's Liberty and netlist carry the
+new flops, and its SPEF the changed nets. The chip's scan test must use the
+new chain lengths.

@@ -1475,3 +1475,134 @@ and spare cells, the SLVT share of each level and of the block, the four-state
 reset simulation and the port budgets of section 15.2. The equivalence tool
 proves each routed netlist equal to the grade's RTL, the top with the lanes
 compared at their ports.
+
+
+16. Revision ECO 3
+==================
+
+Revision ECO 3 adds ``STATUS.QUEUE_PEAK`` (interface definition, section 12.1)
+after the base layers of both grades are fixed. It is made twice, as
+``nts_eco3`` on ECO 2's routed top and as ``nts_1100_eco3`` on the grade's
+routed top, and it is the first change that needs state. The lanes do not
+change.
+
+16.1 RTL
+--------
+
+The change is the patch ``eco/nts_eco3.patch``, applied after ECO 2's patch to
+copies of its own under ``build/``, which both ECO 3 levels name. The register
+``u_query_in.peak_before`` holds the largest occupancy of the cycles before
+the current one, and the field is the larger of that register and the
+occupancy. The register takes the field at each edge and is cleared by the
+core reset. The field is thus the largest occupancy up to and including the
+current cycle, and it changes at the same edge as the occupancy.
+
+A register that takes the occupancy's next state, as first planned, gives the
+same field but cannot be built from spare cells. The next state of the count
+register is formed behind the dispatcher's take and reaches the count's D
+pins with the slack given below at SS, read on the start layouts. The first
+mapping on the next state needed eight levels of the clusters' RVT gates
+after the latest bit and missed by 424 ps at global route. The field as built
+starts from registers, so the peak's own path has the whole cycle and the
+read path has one ``clk`` period into the AXI read data register.
+
+.. list-table:: Occupancy next state at SS before the change
+   :header-rows: 1
+
+   * - Count bit
+     - Slack at 1000 MHz (ps)
+     - Slack at 1100 MHz (ps)
+   * - 0
+     - 313.8
+     - 317.4
+   * - 1
+     - 265.1
+     - 263.5
+   * - 2
+     - 173.3
+     - 183.7
+   * - 3
+     - 132.8
+     - 161.8
+
+16.2 Mapping and claims
+-----------------------
+
+Each grade has a hand-made mapping of its own, since the two tops are
+different netlists: ``flow/settings/nts_eco3_mapping.toml`` and
+``flow/settings/nts_1100_eco3_mapping.toml``. Four claimed scan flops hold
+the register. A majority chain from bit 0 up forms ``count > peak_before``,
+each bit of the field is a selection between the occupancy and the register,
+the register's next state is the field forced to 0 in reset, and each of read
+data bits 9 to 12 becomes its old value OR the field bit in a read of
+``STATUS``. The occupancy is tapped only where no path of the count register
+runs: at buffers that feed the read multiplexer or the scan chain, or through
+one claimed buffer a bit.
+
+The stage ``flow/eco3.tcl`` claims the flops of the clusters nearest the
+queue and then the gates in the mapping's order, each nearest the pins that it
+joins. Gates are then moved or exchanged between free spares of their
+masters where that shortens the longest wire path to a read data register,
+which decides the slowest path. No tapped net may carry wire on M6 or above,
+since the change routes below the held layers. The claim tables are
+``eco/nts_eco3_claims.tsv`` and ``eco/nts_1100_eco3_claims.tsv``.
+
+.. list-table:: Claimed cells by kind
+   :header-rows: 1
+
+   * - Kind
+     - ``nts_eco3``
+     - ``nts_1100_eco3``
+   * - ``SDFHx1``
+     - 4
+     - 4
+   * - ``NAND2x1``
+     - 6
+     - 8
+   * - ``NOR2x1``
+     - 9
+     - 4
+   * - ``INVx1``, ``INVx2``
+     - 8
+     - 7
+   * - ``AOI22x1``
+     - 4
+     - 3
+   * - ``OAI22x1``
+     - 4
+     - 4
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 2
+     - 8
+   * - ``BUFx2``, ``BUFx4``
+     - 6
+     - 6
+   * - Total
+     - 43
+     - 44
+
+16.3 Scan
+---------
+
+Each claimed flop joins one of the top's four ``clk`` chains, after a chain
+flop on the ungated register tree. Its SI takes the net that fed the next
+flop's SI, its QN drives that SI, its SE joins the ``scan_en`` net of the
+nearest chain flop, and its clock stays on its leaf. The predecessors are
+chosen so that the links add the least wire to the chains, and no flop of
+the query input ports is taken. A link longer than 30 um is driven by a
+claimed buffer at its source, so that neither QN carries the long wire. The
+stage times the links in the ``shift`` mode and gives a link with under 5 ps
+of hold at FF a spare buffer. The chains of 580, 579, 579 and 579 flops become
+581, 580, 580 and 580, and the chain table and the scan shift simulation are
+written again. Chain 20 on ``axi_clk`` and the scan ports are unchanged.
+
+16.4 Frozen layout
+------------------
+
+Each ECO 3 configuration holds, against its start DEF, the base layers, the
+placement, ports, pins, pin order, outline and clock tree, with no exception,
+and the wires and vias of M6 to M9 (V5 to V8). The change routes on M2 to M5
+with vias V1 to V4, and so alters the masks of M1 to M5 and V1 to V4 only (M1
+for the via landings on the cells' pins). Its goal holds cells added,
+removed, resized and moved at 0. Each stage refuses a start DEF whose sha256
+differs from the one in ``eco/release_1.3.sha256``.

@@ -170,3 +170,59 @@ endef
 flow-eco3-selftest:
 	$(call eco3_start_selftest,nts_eco3)
 	$(call eco3_start_selftest,nts_1100_eco3)
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# The claimed cells with their functions and changed nets, from the register
+# block and the queue along the spine to the farthest scan link
+ECO3_SPINE_AREA ?= 0 100 260 145
+
+.PHONY: flow-eco3-pictures
+flow-eco3-pictures: $(nts_eco3_DIR)/final.stamp $(nts_1100_eco3_DIR)/final.stamp flow/spare_picture.py
+	@mkdir -p doc/images
+	$(foreach level,$(ECO3_LEVELS),QT_QPA_PLATFORM=offscreen $(PYTHON) flow/spare_picture.py \
+	    --def $($(level)_DIR)/final.def $(foreach lef,$(BLOCK_LEFS_$(level)),--lef $(lef)) \
+	    --claims $($(level)_CLAIMS) --area "$(ECO3_SPINE_AREA)" --width 1600 \
+	    --output doc/images/$(level)_claims.png &&) true
+
+# ----------------------------------------------------------------------------
+# DRC of unsampled windows
+# ----------------------------------------------------------------------------
+# The sign-off DRC draws a share of its windows. Each window that a level's
+# changed nets cross and that its run left out is cut from the start's GDS
+# and from ECO 3's, and the deck runs on both. Only markers that ECO 3 adds
+# fail, because stock cells break several rules in every window.
+ECO3_DRC_GRID ?= 58x25
+ECO3_DRC_JOBS ?= 2
+
+# $(call eco3_drc_windows,LEVEL)
+define eco3_drc_windows
+@mkdir -p $($1_DIR)/drc_windows
+$(PYTHON) flow/drc_windows.py $(SIGNOFF_RUNS)/$1 --def $($1_DIR)/final.def \
+    --net-list $($1_DIR)/changed_nets.txt --jobs 4 > $($1_DIR)/drc_windows/windows.txt \
+    || { cat $($1_DIR)/drc_windows/windows.txt; exit 1; }
+grep "^drc_windows: " $($1_DIR)/drc_windows/windows.txt
+$(PYTHON) flow/drc_window_check.py --start $(FLOW_BUILD)/$(ECO3_FROM_$1)/final.gds --changed $($1_DIR)/final.gds \
+    --grid $(ECO3_DRC_GRID) --deck $(ECO2_DRC_DECK) --jobs $(ECO3_DRC_JOBS) --threads $(THREADS) \
+    --window-table $($1_DIR)/drc_windows/windows.txt --output $($1_DIR)/drc_windows
+endef
+
+.PHONY: eco3-drc-windows
+eco3-drc-windows: $(nts_eco3_DIR)/final.stamp $(nts_1100_eco3_DIR)/final.stamp flow/drc_windows.py flow/drc_window_check.py
+	$(call eco3_drc_windows,nts_eco3)
+	$(call eco3_drc_windows,nts_1100_eco3)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# After the lane's run of each grade, whose report the top's run reads. The
+# reference netlist is the fresh synthesis of ECO 3's RTL.
+.PHONY: signoff-eco3 signoff-1100-eco3
+signoff-eco3: signoff-lane flow-eco3 eco3-rtl eco3-synth
+	$(PYTHON) flow/bump_sources.py $(nts_eco3_DIR)/final.def --check signoff/nts_eco3.toml
+	signoff run signoff/nts_eco3.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/nts_eco3
+
+signoff-1100-eco3: signoff-lane-1100 flow-1100-eco3 eco3-rtl eco3-synth
+	$(PYTHON) flow/bump_sources.py $(nts_1100_eco3_DIR)/final.def --check signoff/nts_1100_eco3.toml
+	signoff run signoff/nts_1100_eco3.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/nts_1100_eco3

@@ -131,12 +131,42 @@ $(VIEWS_BUILD)/g1100/nts_1100/views.stamp: $(BLOCK_G_DIR)/final.odb $(BLOCK_G_DI
 	$(call build_views,nts_1100,$(BLOCK_G_DIR),$(VIEWS_BUILD)/g1100/nts_lane_1100,nts)
 
 # ----------------------------------------------------------------------------
+# Revisions ECO 3
+# ----------------------------------------------------------------------------
+# ECO 3 changes only each top's metal, so each grade's lane views are copied.
+# $(call copy_lane_views,SOURCE_STAMP,LANE)
+define copy_lane_views
+@rm -rf $(@D) && mkdir -p $(@D)
+cp -p $(foreach type,gds lef v,$(dir $1)$2.$(type)) \
+      $(foreach corner,$(VIEWS_CORNERS),$(dir $1)$2_$(corner).lib $(dir $1)$2_$(corner).spef) \
+      $(foreach mode,$(VIEWS_MODES),$(dir $1)$2_$(mode).sdc) $(@D)
+$(STAMP) write $@ $1
+endef
+
+$(VIEWS_BUILD)/eco3/nts_lane/views.stamp: $(VIEWS_BUILD)/base/nts_lane/views.stamp
+	$(call copy_lane_views,$<,nts_lane)
+
+$(VIEWS_BUILD)/eco3/nts/views.stamp: $(nts_eco3_DIR)/final.odb $(nts_eco3_DIR)/final.v $(nts_eco3_DIR)/final.gds \
+        $(LANE_VIEWS) $(VIEWS_BUILD)/eco3/nts_lane/views.stamp $(BLOCK_SDC) $(HANDOFF_SCRIPTS)
+	$(call build_views,nts,$(nts_eco3_DIR),$(VIEWS_BUILD)/eco3/nts_lane)
+
+$(VIEWS_BUILD)/g1100-eco3/nts_lane_1100/views.stamp: $(VIEWS_BUILD)/g1100/nts_lane_1100/views.stamp
+	$(call copy_lane_views,$<,nts_lane)
+
+$(VIEWS_BUILD)/g1100-eco3/nts_1100/views.stamp: $(nts_1100_eco3_DIR)/final.odb $(nts_1100_eco3_DIR)/final.v \
+        $(nts_1100_eco3_DIR)/final.gds $(LANE_G_VIEWS) $(VIEWS_BUILD)/g1100-eco3/nts_lane_1100/views.stamp \
+        $(BLOCK_G_SDC) $(HANDOFF_SCRIPTS)
+	$(call build_views,nts_1100,$(nts_1100_eco3_DIR),$(VIEWS_BUILD)/g1100-eco3/nts_lane_1100,nts)
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: views views-base views-eco views-eco2 views-1100
+.PHONY: views views-base views-eco views-eco2 views-1100 views-eco3 views-1100-eco3
 views: views-base views-eco views-eco2
 views-base: $(VIEWS_BUILD)/base/nts_lane/views.stamp $(VIEWS_BUILD)/base/nts/views.stamp
 views-eco: $(VIEWS_BUILD)/eco/nts_lane/views.stamp $(VIEWS_BUILD)/eco/nts/views.stamp
 views-eco2: $(VIEWS_BUILD)/eco2/nts_lane/views.stamp $(VIEWS_BUILD)/eco2/nts/views.stamp
 views-1100: $(VIEWS_BUILD)/g1100/nts_lane_1100/views.stamp $(VIEWS_BUILD)/g1100/nts_1100/views.stamp
-views: views-1100
+views: views-1100 views-eco3 views-1100-eco3
+views-eco3: $(VIEWS_BUILD)/eco3/nts_lane/views.stamp $(VIEWS_BUILD)/eco3/nts/views.stamp
+views-1100-eco3: $(VIEWS_BUILD)/g1100-eco3/nts_lane_1100/views.stamp $(VIEWS_BUILD)/g1100-eco3/nts_1100/views.stamp
