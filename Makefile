@@ -21,6 +21,7 @@ include tools/eco.mk
 include tools/eco2.mk
 include tools/grade.mk
 include tools/grade_proofs.mk
+include tools/eco3.mk
 include flow/views.mk
 include checks/checks.mk
 include tools/checks.mk
