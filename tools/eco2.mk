@@ -58,7 +58,8 @@ eco2_prove = sed -e "s|@LIBS@|$(ASAP7_LIBS)|g" -e "s|@THREADS@|$(THREADS)|g" $2 
 # clones of a clock gate are joined into the gate, because a failing proof
 # with unpaired clones ends undecided. The edit refuses a clone that reads
 # other signals than its gate.
-# $(call eco2_rtl_proof,NETLIST,SOURCES,FOLDER): exit status of eqcheck
+# $(call eco2_rtl_proof,NETLIST,SOURCES,FOLDER[,STAGES]): exit status of eqcheck,
+# with the stages of eco2-synth as hints unless STAGES names others
 define eco2_rtl_proof
 rm -rf $3 && mkdir -p $3/inputs && \
 timeout $(STAGE_TIME) $(SYNTHESIS) ref --top nts --names verilog --ignore-assertions --threads $(THREADS) \
@@ -71,7 +72,7 @@ $(PYTHON) tools/netlist_ports.py --remove scan_out $3/inputs/logic.v $3/inputs/p
 $(ECO2_EDIT) merge $3/inputs/ports.v $3/inputs/netlist.v > $3/merge.log 2>&1 \
     || { cat $3/merge.log; exit 1; }; \
 rm -f $3/inputs/logic.v $3/inputs/ports.v && \
-cp -r $(ECO2_DIR)/synth/stages $3/inputs/stages && \
+cp -r $(or $4,$(ECO2_DIR)/synth/stages) $3/inputs/stages && \
 for stage in $3/inputs/stages/*.v; do cat $3/inputs/reference.v.boxes >> $$stage; done && \
 ( $(call eco2_prove,$3,tools/eqcheck_eco2.yaml) )
 endef
@@ -89,21 +90,67 @@ eco2-merge-selftest: tests/cases/eco2_clone_other_enable.v flow/eco2_netlist.py
 	fi
 
 # ----------------------------------------------------------------------------
+# The released function as a netlist
+# ----------------------------------------------------------------------------
+# A case that must fail is decided against the base block's synthesized
+# netlist, which is first proved equal to the released RTL. Against the RTL
+# itself a failing case ends INCONCLUSIVE whenever the trace search from
+# power-up runs short: each flop of the netlist holds the complement of its
+# RTL partner, so a register whose next state differs has no polarity that
+# pairs it, and only a trace to a port can decide. Between two netlists the
+# registers pair by name with one polarity, and a differing next state
+# decides in the first frame.
+ECO2_RELEASED := $(BLOCK_DIR)/synth.v
+
+.PHONY: eco2-released
+eco2-released: $(ECO2_PROOFS)/released.stamp
+
+$(ECO2_PROOFS)/released.stamp: $(ECO2_RELEASED) $(BLOCK_DIR)/synth.stamp $(BLOCK_RTL) $(SRAM_MODELS) \
+        tools/eqcheck_eco2.yaml tools/netlist_ports.py flow/eco2_netlist.py
+	@mkdir -p $(@D)
+	@$(STAMP) check $@ $^ || { \
+	    echo "equivalence: the released RTL's synthesized netlist against the released RTL"; \
+	    $(call eco2_rtl_proof,$(ECO2_RELEASED),$(BLOCK_RTL),$(ECO2_EQ)/released,$(BLOCK_DIR)/synth/stages); \
+	    status=$$?; grep -o 'Verdict: .*' $(ECO2_EQ)/released/run.log | tail -1 | cut -c1-160; \
+	    if [ $$status -ne 0 ]; then echo "equivalence: the released synthesis not proved (exit $$status)"; exit 1; fi; \
+	    $(STAMP) write $@ $^; }
+
+# The netlist, without fillers, taps and scan_out and with its clock gate
+# clones joined, against the released function. Only exit 1 with exactly the
+# expected points passes.
+# $(call eco2_released_case,NETLIST,FOLDER,EXPECT,NAME)
+define eco2_released_case
+rm -rf $2 && mkdir -p $2/inputs && \
+$(call eco_logic_cells,$1,$2/inputs/logic.v) && \
+$(PYTHON) tools/netlist_ports.py --remove scan_out $2/inputs/logic.v $2/inputs/ports.v && \
+$(ECO2_EDIT) merge $2/inputs/ports.v $2/inputs/netlist.v > $2/merge.log 2>&1 \
+    || { cat $2/merge.log; exit 1; }; \
+rm -f $2/inputs/logic.v $2/inputs/ports.v && \
+$(PYTHON) tools/netlist_ports.py --remove scan_out $(ECO2_RELEASED) $2/inputs/released.v && \
+timeout $(STAGE_TIME) $(SYNTHESIS) ref --top nts --names verilog --threads $(THREADS) \
+    $(ECO_EQ_LIBS) --blackbox nts_lane --findings $2/inputs/reference.findings \
+    -o $2/inputs/reference.v $(ECO_LANE_PORTS) $2/inputs/released.v > $2/reference.log 2>&1 \
+    || { tail -20 $2/reference.log; exit 1; }; \
+( $(call eco2_prove,$2,tools/eqcheck_functional.yaml) ); \
+status=$$?; $(ECO2_FAILING) $2/report.json $3; points=$$?; \
+if [ $$status -eq 1 ] && [ $$points -eq 0 ]; then \
+    echo "equivalence: $4 fails as it must (exit $$status)"; \
+else \
+    echo "equivalence: FAIL $4 gave exit $$status"; exit 1; \
+fi
+endef
+
+# ----------------------------------------------------------------------------
 # Mapping on the ECO's netlist
 # ----------------------------------------------------------------------------
 # The spare cells of the ECO's routed netlist connected as ECO 2's gates, by a
-# text edit, must equal the patched RTL and differ from the released RTL in
-# exactly the two changed registers. It needs no layout of ECO 2.
-#
-# A case that must fail passes on NOT-EQUIVALENT (exit 1) or INCONCLUSIVE
-# (exit 2) when its failing points are exactly the expected registers: with
-# the same inputs eqcheck gave exit 1 in the release 1.2 run and exit 2 in the
-# release 1.3 run, where its search for a trace from power-up ran out of time
-# after it had found the two failing points. Exit 0 fails every such case.
+# text edit, must equal the patched RTL and differ from the released function
+# in exactly the two changed registers. It needs no layout of ECO 2.
 .PHONY: eco2-mapping
 eco2-mapping: $(ECO2_PROOFS)/mapping.stamp
 
-$(ECO2_PROOFS)/mapping.stamp: $(ECO_DIR)/final.v $(ECO2_BLOCK_RTL) $(BLOCK_RTL) $(ECO2_RTL_PROOF_INPUTS)
+$(ECO2_PROOFS)/mapping.stamp: $(ECO_DIR)/final.v $(ECO2_BLOCK_RTL) $(ECO2_PROOFS)/released.stamp $(ECO2_RTL_PROOF_INPUTS) \
+        tools/eqcheck_functional.yaml
 	@$(STAMP) check $@ $^ || { \
 	    echo "equivalence: ECO 2 mapping on the ECO's netlist"; \
 	    rm -rf $(ECO2_EQ)/mapping && mkdir -p $(ECO2_EQ)/mapping && \
@@ -113,11 +160,8 @@ $(ECO2_PROOFS)/mapping.stamp: $(ECO_DIR)/final.v $(ECO2_BLOCK_RTL) $(BLOCK_RTL) 
 	    $(call eco2_rtl_proof,$(ECO2_EQ)/mapping/final.v,$(ECO2_BLOCK_RTL),$(ECO2_EQ)/mapping/patched); \
 	    status=$$?; tail -1 $(ECO2_EQ)/mapping/patched/run.log; \
 	    if [ $$status -ne 0 ]; then echo "equivalence: the mapping is not proved (exit $$status)"; exit 1; fi; \
-	    $(call eco2_rtl_proof,$(ECO2_EQ)/mapping/final.v,$(BLOCK_RTL),$(ECO2_EQ)/mapping/released); \
-	    status=$$?; $(ECO2_FAILING) $(ECO2_EQ)/mapping/released/report.json $(ECO2_EXPECT); points=$$?; \
-	    if [ $$status -ne 1 ] && [ $$status -ne 2 ] || [ $$points -ne 0 ]; then \
-	        echo "equivalence: the mapping against the released RTL gave exit $$status, not the two changed registers"; exit 1; fi; \
-	    echo "equivalence: the mapping equals the patched RTL and differs from the released RTL as it must"; \
+	    $(call eco2_released_case,$(ECO2_EQ)/mapping/final.v,$(ECO2_EQ)/mapping/released,$(ECO2_EXPECT),the mapping against the released function); \
+	    echo "equivalence: the mapping equals the patched RTL and differs from the released function as it must"; \
 	    $(STAMP) write $@ $^; }
 
 # ----------------------------------------------------------------------------
@@ -134,16 +178,10 @@ $(ECO2_PROOFS)/rtl.stamp: $(ECO2_NETLIST) $(ECO2_BLOCK_RTL) $(ECO2_RTL_PROOF_INP
 	    if [ $$status -ne 0 ]; then echo "equivalence: nts_eco2 not proved (exit $$status)"; exit 1; fi; \
 	    $(STAMP) write $@ $^; }
 
-# The same proof against the released RTL must fail, on exactly the two
-# changed registers.
-eco2-equivalence-selftest: $(ECO2_NETLIST) $(BLOCK_RTL) $(ECO2_RTL_PROOF_INPUTS)
-	@$(call eco2_rtl_proof,$(ECO2_NETLIST),$(BLOCK_RTL),$(ECO2_EQ)/rtl-selftest); \
-	status=$$?; $(ECO2_FAILING) $(ECO2_EQ)/rtl-selftest/report.json $(ECO2_EXPECT); points=$$?; \
-	if { [ $$status -eq 1 ] || [ $$status -eq 2 ]; } && [ $$points -eq 0 ]; then \
-	    echo "equivalence selftest: the released RTL fails as it must (exit $$status)"; \
-	else \
-	    echo "equivalence selftest: FAIL the released RTL gave exit $$status"; exit 1; \
-	fi
+# The routed netlist against the released function must fail, on exactly
+# the two changed registers.
+eco2-equivalence-selftest: $(ECO2_NETLIST) $(ECO2_PROOFS)/released.stamp $(ECO2_RTL_PROOF_INPUTS) tools/eqcheck_functional.yaml
+	@$(call eco2_released_case,$(ECO2_NETLIST),$(ECO2_EQ)/rtl-selftest,$(ECO2_EXPECT),nts_eco2 against the released function)
 
 # ----------------------------------------------------------------------------
 # Routed netlist against the ECO's, register by register
@@ -189,7 +227,7 @@ $(ECO2_PROOFS)/registers.stamp: $(ECO2_REGISTER_INPUTS)
 define eco2_register_selftest
 $(call eco2_register_proof,$1,$3); \
 status=$$?; $(ECO2_FAILING) $3/report.json $2; points=$$?; \
-if { [ $$status -eq 1 ] || [ $$status -eq 2 ]; } && [ $$points -eq 0 ]; then \
+if [ $$status -eq 1 ] && [ $$points -eq 0 ]; then \
     echo "equivalence selftest: $(notdir $3) fails as it must (exit $$status)"; \
 else \
     echo "equivalence selftest: FAIL $(notdir $3) gave exit $$status"; exit 1; \

@@ -31,7 +31,9 @@ def main():
     failing = [point["candidate"] for point in diagnosis.get("failing", [])]
     found = diagnosis.get("failing_found", len(failing))
     undecided = diagnosis.get("undecided", 0)
-    print(f"verdict {report.get('verdict')} (exit {report.get('exit_code')}): {report.get('why')}")
+    wall = (report.get("resources") or {}).get("wall_s")
+    took = f" in {wall:.1f} s" if isinstance(wall, (int, float)) else ""
+    print(f"verdict {report.get('verdict')} (exit {report.get('exit_code')}){took}: {report.get('why')}")
     for difference in report.get("comparison", {}).get("differences", []):
         print(f"  output {difference['candidate']} differs in frame {difference.get('frames')}")
     print(f"  {found} failing points, {undecided} undecided")

@@ -111,11 +111,11 @@ $(BLOCK_G_DIR)/equivalence/routed.stamp: $(GRADE_BLOCK_NETLIST) $(BLOCK_G_DIR)/s
 # ----------------------------------------------------------------------------
 # The routed lane against a mutant of the grade's RTL that changes when a
 # lane asks for its next query must fail. The routed top against the
-# released RTL must fail on exactly the registers that ECO 2 changes. eqcheck
-# may end that run INCONCLUSIVE (exit 2) instead of NOT-EQUIVALENT (exit 1),
-# when it also finds fill_tready's cone unpaired (a register of the released
-# RTL's reference that it calls dead); the failing points must still be those
-# two registers and no others, and exit 0 fails the case.
+# released function must fail on exactly the registers that ECO 2 changes.
+# That case is decided against the released RTL's synthesized netlist, which
+# eco2-released proves equal to the released RTL, because against the RTL
+# itself it ends INCONCLUSIVE when the trace search runs short
+# (tools/eco2.mk). Only exit 1 passes either case.
 GRADE_MUTANT_RTL := $(GRADE_LANE_EQ)/mutant-rtl
 
 .PHONY: grade-proofs-selftest grade-lane-selftest grade-block-selftest
@@ -132,13 +132,6 @@ grade-lane-selftest: $(GRADE_LANE_NETLIST) $(LANE_G_DIR)/synth.stamp $(GRADE_LAN
 	if [ $$status -eq 1 ]; then echo "equivalence selftest: nts_lane_1100 against $(GRADE_LANE_MUTANT) fails as it must"; \
 	else echo "equivalence selftest: FAIL nts_lane_1100 against $(GRADE_LANE_MUTANT) gave exit $$status"; exit 1; fi
 
-grade-block-selftest: $(GRADE_BLOCK_NETLIST) $(BLOCK_G_DIR)/synth.stamp $(BLOCK_RTL) \
-        tools/eqcheck_grade.yaml $(GRADE_PROOF_TOOLS)
-	@$(call grade_proof,nts,$(BLOCK_RTL),nts_lane,$(GRADE_BLOCK_NETLIST),$(BLOCK_G_DIR)/synth/stages,tools/eqcheck_grade.yaml,$(GRADE_BLOCK_EQ)/selftest); \
-	status=$$?; $(ECO2_FAILING) $(GRADE_BLOCK_EQ)/selftest/report.json \
-	    --expect $(foreach register,$(GRADE_CHANGED),'$(register)'); points=$$?; \
-	if [ $$status -ne 0 ] && [ $$status -le 2 ] && [ $$points -eq 0 ]; then \
-	    echo "equivalence selftest: nts_1100 against the released RTL fails as it must (exit $$status)"; \
-	else \
-	    echo "equivalence selftest: FAIL nts_1100 against the released RTL gave exit $$status"; exit 1; \
-	fi
+grade-block-selftest: $(GRADE_BLOCK_NETLIST) $(ECO2_PROOFS)/released.stamp tools/eqcheck_functional.yaml \
+        $(GRADE_PROOF_TOOLS)
+	@$(call eco2_released_case,$(GRADE_BLOCK_NETLIST),$(GRADE_BLOCK_EQ)/selftest,--expect $(foreach register,$(GRADE_CHANGED),'$(register)'),nts_1100 against the released function)
