@@ -168,6 +168,8 @@ def main():
     parser.add_argument("--margin", type=float, default=0.1,
                         help="um round each wire, so that a marker beside a wire on a window edge counts")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--bare-ok", action="store_true",
+                        help="list nets without wire, such as a driver whose loads moved away, and go on")
     parser.add_argument("--all-checked", action="store_true",
                         help="exit 1 if a crossed window was checked by none of the runs")
     args = parser.parse_args()
@@ -193,8 +195,13 @@ def main():
     if missing:
         sys.exit(f"drc_windows: net {missing[0]} is not in {args.def_path}")
     bare = sorted(net for net, pieces in routes.items() if not pieces)
-    if bare:
+    if bare and not args.bare_ok:
         sys.exit(f"drc_windows: net {bare[0]} has no routed wire in {args.def_path}")
+    if bare:
+        print(f"drc_windows: {len(bare)} nets carry no wire and cross no window: {' '.join(bare)}")
+        for net in bare:
+            del routes[net]
+        nets -= set(bare)
 
     # Squares that each net's wires and vias touch
     crossing = {}

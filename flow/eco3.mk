@@ -200,7 +200,7 @@ ECO3_DRC_JOBS ?= 2
 define eco3_drc_windows
 @mkdir -p $($1_DIR)/drc_windows
 $(PYTHON) flow/drc_windows.py $(SIGNOFF_RUNS)/$1 --def $($1_DIR)/final.def \
-    --net-list $($1_DIR)/changed_nets.txt --jobs 4 > $($1_DIR)/drc_windows/windows.txt \
+    --net-list $($1_DIR)/changed_nets.txt --bare-ok --jobs 4 > $($1_DIR)/drc_windows/windows.txt \
     || { cat $($1_DIR)/drc_windows/windows.txt; exit 1; }
 grep "^drc_windows: " $($1_DIR)/drc_windows/windows.txt
 $(PYTHON) flow/drc_window_check.py --start $(FLOW_BUILD)/$(ECO3_FROM_$1)/final.gds --changed $($1_DIR)/final.gds \
