@@ -47,15 +47,24 @@ awk '/^- /{next} {last=$$0} /%Error|^ERROR|BENCH FAIL/{bad=1} \
      END{exit !(last=="BENCH PASS" && !bad)}' $1
 endef
 
+# NTS_SRAM_CHECK adds the bench's checks of the SRAM models' contents, which
+# reach inside the design and so stay out of the sign-off command's runs.
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-                   --timescale 1ns/1ps -j $(SIM_THREADS) --top-module nts_tb
+                   --timescale 1ns/1ps -j $(SIM_THREADS) --top-module nts_tb \
+                   +define+NTS_SRAM_CHECK
+
+# Verilator build of the bench: $1 binary, $2 RTL, $3 defines
+sim_verilate = mkdir -p $(dir $1) && \
+    timeout $(SIM_TIME) $(VERILATOR) $(VERILATOR_FLAGS) $3 -Mdir $(dir $1)obj -o ../nts_tb \
+        $2 $(SIM_MODELS) $(SIM_CELL_LIBRARY) $(SIM_BENCH) > $(dir $1)build.log 2>&1 \
+    || { tail -30 $(dir $1)build.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Verilator, N = 16 and N = 8
 # ----------------------------------------------------------------------------
 # Verilator leaves its binary untouched when the sources have not changed, so
 # the rules touch it to keep make from building it again.
-.PHONY: sim sim-n8 sim-poppy xcheck model-test cases-check
+.PHONY: sim sim-n8 sim-eco2 sim-eco3 sim-eco3-on-eco2 sim-poppy xcheck model-test cases-check
 
 sim: $(SIM_RUNS:%=$(SIM_BUILD)/verilator/%.log)
 	@$(PYTHON) -c "print('sim: $(words $(SIM_RUNS)) runs passed')"
@@ -78,6 +87,52 @@ $(SIM_BUILD)/verilator_n8/nts_tb: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 	    || { tail -30 $(@D)/build.log; exit 1; }
 	@touch $@
 
+# ----------------------------------------------------------------------------
+# Verilator, patched RTL of ECO 2 and ECO 3
+# ----------------------------------------------------------------------------
+# The file lists come from flow/eco2.mk and flow/eco3.mk, which the Makefile
+# reads after this file, so they are expanded in the recipes only.
+sim-eco2: $(SIM_RUNS:%=$(SIM_BUILD)/verilator_eco2/%.log)
+	@$(PYTHON) -c "print('sim-eco2: $(words $(SIM_RUNS)) runs passed')"
+
+sim-eco3: $(SIM_RUNS:%=$(SIM_BUILD)/verilator_eco3/%.log)
+	@$(PYTHON) -c "print('sim-eco3: $(words $(SIM_RUNS)) runs passed')"
+
+$(SIM_BUILD)/verilator_eco2/nts_tb: build/eco2/rtl/patch.stamp $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+	@$(call sim_verilate,$@,$(ECO2_SIM_RTL),+define+NTS_ECO2)
+	@touch $@
+
+$(SIM_BUILD)/verilator_eco3/nts_tb: build/eco3/rtl/patch.stamp $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+	@$(call sim_verilate,$@,$(ECO3_SIM_RTL),+define+NTS_ECO2 +define+NTS_ECO3)
+	@touch $@
+
+# ECO 3's bench on ECO 2's RTL, which has no queue peak. Every run must fail
+# but the latency run, which sends one query at a time into an idle block, so
+# that its peak stays 0. Each run goes on after its first failure
+# (+keep_going), so that its log lists every check that fails.
+SIM_PEAK_RUNS := $(filter-out latency,$(SIM_RUNS))
+
+$(SIM_BUILD)/verilator_eco3_on_eco2/nts_tb: build/eco2/rtl/patch.stamp $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+	@$(call sim_verilate,$@,$(ECO2_SIM_RTL),+define+NTS_ECO2 +define+NTS_ECO3)
+	@touch $@
+
+sim-eco3-on-eco2: $(SIM_BUILD)/verilator_eco3_on_eco2/nts_tb $(SIM_CASES)
+	@passed=""; \
+	for run in $(SIM_PEAK_RUNS); do \
+	    plusargs="+test=$${run%%-*}"; \
+	    case $$run in *-*) plusargs="$$plusargs +seed=$${run#*-}";; esac; \
+	    log=$(SIM_BUILD)/verilator_eco3_on_eco2/$$run.log; \
+	    timeout 120 $< $$plusargs +keep_going +verilator+error+limit+1000 +period_ns=1 > $$log 2>&1; \
+	    if $(call sim_verdict,$$log); then \
+	        echo "eco3-on-eco2 $$run: passed"; passed="$$passed $$run"; \
+	    else \
+	        echo "eco3-on-eco2 $$run: failed, $$(grep -c '^\[cycle' $$log) checks"; \
+	        grep '^\[cycle' $$log | sed 's/^/    /' | head -6; \
+	    fi; \
+	done; \
+	if [ -n "$$passed" ]; then echo "sim-eco3-on-eco2: FAIL, passed on ECO 2's RTL:$$passed"; exit 1; fi; \
+	echo "sim-eco3-on-eco2: every run failed on ECO 2's RTL"
+
 # Run rules, one set for each build
 define sim_run_rule
 $(SIM_BUILD)/$1/%.log: $(SIM_BUILD)/$1/nts_tb $(SIM_CASES)
@@ -93,6 +148,8 @@ $(SIM_BUILD)/$1/%.log: $(SIM_BUILD)/$1/nts_tb $(SIM_CASES)
 endef
 $(eval $(call sim_run_rule,verilator))
 $(eval $(call sim_run_rule,verilator_n8))
+$(eval $(call sim_run_rule,verilator_eco2))
+$(eval $(call sim_run_rule,verilator_eco3))
 
 # ----------------------------------------------------------------------------
 # poppy, four states
