@@ -33,16 +33,19 @@ CI_BUILD := build/ci
 # ----------------------------------------------------------------------------
 # The lock, design.json, every bench run, coverage and the mutants, by the sign-off
 # command. The lane is tested where it stands, by the block's bench. The bench
-# also runs on ECO 2's patched RTL at ECO 2's behaviour, and on the 1100 MHz
-# grade's RTL at its clocks.
+# also runs on ECO 2's patched RTL at ECO 2's behaviour, on the 1100 MHz
+# grade's RTL at its clocks, and on ECO 3's RTL at ECO 3's behaviour at both
+# grades' clocks.
 .PHONY: function
-function: eco2-rtl grade-rtl
+function: eco2-rtl grade-rtl eco3-rtl
 	@mkdir -p $(CI_BUILD)
 	signoff run signoff/nts.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/nts-function
 	signoff run signoff/nts_lane.toml --only lock,design --out $(CI_BUILD)/nts_lane-function
 	signoff run signoff/nts_eco2.toml --only design,bench,coverage --out $(CI_BUILD)/nts_eco2-function
 	signoff run signoff/nts_1100.toml --only lock,design,bench,coverage --out $(CI_BUILD)/nts_1100-function
 	signoff run signoff/nts_lane_1100.toml --only lock,design --out $(CI_BUILD)/nts_lane_1100-function
+	signoff run signoff/nts_eco3.toml --only design,bench,coverage --out $(CI_BUILD)/nts_eco3-function
+	signoff run signoff/nts_1100_eco3.toml --only design,bench,coverage --out $(CI_BUILD)/nts_1100_eco3-function
 
 # ----------------------------------------------------------------------------
 # Early sign-off

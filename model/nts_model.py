@@ -18,12 +18,16 @@ a query stream in order. :func:`query_timing` gives the edge at which the
 result of a query in an idle lane is offered, with fill beats around it
 (Ashburton-NTS specification, section 5.1).
 
-Where the revisions differ, a ``revision`` argument of "base", "eco" or
-"eco2" selects the behaviour. :func:`fill_error` gives the beats that set
+Where the revisions differ, a ``revision`` argument of "base", "eco",
+"eco2" or "eco3" selects the behaviour. ECO 3 behaves as ECO 2 and adds
+``STATUS.QUEUE_PEAK``. :func:`fill_error` gives the beats that set
 ``ERROR.FILL_TARGET``, :func:`error_flags` the flags after events and clears
 edge by edge, :func:`dispatch_enable` the ``ENABLE`` that the dispatcher sees
 after writes to ``CONTROL``, and :func:`stall_count` the ``STALL_COUNT``
-increase over a run of clk cycles.
+increase over a run of clk cycles. :class:`QueryQueue` steps the queue
+occupancy, the peak and the credits edge by edge, :func:`port_occupancy`
+works out the occupancy from the query port alone, and :func:`status_word`
+packs ``STATUS`` for a revision.
 
 Running the file as a script runs its self-test (FP16 conversion against
 numpy's float16, and the MAC schedules at N = 16 and N = 8 against the
@@ -59,7 +63,10 @@ FILL_TARGET_WEIGHT = 4
 
 ID_SIGNATURE = 0x4E5453
 
-REVISIONS = ("base", "eco", "eco2")
+REVISIONS = ("base", "eco", "eco2", "eco3")
+
+# Revisions with the zero-mask flag and the enabled-only stall count
+ECO2_BEHAVIOUR = ("eco2", "eco3")
 
 ERROR_INVALID_QUERY = 0
 ERROR_QUEUE_OVERFLOW = 1
@@ -665,12 +672,13 @@ def fill_error(user, revision="base"):
     """True when an accepted beat sets ``ERROR.FILL_TARGET`` (section 7.3).
 
     A target of 5 to 7 sets it in every revision. A lane mask of zero sets it
-    in ECO 2 only (section 12). A beat with both faults sets it once.
+    in ECO 2 and ECO 3 only (section 12). A beat with both faults sets it
+    once.
     """
     check_revision(revision)
     invalid_target = field(user, 8, 3) > FILL_TARGET_WEIGHT
     empty_mask = field(user, 11, 8) == 0
-    return invalid_target or (revision == "eco2" and empty_mask)
+    return invalid_target or (revision in ECO2_BEHAVIOUR and empty_mask)
 
 
 class Memories:
@@ -792,12 +800,13 @@ def stall_count(holds, leaves, enable, revision="base"):
 
     ``holds``, ``leaves`` and ``enable`` give, for each cycle, whether the
     queue holds a query, whether one leaves it, and the ``ENABLE`` that the
-    dispatcher sees. ECO 2 leaves out the cycles with ``ENABLE`` at 0.
+    dispatcher sees. ECO 2 and ECO 3 leave out the cycles with ``ENABLE`` at
+    0.
     """
     check_revision(revision)
     count = 0
     for held, left, enabled in zip(holds, leaves, enable, strict=True):
-        if held and not left and (enabled or revision != "eco2"):
+        if held and not left and (enabled or revision not in ECO2_BEHAVIOUR):
             count += 1
     return count
 
@@ -810,6 +819,124 @@ def held_queue_stalls(first, last, writes, revision="base", enable=1):
     seen = dispatch_enable(last, writes, enable)[first:]
     cycles = last - first
     return stall_count([True] * cycles, [False] * cycles, seen, revision)
+
+
+# ============================================================================
+# Queue occupancy, peak and STATUS
+# ============================================================================
+
+QUEUE_DEPTH = 8
+INITIAL_CREDITS = 8
+
+
+class QueryQueue:
+    """Query queue seen at its edges (sections 3.3 and 12.1).
+
+    Cycle t starts at edge t. :meth:`cycle` takes what happens in one cycle
+    and returns the state after the edge that ends it. ``occupancy`` and
+    ``peak`` are the two STATUS fields, and ``credit`` is ``query_credit`` in
+    the cycle that starts at that edge. Initial credits start once
+    ``credits_enabled`` is set, in every cycle without a returned credit.
+    """
+
+    def __init__(self):
+        self.occupancy = 0
+        self.peak = 0
+        self.initial_left = INITIAL_CREDITS
+        self.credit = 0
+        self.returned = 0
+
+    def reset(self):
+        """Core reset: the queue, the peak and the initial credits restart."""
+        self.__init__()
+
+    def can_take(self, sampled):
+        """True when a query could leave in a cycle with a query sampled or not."""
+        return self.occupancy > 0 or (sampled and self.occupancy < QUEUE_DEPTH)
+
+    def cycle(self, sampled=False, take=False, credits_enabled=True):
+        """One cycle: a query sampled at its starting edge, a take by the dispatcher.
+
+        A query sampled while the queue is full is dropped. A query written into
+        an empty queue and taken in the same cycle passes by the bypass, so the
+        occupancy stays 0. Returns ``(occupancy, peak, credit)`` after the edge.
+        """
+        if take and not self.can_take(sampled):
+            raise ValueError("the dispatcher takes from an empty queue")
+        written = sampled and self.occupancy < QUEUE_DEPTH
+        self.occupancy += int(written) - int(take)
+        self.peak = max(self.peak, self.occupancy)
+        self.returned = int(take)
+        if take:
+            self.credit = 1
+        elif credits_enabled and self.initial_left > 0:
+            self.initial_left -= 1
+            self.credit = 1
+        else:
+            self.credit = 0
+        return self.occupancy, self.peak, self.credit
+
+
+def port_occupancy(sampled, credits, enable=None):
+    """Occupancy and peak after each edge, from the query port alone.
+
+    ``sampled[T]`` is 1 when a query is sampled at edge T and not dropped, and
+    ``credits[T]`` is ``query_credit`` in the cycle that starts at edge T,
+    both from the core reset on. ``enable[T]``, where given, is the
+    ``ENABLE`` that the dispatcher sees in cycle T. The occupancy after edge
+    T is the number of queries sampled before T less the returned credits
+    high in cycles starting at T or earlier (section 12.1).
+
+    Until a cycle without a credit follows 8 or more credits, a credit can be
+    an initial or a returned one, so the function returns for each edge
+    ``(occupancy_low, occupancy_high, peak_low, peak_high)``. The high bound
+    counts every credit as initial while initial credits are left, and the
+    low bound counts a credit as returned wherever a query could have left
+    in the cycle before. After that cycle both bounds are exact.
+    """
+    if enable is None:
+        enable = [1] * len(sampled)
+    queued = 0
+    returned_late = returned_early = 0
+    initial_late = initial_early = 0
+    settled = False
+    peak_low = peak_high = 0
+    states = []
+    for edge, credit in enumerate(credits):
+        if edge > 0:
+            queued += sampled[edge - 1]
+        if credit and settled:
+            returned_late += 1
+            returned_early += 1
+        elif credit:
+            if initial_late < INITIAL_CREDITS:
+                initial_late += 1
+            else:
+                returned_late += 1
+            could_leave = edge > 0 and enable[edge - 1] and queued - returned_early >= 1
+            if initial_early == INITIAL_CREDITS or could_leave:
+                returned_early += 1
+            else:
+                initial_early += 1
+        elif initial_late + returned_late >= INITIAL_CREDITS:
+            settled = True
+            returned_early = returned_late
+        low = queued - returned_early
+        high = queued - returned_late
+        peak_low = max(peak_low, low)
+        peak_high = max(peak_high, high)
+        states.append((low, high, peak_low, peak_high))
+    return states
+
+
+def status_word(occupancy, entries, peak, revision="base"):
+    """``STATUS`` of a revision: occupancy, collector entries, and in ECO 3
+    the queue peak in bits 12:9 (sections 7.2 and 12.1)."""
+    check_revision(revision)
+    word = (occupancy & 0xF) | (entries & 0x1F) << 4
+    if revision == "eco3":
+        word |= (peak & 0xF) << 9
+    return word
 
 
 # ============================================================================

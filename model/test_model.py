@@ -155,12 +155,12 @@ def test_zero_mask_by_revision(revision):
                for word in bank)
     assert all(word == 0 for lane in memories.lanes for word in lane["weights"])
     assert memories.fill_count == 5
-    assert memories.fill_target_error == (revision == "eco2")
+    assert memories.fill_target_error == (revision in ("eco2", "eco3"))
 
 
 @pytest.mark.parametrize("revision", model.REVISIONS)
 def test_fill_error_cases(revision):
-    eco2 = revision == "eco2"
+    eco2 = revision in ("eco2", "eco3")
     for target in range(8):
         for mask in (0x00, 0x01, 0x80, 0xFF):
             user = model.make_fill_user(0x5A, target, mask)
@@ -170,9 +170,11 @@ def test_fill_error_cases(revision):
 
 def test_unknown_revision():
     with pytest.raises(ValueError):
-        model.Memories(revision="eco3")
+        model.Memories(revision="eco4")
     with pytest.raises(ValueError):
-        model.fill_error(0, "eco3")
+        model.fill_error(0, "eco4")
+    with pytest.raises(ValueError):
+        model.status_word(0, 0, 0, "eco4")
 
 
 @pytest.mark.parametrize("revision", model.REVISIONS)
@@ -189,7 +191,7 @@ def test_clear_against_fill_event(revision, offset):
     bad_target = model.make_fill_user(9, 7, 0xFF)
 
     flags = model.error_flags(model.fill_error_sets([(sample, empty_mask)], revision), clears)
-    assert flags == (4 if revision == "eco2" and offset >= 0 else 0)
+    assert flags == (4 if revision in ("eco2", "eco3") and offset >= 0 else 0)
     for user in (both, bad_target):
         flags = model.error_flags(model.fill_error_sets([(sample, user)], revision), clears)
         assert flags == (4 if offset >= 0 else 0)
@@ -215,12 +217,12 @@ def test_stall_count_by_revision(revision):
     writes = [(40, 0), (77, 1), (120, 0), (122, 1)]
     held = model.held_queue_stalls(10, 200, writes, revision)
     disabled = (77 - 40) + (122 - 120)
-    assert held == 190 - (disabled if revision == "eco2" else 0)
+    assert held == 190 - (disabled if revision in ("eco2", "eco3") else 0)
 
     # dispatch stopped with the queue held: one count per cycle outside ECO 2
     holds = [True] * 50
     leaves = [False] * 50
-    assert model.stall_count(holds, leaves, [0] * 50, revision) == (0 if revision == "eco2" else 50)
+    assert model.stall_count(holds, leaves, [0] * 50, revision) == (0 if revision in ("eco2", "eco3") else 50)
 
     # a query that leaves is never a stall
     leaves = [cycle % 2 == 0 for cycle in range(50)]
@@ -268,3 +270,108 @@ def test_weight_beats_hold_one_cycle_each():
     timing = model.query_timing(16, weight_beats=[6, 20, 21])
     assert timing["issues"][:2] == [10, 11]
     assert timing["result"] == 60
+
+
+# Queue peak of revision ECO 3
+def burst(queue, count, take=False):
+    return [queue.cycle(sampled=True, take=take) for _ in range(count)]
+
+
+def test_peak_at_the_edge_of_a_new_maximum():
+    # With dispatch disabled, the query sampled at E takes the occupancy from
+    # 7 to 8 at E + 1, and the peak changes at the same edge. A peak fed from
+    # the occupancy register would still read 7 there.
+    queue = model.QueryQueue()
+    states = burst(queue, 8)
+    assert [state[:2] for state in states] == [(n, n) for n in range(1, 9)]
+    lagging = [0] + [occupancy for occupancy, _, _ in states[:-1]]
+    assert (states[-1][0], lagging[-1]) == (8, 7)
+
+
+def test_peak_holds_while_the_queue_drains():
+    queue = model.QueryQueue()
+    burst(queue, 8)
+    states = [queue.cycle(take=True) for _ in range(8)]
+    assert [state[:2] for state in states] == [(n, 8) for n in range(7, -1, -1)]
+    assert all(credit == 1 for _, _, credit in states)
+
+
+def test_bypass_and_overflow_leave_the_peak():
+    queue = model.QueryQueue()
+    assert burst(queue, 5, take=True)[-1][:2] == (0, 0)
+    burst(queue, 8)
+    assert queue.cycle(sampled=True)[:2] == (8, 8)
+    assert queue.cycle(sampled=True, take=True)[:2] == (7, 8)
+
+
+def test_core_reset_clears_the_peak():
+    queue = model.QueryQueue()
+    burst(queue, 6)
+    queue.reset()
+    assert (queue.occupancy, queue.peak, queue.initial_left) == (0, 0, 8)
+    assert burst(queue, 2)[-1][:2] == (2, 2)
+
+
+def test_peak_never_below_occupancy():
+    generator = random.Random(5)
+    queue = model.QueryQueue()
+    for _ in range(5000):
+        sampled = generator.random() < 0.6
+        take = queue.can_take(sampled) and generator.random() < 0.5
+        occupancy, peak, _ = queue.cycle(sampled, take)
+        assert occupancy <= peak <= model.QUEUE_DEPTH
+
+
+def port_run(generator, cycles, enable_low=0.0):
+    """Queries, takes and credits of a random sender that keeps to its credits,
+    from a core reset on. Initial credits start at edge 4."""
+    queue = model.QueryQueue()
+    credits_held = 0
+    sampled, credits, enable, truth = [0], [], [], []
+    credit = 0
+    for edge in range(cycles):
+        credits.append(credit)
+        credits_held += credit
+        send = credits_held > 0 and generator.random() < 0.7
+        credits_held -= int(send)
+        enabled = int(generator.random() >= enable_low)
+        take = enabled and queue.can_take(bool(sampled[edge])) and generator.random() < 0.6
+        enable.append(enabled)
+        truth.append((queue.occupancy, queue.peak))
+        _, _, credit = queue.cycle(bool(sampled[edge]), take, edge >= 4)
+        sampled.append(int(send))
+    return sampled[:cycles], credits, enable, truth
+
+
+@pytest.mark.parametrize("enable_low", [0.0, 0.3, 1.0])
+def test_port_bounds_contain_the_queue(enable_low):
+    generator = random.Random(17)
+    for _ in range(40):
+        sampled, credits, enable, truth = port_run(generator, 120, enable_low)
+        states = model.port_occupancy(sampled, credits, enable)
+        settled = None
+        for edge, ((occupancy, peak), (low, high, peak_low, peak_high)) in enumerate(zip(truth, states)):
+            assert low <= occupancy <= high
+            assert peak_low <= peak <= peak_high
+            if settled is None and edge > 0 and not credits[edge] and sum(credits[:edge]) >= 8:
+                settled = edge
+            if settled is not None:
+                assert low == occupancy == high
+
+
+def test_port_bounds_exact_with_dispatch_disabled():
+    # No query can leave, so every credit is an initial one
+    generator = random.Random(23)
+    sampled, credits, enable, truth = port_run(generator, 60, enable_low=1.0)
+    states = model.port_occupancy(sampled, credits, enable)
+    for (occupancy, peak), (low, high, peak_low, peak_high) in zip(truth, states):
+        assert low == occupancy == high
+        assert peak_low == peak == peak_high
+    assert truth[-1] == (8, 8)
+
+
+@pytest.mark.parametrize("revision", model.REVISIONS)
+def test_status_word_by_revision(revision):
+    word = model.status_word(3, 16, 8, revision)
+    assert word & 0x1FF == 0x103
+    assert word >> 9 == (8 if revision == "eco3" else 0)

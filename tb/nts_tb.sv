@@ -39,6 +39,13 @@ module nts_tb;
   localparam bit ECO2 = 1'b0;
 `endif
 
+  // Revision ECO 3 adds the queue peak in STATUS bits 12:9
+`ifdef NTS_ECO3
+  localparam bit ECO3 = 1'b1;
+`else
+  localparam bit ECO3 = 1'b0;
+`endif
+
   localparam logic [63:0] NAN_DATA = 64'h7E00_7E00_7E00_7E00;
 
   localparam int POOL_DEPTH = 48;
@@ -49,6 +56,8 @@ module nts_tb;
 
   localparam int QUEUE_DEPTH = 8;
   localparam int COLLECTOR_DEPTH = 16;
+  localparam int LANES = 8;
+  localparam int LANE_SLOTS = 2;
 
   // A credit returns at most 3 cycles after its query leaves the queue. In
   // an idle block a query leaves the queue at most two edges after the edge
@@ -58,6 +67,8 @@ module nts_tb;
   localparam longint RUN_LIMIT_CYCLES = 400_000;
   localparam int PROGRESS_LIMIT_CYCLES = 4000;
   localparam int HANDSHAKE_LIMIT = 400;
+  localparam int FAILURE_LIMIT = 40;
+  localparam int HISTORY_DEPTH = 256;
 
   // ==========================================================================
   // Block ports
@@ -186,12 +197,39 @@ module nts_tb;
   string  test_name = "workload";
   longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
 
+  // +keep_going lets a run go on after a failure, so that one run lists
+  // every check that fails. The run still ends in BENCH FAIL.
+  bit     keep_going = 1'b0;
+  string  failures[$];
+  longint failure_cycles[$];
+  int     failures_reported = 0;
+
+  // A failure is queued here and reported by one process, which ends the
+  // run in the same time step. The simulator compiles a task into every
+  // place that calls it, and the bench has over a thousand checks.
   task automatic fail(input string message);
     error_count++;
-    $display("[cycle %0d] %s: %s", cycle, test_name, message);
-    $display("BENCH FAIL");
-    $error("%s", message);
-    $finish;
+    failures.push_back(message);
+    failure_cycles.push_back(cycle);
+  endtask
+
+  initial begin : failure_report
+    string report;
+    forever begin
+      wait (failures_reported != error_count);
+      report = $sformatf("[cycle %0d] %s: %s", failure_cycles.pop_front(), test_name,
+                         failures.pop_front());
+      failures_reported++;
+      $display("%s", report);
+      $display("BENCH FAIL");
+      $error("%s", report);
+      if (!keep_going || failures_reported >= FAILURE_LIMIT) $finish;
+    end
+  end
+
+  // Lets the report process print what is queued before the run ends
+  task automatic wait_reports();
+    wait (failures_reported == error_count);
   endtask
 
   function automatic longint unsigned next_random();
@@ -218,9 +256,11 @@ module nts_tb;
   logic [31:0]  latent_w [0:1023];
   logic [127:0] weight_a [0:255];
   logic [127:0] weight_w [0:255];
-  logic [135:0] pool_a [0:6*3*POOL_DEPTH-1];
-  logic [135:0] pool_t [0:6*POOL_DEPTH-1];
-  logic [135:0] pool_w [0:3*POOL_DEPTH-1];
+  // The three query pools share one array, image A's first, so that a query
+  // is taken from them by one index
+  localparam int POOL_T_BASE = 6 * 3 * POOL_DEPTH;
+  localparam int POOL_W_BASE = POOL_T_BASE + 6 * POOL_DEPTH;
+  logic [135:0] pools [0:POOL_W_BASE+3*POOL_DEPTH-1];
   logic [55:0]  hold_bursts [0:HOLD_CASES-1];
 
   initial begin : load_cases
@@ -229,9 +269,9 @@ module nts_tb;
     $readmemh("tests/cases/latent_w.hex", latent_w);
     $readmemh("tests/cases/weight_a.hex", weight_a);
     $readmemh("tests/cases/weight_w.hex", weight_w);
-    $readmemh("tests/cases/pool_a.hex", pool_a);
-    $readmemh("tests/cases/pool_t.hex", pool_t);
-    $readmemh("tests/cases/pool_w.hex", pool_w);
+    $readmemh("tests/cases/pool_a.hex", pools, 0, POOL_T_BASE - 1);
+    $readmemh("tests/cases/pool_t.hex", pools, POOL_T_BASE, POOL_W_BASE - 1);
+    $readmemh("tests/cases/pool_w.hex", pools, POOL_W_BASE, POOL_W_BASE + 3 * POOL_DEPTH - 1);
     $readmemh("tests/cases/hold_bursts.hex", hold_bursts);
   end
 
@@ -339,6 +379,138 @@ module nts_tb;
   endfunction
 
   // ==========================================================================
+  // Queue occupancy, peak and stall cycles at the ports
+  // ==========================================================================
+
+  // The occupancy after edge T is the number of queries sampled before T and
+  // not dropped, less the returned credits high in cycles that start at T or
+  // earlier. Until a cycle without a credit follows the first 8 credits
+  // after a core reset, the port does not tell an initial credit from a
+  // returned one. Two counts are kept until then: one takes every credit as
+  // initial while initial credits are left, and one as returned wherever a
+  // query could have left in the cycle before. They bound the occupancy and
+  // the peak, and are equal from that cycle on.
+  typedef struct {
+    longint at_edge;
+    int     occupancy_low;
+    int     occupancy_high;
+    int     peak_low;
+    int     peak_high;
+  } queue_state_t;
+
+  queue_state_t queue_history [HISTORY_DEPTH];
+
+  int     queue_sampled = 0;
+  bit     sampled_before = 1'b0;
+  bit     sampled_now = 1'b0;
+  int     returned_late = 0;
+  int     returned_early = 0;
+  int     initial_late = 0;
+  int     initial_early = 0;
+  bit     queue_settled = 1'b0;
+  int     peak_low = 0;
+  int     peak_high = 0;
+  queue_state_t queue_state = '{0, 0, 0, 0, 0};
+
+  // ENABLE as the dispatcher sees it, from cycle H + 1 of a write to CONTROL
+  // whose handshake edge is H. A register reset returns CONTROL to 1 at an
+  // edge the bench does not pin, so ENABLE counts as set from its start, and
+  // as known again 4 cycles after its end.
+  bit     enable_seen = 1'b1;
+  bit     enable_before = 1'b1;
+  bit     enable_exact = 1'b1;
+  longint enable_unknown_until = -1;
+  longint enable_write_edge = -1;
+  bit     enable_write_value = 1'b1;
+
+  // Stall cycles that the ports give, and the cycles in which they could not
+  // be told
+  longint model_stalls = 0;
+  longint model_stall_gaps = 0;
+
+  task automatic queue_model_reset();
+    queue_sampled = 0;
+    sampled_before = 1'b0;
+    sampled_now = 1'b0;
+    returned_late = 0;
+    returned_early = 0;
+    initial_late = 0;
+    initial_early = 0;
+    queue_settled = 1'b0;
+    peak_low = 0;
+    peak_high = 0;
+  endtask
+
+  task automatic schedule_enable(input longint handshake, input logic [31:0] data);
+    enable_write_edge = handshake + 1;
+    enable_write_value = data[0];
+  endtask
+
+  // Called once per cycle with the credit of the cycle that starts at the edge
+  task automatic queue_model_cycle(input longint edge_index, input bit credit);
+    int  occupancy_low;
+    int  occupancy_high;
+    bit  could_leave;
+
+    enable_before = enable_seen;
+    if (enable_write_edge >= 0 && edge_index >= enable_write_edge) begin
+      enable_seen = enable_write_value;
+      enable_write_edge = -1;
+    end
+    if (s_axi_aresetn !== 1'b1) begin
+      if (!enable_seen || edge_index <= enable_unknown_until) enable_unknown_until = edge_index + 4;
+      enable_seen = 1'b1;
+    end
+    enable_exact = edge_index > enable_unknown_until + 1;
+
+    queue_sampled += int'(sampled_before);
+    sampled_before = sampled_now;
+    sampled_now = 1'b0;
+
+    // the cycle before was a stall if the queue held a query and none left
+    if (queue_settled && enable_exact && queue_state.occupancy_low == queue_state.occupancy_high) begin
+      if (queue_state.occupancy_low >= 1 && !credit && (enable_before || !ECO2)) model_stalls++;
+    end else begin
+      model_stall_gaps++;
+    end
+
+    // credits
+    if (credit && queue_settled) begin
+      returned_late++;
+      returned_early++;
+    end else if (credit) begin
+      if (initial_late < QUEUE_DEPTH) initial_late++;
+      else returned_late++;
+      could_leave = enable_before && queue_sampled - returned_early >= 1;
+      if (initial_early == QUEUE_DEPTH || could_leave) returned_early++;
+      else initial_early++;
+    end else if (initial_late + returned_late >= QUEUE_DEPTH) begin
+      queue_settled = 1'b1;
+      returned_early = returned_late;
+      initial_early = initial_late;
+    end
+
+    occupancy_low = queue_sampled - returned_early;
+    occupancy_high = queue_sampled - returned_late;
+    if (occupancy_low > peak_low) peak_low = occupancy_low;
+    if (occupancy_high > peak_high) peak_high = occupancy_high;
+    queue_state = '{edge_index, occupancy_low, occupancy_high, peak_low, peak_high};
+    queue_history[edge_index % HISTORY_DEPTH] = queue_state;
+  endtask
+
+  function automatic string state_range(input int low, input int high);
+    return (low == high) ? $sformatf("%0d", low) : $sformatf("%0d-%0d", low, high);
+  endfunction
+
+  // Occupancy after an edge, where the ports give it exactly
+  function automatic int occupancy_at(input longint at_edge);
+    queue_state_t state;
+    state = queue_history[at_edge % HISTORY_DEPTH];
+    if (state.at_edge != at_edge || state.occupancy_low != state.occupancy_high) return -1;
+    return state.occupancy_low;
+  endfunction
+
+  // ==========================================================================
   // Port driver: query, fill and result ports, once per clk cycle
   // ==========================================================================
 
@@ -386,6 +558,7 @@ module nts_tb;
     bit     ready;
     bit     send;
     bit     dropped;
+    bit     credit_seen;
     send_t  item;
     beat_t  beat;
     logic [63:0] query;
@@ -401,6 +574,7 @@ module nts_tb;
 
     // A core reset clears everything in flight from its second cycle on
     if (edge_index == reset_begin + 1) begin
+      queue_model_reset();
       scoreboard.delete();
       queries_in = 0;
       results_out = 0;
@@ -439,13 +613,15 @@ module nts_tb;
     if (fill_tready === 1'b1 && !core_in_reset()) tready_seen = 1'b1;
 
     // credits
-    if (checks_on && !quiet && rst_next && query_credit === 1'b1) begin
+    credit_seen = checks_on && !quiet && rst_next && query_credit === 1'b1;
+    if (credit_seen) begin
       credits++;
       first_credit_seen = 1'b1;
       last_credit_cycle = edge_index;
       if (record_credits) credit_cycles.push_back(edge_index);
       if (credits > QUEUE_DEPTH) fail("more than 8 credits returned to the sender");
     end
+    queue_model_cycle(edge_index, credit_seen);
 
     // result port: a held result keeps its data
     if (checks_on && !quiet && prev_valid && !prev_ready) begin
@@ -548,6 +724,7 @@ module nts_tb;
           entry.exact_latency = item.exact_latency;
           scoreboard.push_back(entry);
           queries_in++;
+          sampled_now = 1'b1;
           if (!query_is_valid(query)) error_expected[INVALID_QUERY] = 1'b1;
         end
         if (item.expect_drop && item.no_credit && rst_next && rst_at_edge) begin
@@ -576,6 +753,8 @@ module nts_tb;
   initial begin : watchdog
     wait (cycle >= RUN_LIMIT_CYCLES);
     fail("watchdog: the run did not finish");
+    wait_reports();
+    $finish;
   end
 
   // ==========================================================================
@@ -678,6 +857,10 @@ module nts_tb;
     next_axi_cycle();
   endtask
 
+  // Edges of the last read: the handshake, and the edge that raised rvalid
+  longint read_handshake_edge = 0;
+  longint read_data_edge = 0;
+
   task automatic axi_read_response(input logic [1:0] expected_response, input logic [11:0] address,
                                    output logic [31:0] data);
     int waited;
@@ -687,6 +870,7 @@ module nts_tb;
       waited++;
       if (waited > HANDSHAKE_LIMIT) fail("AXI read response timed out");
     end
+    read_data_edge = cycle;
     if (s_axi_rresp !== expected_response) begin
       fail($sformatf("read of %03h: rresp %0d, expected %0d", address, s_axi_rresp,
                      expected_response));
@@ -695,9 +879,9 @@ module nts_tb;
     next_axi_cycle();
   endtask
 
-  task automatic axi_write_full(input logic [11:0] address, input logic [31:0] data,
-                                input logic [3:0] strobes, input logic [1:0] expected_response,
-                                output longint handshake);
+  task automatic axi_serve_write(input logic [11:0] address, input logic [31:0] data,
+                                 input logic [3:0] strobes, input logic [1:0] expected_response,
+                                 output longint handshake);
     next_axi_cycle();
     s_axi_awvalid = 1'b1;
     s_axi_awaddr = address;
@@ -705,9 +889,73 @@ module nts_tb;
     s_axi_wdata = data;
     s_axi_wstrb = strobes;
     axi_address_phase(1'b1, handshake);
+    if (address[11:2] == ADDRESS_CONTROL[11:2] && strobes[0]) schedule_enable(handshake, data);
     next_axi_cycle();
     axi_idle_inputs();
     axi_write_response(expected_response, address);
+  endtask
+
+  task automatic axi_serve_read(input logic [11:0] address, input logic [1:0] expected_response,
+                                output logic [31:0] data, output longint handshake);
+    next_axi_cycle();
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = address;
+    axi_address_phase(1'b0, handshake);
+    read_handshake_edge = handshake;
+    next_axi_cycle();
+    axi_idle_inputs();
+    axi_read_response(expected_response, address, data);
+  endtask
+
+  // The accesses run in one process, which the tasks below hand them to. The
+  // simulator compiles a task into every place that calls it, and the runs
+  // make several hundred accesses.
+  bit          axi_request = 1'b0;
+  bit          axi_request_write = 1'b0;
+  logic [11:0] axi_request_address = '0;
+  logic [31:0] axi_request_data = '0;
+  logic [3:0]  axi_request_strobes = '0;
+  logic [1:0]  axi_request_response = OKAY;
+  bit          axi_request_compare = 1'b0;
+  logic [31:0] axi_request_expected = '0;
+  longint      axi_answer_handshake = 0;
+  logic [31:0] axi_answer_data = '0;
+  string       read_what = "register read";
+
+  initial begin : axi_driver
+    forever begin
+      wait (axi_request);
+      if (axi_request_write) begin
+        axi_serve_write(axi_request_address, axi_request_data, axi_request_strobes,
+                        axi_request_response, axi_answer_handshake);
+      end else begin
+        axi_serve_read(axi_request_address, axi_request_response, axi_answer_data,
+                       axi_answer_handshake);
+        if (axi_request_address[11:2] == ADDRESS_STATUS[11:2] && axi_request_response == OKAY) begin
+          check_status_peak(axi_answer_data, read_what);
+        end
+        if (axi_request_compare && axi_answer_data !== axi_request_expected) begin
+          fail($sformatf("%s: register %03h reads %08h, expected %08h", read_what,
+                         axi_request_address, axi_answer_data, axi_request_expected));
+        end
+      end
+      read_what = "register read";
+      axi_request_compare = 1'b0;
+      axi_request = 1'b0;
+    end
+  end
+
+  task automatic axi_write_full(input logic [11:0] address, input logic [31:0] data,
+                                input logic [3:0] strobes, input logic [1:0] expected_response,
+                                output longint handshake);
+    axi_request_write = 1'b1;
+    axi_request_address = address;
+    axi_request_data = data;
+    axi_request_strobes = strobes;
+    axi_request_response = expected_response;
+    axi_request = 1'b1;
+    wait (!axi_request);
+    handshake = axi_answer_handshake;
   endtask
 
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data);
@@ -717,13 +965,13 @@ module nts_tb;
 
   task automatic axi_read_full(input logic [11:0] address, input logic [1:0] expected_response,
                                output logic [31:0] data, output longint handshake);
-    next_axi_cycle();
-    s_axi_arvalid = 1'b1;
-    s_axi_araddr = address;
-    axi_address_phase(1'b0, handshake);
-    next_axi_cycle();
-    axi_idle_inputs();
-    axi_read_response(expected_response, address, data);
+    axi_request_write = 1'b0;
+    axi_request_address = address;
+    axi_request_response = expected_response;
+    axi_request = 1'b1;
+    wait (!axi_request);
+    data = axi_answer_data;
+    handshake = axi_answer_handshake;
   endtask
 
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
@@ -734,11 +982,10 @@ module nts_tb;
   task automatic expect_register(input logic [11:0] address, input logic [31:0] expected,
                                  input string what);
     logic [31:0] data;
+    read_what = what;
+    axi_request_compare = 1'b1;
+    axi_request_expected = expected;
     axi_read(address, data);
-    if (data !== expected) begin
-      fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, data,
-                     expected));
-    end
   endtask
 
   // Clears ERROR flags and keeps the bench's copy in step
@@ -748,15 +995,81 @@ module nts_tb;
   endtask
 
   // ==========================================================================
+  // STATUS
+  // ==========================================================================
+
+  // Every STATUS read is checked here. Bits 31:13 read 0, and bits 12:9
+  // read 0 except in ECO 3. The read is taken to sample STATUS after one of
+  // the edges from two before its handshake to the one that raises rvalid.
+  // In ECO 3 the occupancy and the peak that it returns must both be those
+  // after one such edge.
+  task automatic check_status_peak(input logic [31:0] data, input string what);
+    int           occupancy;
+    int           peak;
+    bit           matched;
+    string        seen;
+    queue_state_t state;
+    occupancy = int'(data[3:0]);
+    peak = int'(data[12:9]);
+    if (data[31:13] !== 19'd0) fail($sformatf("%s: STATUS reads %08h, bits 31:13 set", what, data));
+    if (!ECO3) begin
+      if (data[12:9] !== 4'd0) fail($sformatf("%s: STATUS reads %08h, bits 12:9 set", what, data));
+      return;
+    end
+    if (peak < occupancy) begin
+      fail($sformatf("%s: STATUS reads %08h, a queue peak of %0d below the occupancy %0d", what,
+                     data, peak, occupancy));
+    end
+    matched = 1'b0;
+    seen = "";
+    for (longint at_edge = read_handshake_edge - 2; at_edge <= read_data_edge; at_edge++) begin
+      state = queue_history[at_edge % HISTORY_DEPTH];
+      if (state.at_edge != at_edge) fail("bench error: the queue history does not reach the read");
+      seen = {seen, " ", state_range(state.occupancy_low, state.occupancy_high), "/",
+              state_range(state.peak_low, state.peak_high)};
+      if (occupancy >= state.occupancy_low && occupancy <= state.occupancy_high
+          && peak >= state.peak_low && peak <= state.peak_high) begin
+        matched = 1'b1;
+      end
+    end
+    if (!matched) begin
+      fail($sformatf("%s: STATUS reads %08h, occupancy %0d and queue peak %0d, the ports give%s after edges %0d to %0d",
+                     what, data, occupancy, peak, seen, read_handshake_edge - 2, read_data_edge));
+    end
+  endtask
+
+  // Exact occupancy and collector entries, with the peak checked as above
+  task automatic expect_status(input int occupancy, input int entries, input string what);
+    logic [31:0] data;
+    logic [8:0]  expected;
+    expected = {5'(entries), 4'(occupancy)};
+    read_what = what;
+    axi_read(ADDRESS_STATUS, data);
+    if (data[8:0] !== expected) begin
+      fail($sformatf("%s: register %03h reads %08h, expected %03h in bits 8:0", what, ADDRESS_STATUS,
+                     data, expected));
+    end
+  endtask
+
+  task automatic read_status(output logic [31:0] data, input string what);
+    read_what = what;
+    axi_read(ADDRESS_STATUS, data);
+  endtask
+
+  // ==========================================================================
   // Queries and fills
   // ==========================================================================
 
+  function automatic int pool_index(input int material, input int tile, input int index);
+    index = index % POOL_DEPTH;
+    if (tile == 2 && tile2_image == IMAGE_T) return POOL_T_BASE + POOL_DEPTH * material + index;
+    if (material == 5 && set5_image == IMAGE_W) return POOL_W_BASE + POOL_DEPTH * tile + index;
+    return POOL_DEPTH * (3 * material + tile) + index;
+  endfunction
+
   function automatic logic [135:0] pool_entry(input int material, input int tile,
                                               input int index);
-    index = index % POOL_DEPTH;
-    if (tile == 2 && tile2_image == IMAGE_T) return pool_t[POOL_DEPTH * material + index];
-    if (material == 5 && set5_image == IMAGE_W) return pool_w[POOL_DEPTH * tile + index];
-    return pool_a[POOL_DEPTH * (3 * material + tile) + index];
+    return pools[pool_index(material, tile, index)];
   endfunction
 
   function automatic send_t make_send(input logic [135:0] entry);
@@ -786,7 +1099,7 @@ module nts_tb;
   // Invalid query of one kind: 0 material, 1 tile, 2 reserved bits
   function automatic send_t make_invalid(input int kind);
     send_t item;
-    item = make_send(pool_a[random_below(18 * POOL_DEPTH)]);
+    item = make_send(pools[random_below(18 * POOL_DEPTH)]);
     case (kind)
       0: item.query[39:32] = 8'd6 + 8'(random_below(250));
       1: item.query[47:40] = 8'd3 + 8'(random_below(253));
@@ -844,6 +1157,105 @@ module nts_tb;
     fill_latent(image, 2 * (material % 2), 252 + material / 2, 8'hFF);
     fill_latent(image, 2 * (material % 2) + 1, 252 + material / 2, 8'hFF);
   endtask
+
+  // ==========================================================================
+  // SRAM contents
+  // ==========================================================================
+
+  // Word that every lane's memory must hold after loads of the images, where
+  // tile 2 and set 5 follow their current images
+  function automatic logic [127:0] image_sram_word(input int target, input int address);
+    int image;
+    image = IMAGE_A;
+    if (target == 4) begin
+      if (address >= 40 * 5 && address < 40 * 6) image = set5_image;
+      return weight_word(image, address);
+    end
+    if (address >= 160 && address < 240) image = tile2_image;
+    if (address == 250 || address == 251 || (address == 254 && target >= 2)) image = set5_image;
+    return 128'(latent_word(image, target, address));
+  endfunction
+
+`ifdef NTS_SRAM_CHECK
+  // The SRAM models are read by hierarchical reference, which the sign-off
+  // runs of the bench do not allow, so only builds with NTS_SRAM_CHECK hold
+  // this part.
+`define NTS_LANE_SRAMS(lane) \
+      lane: begin \
+        case (target) \
+          0: word = 128'(dut.u_lane_``lane``.g_latent[0].u_bank.u_ram.memory[address]); \
+          1: word = 128'(dut.u_lane_``lane``.g_latent[1].u_bank.u_ram.memory[address]); \
+          2: word = 128'(dut.u_lane_``lane``.g_latent[2].u_bank.u_ram.memory[address]); \
+          3: word = 128'(dut.u_lane_``lane``.g_latent[3].u_bank.u_ram.memory[address]); \
+          default: word = dut.u_lane_``lane``.u_weight.u_ram.memory[address]; \
+        endcase \
+      end
+
+  function automatic logic [127:0] sram_word(input int lane, input int target, input int address);
+    logic [127:0] word;
+    word = 'x;
+    case (lane)
+      `NTS_LANE_SRAMS(0)
+      `NTS_LANE_SRAMS(1)
+      `NTS_LANE_SRAMS(2)
+      `NTS_LANE_SRAMS(3)
+      `NTS_LANE_SRAMS(4)
+      `NTS_LANE_SRAMS(5)
+      `NTS_LANE_SRAMS(6)
+      `NTS_LANE_SRAMS(7)
+      default: ;
+    endcase
+    return word;
+  endfunction
+`undef NTS_LANE_SRAMS
+`endif
+
+  // Every word of every lane's latent banks and weight SRAM against the
+  // images, once the last beat has had time to reach its SRAM. The check runs
+  // in a process of its own, for the same reason as the AXI accesses.
+  bit    sram_check = 1'b0;
+  string sram_check_what = "";
+
+  task automatic check_srams(input string what);
+`ifdef NTS_SRAM_CHECK
+    sram_check_what = what;
+    sram_check = 1'b1;
+    wait (!sram_check);
+`endif
+  endtask
+
+`ifdef NTS_SRAM_CHECK
+  initial begin : sram_checker
+    int           differing;
+    string        first;
+    logic [127:0] seen;
+    logic [127:0] expected;
+    forever begin
+      wait (sram_check);
+      wait_cycles(8);
+      differing = 0;
+      first = "";
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int target = 0; target < 5; target++) begin
+          for (int address = 0; address < 256; address++) begin
+            seen = sram_word(lane, target, address);
+            expected = image_sram_word(target, address);
+            if (seen !== expected) begin
+              if (differing == 0) begin
+                first = $sformatf("lane %0d %s word %0d holds %0h, expected %0h", lane,
+                                  target == 4 ? "weight SRAM" : $sformatf("latent bank %0d", target),
+                                  address, seen, expected);
+              end
+              differing++;
+            end
+          end
+        end
+      end
+      if (differing != 0) fail($sformatf("%s: %0d SRAM words differ, %s", sram_check_what, differing, first));
+      sram_check = 1'b0;
+    end
+  end
+`endif
 
   task automatic mark_last_beat();
     fill_queue[fill_queue.size() - 1].mark = 1'b1;
@@ -971,13 +1383,14 @@ module nts_tb;
     expect_register(ADDRESS_QUERY_COUNT, 32'(queries_in), {what, ", QUERY_COUNT"});
     expect_register(ADDRESS_RESULT_COUNT, 32'(results_out), {what, ", RESULT_COUNT"});
     expect_register(ADDRESS_FILL_COUNT, 32'(fills_in), {what, ", FILL_COUNT"});
-    expect_register(ADDRESS_STATUS, 32'd0, {what, ", STATUS"});
+    expect_status(0, 0, {what, ", STATUS"});
     expect_register(ADDRESS_ERROR, {29'd0, error_expected}, {what, ", ERROR"});
   endtask
 
   task automatic end_run();
     wait_idle();
     check_counters("end of run");
+    wait_reports();
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -1005,8 +1418,8 @@ module nts_tb;
     for (int i = 0; i < total; i++) send_query(i % 6, (i / 6) % 3, i / 18);
 
     wait_results(total / 2);
-    axi_read(ADDRESS_STATUS, status);
-    if (status[3:0] > 4'd8 || status[8:4] > 5'd16 || status[31:9] != 0) begin
+    read_status(status, "under load");
+    if (status[3:0] > 4'd8 || status[8:4] > 5'd16) begin
       fail($sformatf("STATUS reads %08h under load", status));
     end
     wait_idle();
@@ -1139,6 +1552,7 @@ module nts_tb;
       fill_queue.push_back(make_beat(4, address, random_wide(), 8'h00));
     end
     wait_fills();
+    check_srams("image in two halves, then beats with an empty lane mask");
     ready_mode = 2;
     ready_percent = 70;
     for (int i = 0; i < 144; i++) send_query(i % 6, (i / 6) % 3, i / 18 + 8);
@@ -1212,15 +1626,18 @@ module nts_tb;
   // Run: errors
   // ==========================================================================
 
-  // Disables dispatch and fills the queue with 8 queries
+  // Disables dispatch and fills the queue with 8 queries, with a STATUS read
+  // that lands while the occupancy rises
   task automatic fill_queue_disabled();
+    logic [31:0] data;
     wait_idle();
     axi_write(ADDRESS_CONTROL, 32'd0);
     wait_cycles(8);
     for (int i = 0; i < QUEUE_DEPTH; i++) send_random_query(3, 6);
+    read_status(data, "queue filling with dispatch disabled");
     while (send_queue.size() != 0) next_cycle();
     wait_cycles(8);
-    expect_register(ADDRESS_STATUS, 32'd8, "queue full with dispatch disabled");
+    expect_status(8, 0, "queue full with dispatch disabled");
   endtask
 
   // Writes 1 to one ERROR flag, while that flag's event is placed so that it
@@ -1255,7 +1672,7 @@ module nts_tb;
         send_queue.push_back(item);
       end
       QUEUE_OVERFLOW: begin
-        item = make_send(pool_a[random_below(18 * POOL_DEPTH)]);
+        item = make_send(pools[random_below(18 * POOL_DEPTH)]);
         item.at_cycle = event_edge;
         item.no_credit = 1'b1;
         item.expect_drop = 1'b1;
@@ -1312,13 +1729,13 @@ module nts_tb;
       if (i % 4 == 1) send_queue.push_back(make_invalid((i / 4) % 3));
       else send_random_query(3, 6);
     end
-    item = make_send(pool_a[0]);
+    item = make_send(pools[0]);
     item.query[39:32] = 8'd6;
     send_queue.push_back(item);
-    item = make_send(pool_a[0]);
+    item = make_send(pools[0]);
     item.query[47:40] = 8'd3;
     send_queue.push_back(item);
-    item = make_send(pool_a[POOL_DEPTH * 17]);
+    item = make_send(pools[POOL_DEPTH * 17]);
     item.query[63:56] = 8'h80;
     send_queue.push_back(item);
     wait_idle();
@@ -1338,14 +1755,14 @@ module nts_tb;
     // queue overflow from a sender that breaks the credit rule
     fill_queue_disabled();
     count_before = queries_in;
-    item = make_send(pool_a[7]);
+    item = make_send(pools[7]);
     item.no_credit = 1'b1;
     item.expect_drop = 1'b1;
     send_queue.push_back(item);
     wait_cycles(6);
     expect_register(ADDRESS_ERROR, 32'd2, "after an overflow");
     expect_register(ADDRESS_QUERY_COUNT, 32'(count_before), "dropped query counted");
-    expect_register(ADDRESS_STATUS, 32'd8, "queue after an overflow");
+    expect_status(8, 0, "queue after an overflow");
     axi_write(ADDRESS_CONTROL, 32'd1);
     wait_idle();
     clear_errors(3'b010);
@@ -1386,6 +1803,7 @@ module nts_tb;
     end
     for (int i = 0; i < 48; i++) send_random_query(3, 6);
     wait_idle();
+    check_srams("after empty lane masks");
     expect_register(ADDRESS_FILL_COUNT, 32'(count_before + 40), "after empty lane masks");
     expect_register(ADDRESS_ERROR, ECO2 ? 32'd4 : 32'd0, "after empty lane masks");
     clear_errors(3'b100);
@@ -1399,6 +1817,7 @@ module nts_tb;
       clear_against_event(FILL_TARGET, offset, FILL_BOTH, 1'b1);
     end
     expect_register(ADDRESS_FILL_COUNT, 32'(count_before + 46), "after clears against fill events");
+    check_srams("after clears against fill events");
     end_run();
   endtask
 
@@ -1433,6 +1852,7 @@ module nts_tb;
       if (waited > HANDSHAKE_LIMIT) fail("write and read in one cycle timed out");
     end
     axi_idle_inputs();
+    if (address[11:2] == ADDRESS_CONTROL[11:2]) schedule_enable(write_edge, write_data);
     if (write_edge != read_edge) begin
       fail($sformatf("a write and a read presented together were accepted %0d cycles apart",
                      write_edge - read_edge));
@@ -1481,8 +1901,7 @@ module nts_tb;
       if (cycle > RUN_LIMIT_CYCLES / 2) fail("credits did not stop");
     end
     if (results_out != 0) fail("results transferred with result_ready low");
-    expect_register(ADDRESS_STATUS, {23'd0, 5'(COLLECTOR_DEPTH), 4'(QUEUE_DEPTH)},
-                    "every buffer full");
+    expect_status(QUEUE_DEPTH, COLLECTOR_DEPTH, "every buffer full");
     expect_register(ADDRESS_QUERY_COUNT, 32'(queries_in), "every buffer full");
     stall_count_rate(1, "every buffer full");
     if (result_valid !== 1'b1) fail("no result offered with every buffer full");
@@ -1506,7 +1925,7 @@ module nts_tb;
       ready_mode = 0;
     end
     ready_mode = 1;
-    axi_read(ADDRESS_STATUS, status);
+    read_status(status, "after single-cycle ready pulses");
     end_run();
   endtask
 
@@ -1524,8 +1943,7 @@ module nts_tb;
       quiet_cycles = (credits == 0 && cycle - last_sample_cycle > 2) ? quiet_cycles + 1 : 0;
       if (cycle > RUN_LIMIT_CYCLES / 2) fail("credits did not stop");
     end
-    expect_register(ADDRESS_STATUS, {23'd0, 5'(COLLECTOR_DEPTH), 4'(QUEUE_DEPTH)},
-                    "every buffer full");
+    expect_status(QUEUE_DEPTH, COLLECTOR_DEPTH, "every buffer full");
   endtask
 
   task automatic run_enable();
@@ -1541,6 +1959,12 @@ module nts_tb;
     longint expected_count;
     longint fills_before;
     longint first_sample;
+    logic [15:0] occupancies_read;
+    int     taken;
+    longint first_model;
+    longint second_model;
+    longint first_gaps;
+    longint second_gaps;
 
     start_run(1'b1);
     ready_mode = 1;
@@ -1558,7 +1982,7 @@ module nts_tb;
       fail($sformatf("%0d results for %0d queries with 8 held in the queue", results_out,
                      queries_in));
     end
-    expect_register(ADDRESS_STATUS, 32'd8, "queue held with ENABLE clear");
+    expect_status(8, 0, "queue held with ENABLE clear");
     stall_count_rate(disabled_stall_rate(), "queue held with ENABLE clear");
 
     // resumed: the dispatcher sees ENABLE from the cycle after the
@@ -1623,8 +2047,23 @@ module nts_tb;
                      second_count - first_count, second_edge - first_edge, disabled_cycles,
                      expected_count));
     end
-    expect_register(ADDRESS_STATUS, {23'd0, 5'(COLLECTOR_DEPTH), 4'(QUEUE_DEPTH)},
-                    "every buffer full after ENABLE toggled");
+    expect_status(QUEUE_DEPTH, COLLECTOR_DEPTH, "every buffer full after ENABLE toggled");
+
+    // reads while the queue drains behind a result port that is ready in a
+    // quarter of the cycles
+    send_queue.delete();
+    ready_mode = 2;
+    ready_percent = 25;
+    occupancies_read = '0;
+    for (int read = 0; read < 200; read++) begin
+      read_status(data, "queue draining");
+      occupancies_read[data[3:0]] = 1'b1;
+      if (data[3:0] == 4'd0) break;
+    end
+    if ($countones(occupancies_read[7:1]) < 3) begin
+      fail($sformatf("bench error: the reads found only the occupancies %09b of the drain",
+                     occupancies_read));
+    end
     ready_mode = 1;
     wait_idle();
 
@@ -1651,7 +2090,86 @@ module nts_tb;
       fail($sformatf("STALL_COUNT rose by %0d for 8 queries held from edge %0d until ENABLE was set at edge %0d",
                      second_count - first_count, first_sample, on_edge));
     end
+
+    // The last query leaves in the cycle that starts at the handshake edge H
+    // of a write of 0, so the last credit is high in cycle H + 1. Queries
+    // are held first, so that one leaves in every cycle from the write of 1
+    // just before, and fewer than 16 have left by H, so that a lane slot
+    // and a collector entry are free.
+    wait_idle();
+    axi_write(ADDRESS_CONTROL, 32'd0);
+    for (int i = 0; i < 3 * QUEUE_DEPTH; i++) send_random_query(3, 6);
+    while (credits != 0 || cycle - last_sample_cycle < 4) next_cycle();
+    credit_cycles.delete();
+    record_credits = 1'b1;
+    axi_write_full(ADDRESS_CONTROL, 32'd1, 4'hF, OKAY, on_edge);
+    axi_write_full(ADDRESS_CONTROL, 32'd0, 4'hF, OKAY, off_edge);
+    wait_cycles(60);
+    record_credits = 1'b0;
+    taken = 0;
+    foreach (credit_cycles[i]) begin
+      if (credit_cycles[i] <= off_edge) taken++;
+    end
+    if (taken == 0 || taken >= LANES * LANE_SLOTS || occupancy_at(off_edge) < 1) begin
+      fail($sformatf("bench error: %0d queries left before the write of 0, occupancy %0d at its edge",
+                     taken, occupancy_at(off_edge)));
+    end
+    if (credit_cycles.size() == 0 || credit_cycles[credit_cycles.size() - 1] != off_edge + 1) begin
+      fail($sformatf("last credit %0d cycles after the handshake edge that cleared ENABLE, expected 1",
+                     credit_cycles.size() == 0 ? 0 : credit_cycles[credit_cycles.size() - 1] - off_edge));
+    end
+    for (longint edge_index = credit_cycles[0]; edge_index <= off_edge + 1; edge_index++) begin
+      if (!(edge_index inside {credit_cycles})) begin
+        fail($sformatf("no credit %0d cycles after the handshake edge that set ENABLE, with queries held",
+                       edge_index - on_edge));
+        break;
+      end
+    end
+    axi_write(ADDRESS_CONTROL, 32'd1);
+    wait_idle();
+
+    // STALL_COUNT across each end of a disabled period on its own, read
+    // where it stands still: from an idle block to ENABLE cleared over a
+    // stalled queue, then from ENABLE set over the stalled queue to the idle
+    // block. The ports give the count from the occupancy, the credits and
+    // ENABLE as the dispatcher sees it.
+    if (ECO2) begin
+      stall_snapshot(first_count, first_model, first_gaps, "idle block");
+      ready_mode = 0;
+      for (int i = 0; i < 64; i++) send_random_query(3, 6);
+      wait_buffers_full();
+      send_queue.delete();
+      axi_write_full(ADDRESS_CONTROL, 32'd0, 4'hF, OKAY, off_edge);
+      stall_snapshot(second_count, second_model, second_gaps, "ENABLE clear");
+      if (second_gaps != first_gaps) fail("bench error: the ports do not give the stall cycles");
+      if (second_count - first_count != 32'(second_model - first_model)) begin
+        fail($sformatf("STALL_COUNT rose by %0d up to ENABLE cleared over a stalled queue at edge %0d, the ports give %0d",
+                       second_count - first_count, off_edge, second_model - first_model));
+      end
+      axi_write_full(ADDRESS_CONTROL, 32'd1, 4'hF, OKAY, on_edge);
+      wait_cycles(24);
+      ready_mode = 1;
+      wait_idle();
+      stall_snapshot(first_count, first_model, first_gaps, "idle block");
+      if (second_gaps != first_gaps) fail("bench error: the ports do not give the stall cycles");
+      if (first_count - second_count != 32'(first_model - second_model)) begin
+        fail($sformatf("STALL_COUNT rose by %0d from ENABLE set over a stalled queue at edge %0d, the ports give %0d",
+                       first_count - second_count, on_edge, first_model - second_model));
+      end
+    end
     end_run();
+  endtask
+
+  // STALL_COUNT where it stands still, with the count that the ports give
+  task automatic stall_snapshot(output logic [31:0] count, output longint stalls, output longint gaps,
+                                input string what);
+    longint stalls_before;
+    stalls_before = model_stalls;
+    wait_cycles(16);
+    axi_read(ADDRESS_STALL_COUNT, count);
+    stalls = model_stalls;
+    gaps = model_stall_gaps;
+    if (stalls != stalls_before) fail($sformatf("bench error: STALL_COUNT read while it moves, %s", what));
   endtask
 
   // ==========================================================================
@@ -1662,6 +2180,8 @@ module nts_tb;
     send_t       item;
     logic [31:0] data;
     longint      handshake;
+    longint      rise_start;
+    logic [15:0] maxima_read;
 
     start_run(1'b1);
     ready_mode = 2;
@@ -1776,6 +2296,57 @@ module nts_tb;
     ready_mode = 1;
     wait_idle();
     check_counters("after repeated core resets");
+
+    // A core reset in the middle of a burst into a queue that ENABLE clear
+    // holds. The peak restarts from 0 with the occupancy. In the second
+    // round the rest of the burst goes out on the initial credits and is
+    // held too.
+    axi_write(ADDRESS_CONTROL, 32'd0);
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) send_random_query(3, 6);
+      while (queries_in < 4 + round) next_cycle();
+      core_reset_begin();
+      if (round == 0) send_queue.delete();
+      wait_cycles(8);
+      core_reset_end();
+      if (round == 0) wait_initial_credits();
+      while (send_queue.size() != 0 || cycle < reset_end + 16) next_cycle();
+      wait_cycles(4);
+      if (round == 1 && (queries_in < 2 || queries_in > 4)) begin
+        fail($sformatf("bench error: %0d queries sent after the reset in a burst", queries_in));
+      end
+      expect_status(int'(queries_in), 0, $sformatf("after a core reset in the middle of a burst, round %0d", round));
+    end
+    axi_write(ADDRESS_CONTROL, 32'd1);
+    wait_idle();
+    expect_status(0, 0, "queue drained after a core reset in a burst");
+
+    // New maxima from 1 to 8. Each trial starts from a core reset with
+    // dispatch disabled, so that the occupancy rises by one at each of eight
+    // edges and every edge of the rise is a new maximum. The read lands one
+    // edge later in the rise from trial to trial, and the occupancy that it
+    // returns tells the edge.
+    axi_write(ADDRESS_CONTROL, 32'd0);
+    maxima_read = '0;
+    for (int trial = 0; trial < 12; trial++) begin
+      core_reset(8);
+      wait_initial_credits();
+      next_axi_cycle();
+      rise_start = cycle + 12 - trial;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        item = make_send(pool_entry(random_below(6), random_below(3), random_below(POOL_DEPTH)));
+        item.at_cycle = rise_start + i;
+        send_queue.push_back(item);
+      end
+      repeat (3) next_axi_cycle();
+      read_status(data, $sformatf("occupancy rising from a core reset, trial %0d", trial));
+      maxima_read[data[3:0]] = 1'b1;
+      while (send_queue.size() != 0) next_cycle();
+    end
+    if (maxima_read[8:1] !== 8'hFF) begin
+      fail($sformatf("bench error: the reads found the occupancies %09b of a rise", maxima_read));
+    end
+    axi_write(ADDRESS_CONTROL, 32'd1);
     end_run();
   endtask
 
@@ -1896,7 +2467,7 @@ module nts_tb;
 
     // reset values
     expect_register(ADDRESS_CONTROL, 32'd1, "reset value");
-    expect_register(ADDRESS_STATUS, 32'd0, "reset value");
+    expect_status(0, 0, "reset value");
     expect_register(ADDRESS_ERROR, 32'd0, "reset value");
     expect_register(ADDRESS_QUERY_COUNT, 32'd0, "reset value");
     expect_register(ADDRESS_RESULT_COUNT, 32'd0, "reset value");
@@ -1941,7 +2512,7 @@ module nts_tb;
     axi_write(ADDRESS_FILL_COUNT, 32'h1234_5678);
     axi_write(ADDRESS_STALL_COUNT, 32'h1234_5678);
     expect_register(ADDRESS_ID, {24'h4E5453, 8'(columns)}, "ID after a write");
-    expect_register(ADDRESS_STATUS, 32'd0, "STATUS after a write");
+    expect_status(0, 0, "STATUS after a write");
     expect_register(ADDRESS_QUERY_COUNT, 32'd0, "QUERY_COUNT after a write");
     expect_register(ADDRESS_RESULT_COUNT, 32'd0, "RESULT_COUNT after a write");
     expect_register(ADDRESS_FILL_COUNT, 32'd0, "FILL_COUNT after a write");
@@ -1968,6 +2539,7 @@ module nts_tb;
     fill_queue.push_back(make_beat(0, 7, random_wide(), 8'h00));
     fill_queue.push_back(make_beat(6, 7, random_wide(), 8'hFF));
     wait_fills();
+    check_srams("after the image, an empty lane mask and an invalid target");
     expect_register(ADDRESS_FILL_COUNT, 32'd1282, "after the image");
     expect_register(ADDRESS_ERROR, 32'd4, "after an invalid target");
     send_queue.push_back(make_invalid(1));
@@ -1984,19 +2556,19 @@ module nts_tb;
     stall_count_rate(0, "empty queue");
     for (int i = 0; i < 3; i++) send_random_query(3, 6);
     wait_cycles(12);
-    expect_register(ADDRESS_STATUS, 32'd3, "3 queries held");
+    expect_status(3, 0, "3 queries held");
     expect_register(ADDRESS_QUERY_COUNT, 32'(queries_in), "3 queries held");
     stall_count_rate(disabled_stall_rate(), "3 queries held");
     for (int i = 0; i < 5; i++) send_random_query(3, 6);
     wait_cycles(12);
-    expect_register(ADDRESS_STATUS, 32'd8, "8 queries held");
+    expect_status(8, 0, "8 queries held");
     ready_mode = 0;
     axi_write(ADDRESS_CONTROL, 32'd1);
     wait_cycles(150);
     // an entry whose result has reached the output registers may count as
     // free, so up to two of the eight can be missing from STATUS
-    axi_read(ADDRESS_STATUS, data);
-    if (data[3:0] !== 4'd0 || data[8:4] < 5'd6 || data[8:4] > 5'd8 || data[31:9] !== 0) begin
+    read_status(data, "8 results held");
+    if (data[3:0] !== 4'd0 || data[8:4] < 5'd6 || data[8:4] > 5'd8) begin
       fail($sformatf("STATUS reads %08h with 8 results held", data));
     end
     expect_register(ADDRESS_RESULT_COUNT, 32'(results_out), "8 results held");
@@ -2058,8 +2630,8 @@ module nts_tb;
 
       case (random_below(4))
         0: begin
-          axi_read(ADDRESS_STATUS, data);
-          if (data[3:0] > 4'd8 || data[8:4] > 5'd16 || data[31:9] != 0) begin
+          read_status(data, "random traffic");
+          if (data[3:0] > 4'd8 || data[8:4] > 5'd16) begin
             fail($sformatf("STATUS reads %08h", data));
           end
         end
@@ -2095,6 +2667,7 @@ module nts_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    keep_going = $test$plusargs("keep_going");
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
     void'(next_random());
 
