@@ -27,6 +27,11 @@ released flow, the sign-off limits and the 1000 MHz figures. It found five
 faults, cases G1 to G5, whose fixes are in the plan, the specification
 (section 15) and the grade's own settings.
 
+The plan of revision ECO 3 was read the same way against the RTL, the
+released layouts of both grades and the scan chains. It found five faults,
+cases Q1 to Q5, whose fixes are in the plan, the specification (section 16)
+and the flow.
+
 Coverage is given by the runs of the top-level testbench (``+test=NAME``) and
 by the flow and its checks.
 
@@ -292,3 +297,54 @@ or the reason for none, and the run that covers it.
        ``signoff/pending``.
      - The release run of all six levels with ``--release``
        (``make signoff``)
+   * - Q1
+     - A peak compared with the occupancy register lags it by one cycle
+       (occupancy 8, peak 7 in a read at the edge after the rise).
+     - Wrong register value
+     - The field includes the current occupancy: the register holds the
+       largest occupancy of the earlier cycles and the field is the larger of
+       the register and the occupancy, so both fields change at the same
+       edge. The occupancy's next state, which the plan named, reaches the
+       count register too late for spare gates (specification, section 16.1).
+     - The testbench's read after each new maximum from 1 to 8 at ECO 3's
+       behaviour, and the deliberate bug that feeds the peak from the
+       register alone, caught in both ECO 3 sign-off runs (``faults``)
+   * - Q2
+     - The floorplan check fails on any spare flop in a chain and holds the
+       chains within one flop, so a claimed flop in a chain could not pass.
+     - Blocks the revision
+     - The check reads every claim table of the layout: a claimed flop must
+       stand in a ``clk`` chain, on ``scan_en`` and on the clock tree, and an
+       unclaimed spare never in a chain. One claimed flop joins each of the
+       four ``clk`` chains, so they stay within one flop.
+     - ``make flow-check-selftest`` (a chained and an unclaimed flop, an
+       unchained and an unclocked claimed flop) and ``make flow-eco3-checks``
+   * - Q3
+     - Both proofs fail as ECO 2's are built: registers pair by name, and the
+       successors' SI and the scan outputs change.
+     - Blocks the proofs
+     - A name map from the claimed flops to ``u_query_in.peak_before``,
+       written from the claim table and checked structurally, and a proof
+       against the start revision with ``scan_en`` at 0, the scan outputs
+       left out, and the changed next states cut.
+     - ``make eco3-proofs`` and ``make eco3-proofs-selftest`` (a swapped map
+       refused, and its proof NOT-EQUIVALENT at the four expected points)
+   * - Q4
+     - The new scan links had no hold check before sign-off, and a gated
+       neighbour's clock arrives up to 33 ps early at FF in ``nts_1100``.
+     - Hold miss in shift
+     - Each claimed flop follows a chain flop on the ungated register tree,
+       and the stage times the ``shift`` mode and gives a link under 5 ps of
+       hold at FF a spare buffer.
+     - The stage's shift-mode timing, with the hold at FF of every new link
+       on both grades in the ECO 3 run record, and the ``shift`` mode of both
+       sign-off runs
+   * - Q5
+     - Existing bench checks expect the old ``STATUS``: 0, bits 31:9 clear,
+       exactly 8 or 3.
+     - Bench fails at ECO 3
+     - Under the bench define for ECO 3 every ``STATUS`` expectation takes
+       bits 12:9 from the peak that the bench works out at the ports.
+     - The twelve runs at ECO 3's behaviour in both ECO 3 sign-off runs and
+       in CI, and at the released behaviours in the other levels' runs
+

@@ -49,3 +49,14 @@ g1100-block-4,nts_1100,16,final,2.0,0.0,10.1,0,0,-,-,speed_grade_1100.rst
 g1100-block-5,nts_1100,16,final,-2.8,-8.2,1.7,0,0,-,-,speed_grade_1100.rst
 g1100-block-6,nts_1100,16,final,1.3,0.0,1.7,0,0,-,-,speed_grade_1100.rst
 g1100-block-7,nts_1100,16,final,9.4,0.0,3.9,0,0,-,23363,speed_grade_1100.rst
+eco3-1,nts_eco3,16,global_route,-423.6,-,-,0,not routed,-,-,eco3_queue_peak.rst
+eco3-2,nts_eco3,16,global_route,-499.0,-,-,0,not routed,-,-,eco3_queue_peak.rst
+eco3-3,nts_eco3,16,final,-16.3,-,20.1,0,0,-,-,eco3_queue_peak.rst
+eco3-4,nts_eco3,16,final,18.5,0.0,20.1,0,0,-,-,eco3_queue_peak.rst
+eco3-5,nts_eco3,16,final,18.4,0.0,20.1,0,0,-,-,eco3_queue_peak.rst
+eco3-6,nts_eco3,16,final,18.4,0.0,20.1,0,0,-,-,eco3_queue_peak.rst
+eco3-7,nts_eco3,16,final,18.4,0.0,20.1,0,0,-,-,eco3_queue_peak.rst
+g1100-eco3-1,nts_1100_eco3,16,global_route,-106.6,-,-,0,not routed,-,-,eco3_queue_peak.rst
+g1100-eco3-2,nts_1100_eco3,16,global_route,20.0,-,4.3,0,not routed,-,-,eco3_queue_peak.rst
+g1100-eco3-3,nts_1100_eco3,16,final,20.1,0.0,4.3,0,0,-,-,eco3_queue_peak.rst
+g1100-eco3-4,nts_1100_eco3,16,final,20.1,0.0,4.3,0,0,-,-,eco3_queue_peak.rst

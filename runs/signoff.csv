@@ -33,6 +33,24 @@ nts_1100,synth_cells,9312
 nts_1100,texel_interval_times_columns,80
 nts_1100,timed_endpoints,12826
 nts_1100,wire_length_um,371891
+nts_1100_eco3,bench_cycles_per_texel,5
+nts_1100_eco3,bench_latency_cycles,57
+nts_1100_eco3,bench_mac_columns,16
+nts_1100_eco3,cell_area_um2,3008.86
+nts_1100_eco3,core_area_um2,73455.2
+nts_1100_eco3,die_area_um2,138998
+nts_1100_eco3,eco_cells_disturbed,0
+nts_1100_eco3,excepted_endpoints,0
+nts_1100_eco3,exceptions,2
+nts_1100_eco3,hold_slack_ns,0.001155
+nts_1100_eco3,latency_beyond_mlp_cycles,17
+nts_1100_eco3,period_ns,0.909
+nts_1100_eco3,power_mw,321.636
+nts_1100_eco3,setup_slack_ns,0.010775
+nts_1100_eco3,synth_cells,9667
+nts_1100_eco3,texel_interval_times_columns,80
+nts_1100_eco3,timed_endpoints,12842
+nts_1100_eco3,wire_length_um,374125
 nts_eco,bench_cycles_per_texel,5
 nts_eco,bench_latency_cycles,57
 nts_eco,bench_mac_columns,16
@@ -69,6 +87,24 @@ nts_eco2,synth_cells,9359
 nts_eco2,texel_interval_times_columns,80
 nts_eco2,timed_endpoints,12826
 nts_eco2,wire_length_um,359874
+nts_eco3,bench_cycles_per_texel,5
+nts_eco3,bench_latency_cycles,57
+nts_eco3,bench_mac_columns,16
+nts_eco3,cell_area_um2,3018.54
+nts_eco3,core_area_um2,73455.2
+nts_eco3,die_area_um2,138998
+nts_eco3,eco_cells_disturbed,0
+nts_eco3,excepted_endpoints,0
+nts_eco3,exceptions,2
+nts_eco3,hold_slack_ns,0.007048
+nts_eco3,latency_beyond_mlp_cycles,17
+nts_eco3,period_ns,1
+nts_eco3,power_mw,293.398
+nts_eco3,setup_slack_ns,0.013843
+nts_eco3,synth_cells,9539
+nts_eco3,texel_interval_times_columns,80
+nts_eco3,timed_endpoints,12842
+nts_eco3,wire_length_um,362181
 nts_lane,bench_cycles_per_texel,5
 nts_lane,bench_latency_cycles,57
 nts_lane,bench_mac_columns,16

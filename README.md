@@ -15,6 +15,78 @@ The routed block of the base revision: four lanes in each row, the spine
 between the rows with the top's logic, the query, AXI and scan pins on the
 west edge and the fill and clock pins on the north edge.
 
+## Release 1.4
+
+Release 1.4 adds revision ECO 3 on both grades: `STATUS` bits 12:9 read
+`QUEUE_PEAK`, the largest queue occupancy since the last core reset, which
+the driver uses to size the texture address unit's bursts (interface
+definition, section 12.1). It is a metal-only change on the top's spare
+cells, made on ECO 2's routed top as `nts_eco3` and on the grade's routed top
+as `nts_1100_eco3`, and the first change that claims spare flops and joins
+them to the scan chains (specification, section 16). The six levels of
+release 1.3 stay as released: `make` rebuilds their final DEFs to the
+checksums of `eco/release_1.3.sha256`, which equal those of release 1.3's
+run on another machine.
+
+| Level | Contents |
+|---|---|
+| `nts_eco3` | ECO 2's routed top with 43 spare cells claimed (4 flops as the peak register, 33 gates, 6 buffers) and only the 74 changed nets rerouted, on M2 to M5 |
+| `nts_1100_eco3` | The grade's routed top with 44 spare cells claimed (4 flops, 34 gates, 6 buffers) and only the 78 changed nets rerouted, on M2 to M5 |
+
+The RTL change is a patch (`eco/nts_eco3.patch`) that `make eco3-rtl`
+applies after ECO 2's patch to copies of its own under `build/eco3/rtl`,
+which both levels name; `rtl/`, ECO 2's copies and the grade's stay as
+released. The peak register holds the largest occupancy of the earlier
+cycles and the field adds the current one, because the occupancy's next
+state arrives too late for the spare gates (`runs/eco3_queue_peak.rst`,
+section 2). The mappings onto spare cells are the project's own, one per
+grade (`flow/settings/nts_eco3_mapping.toml` and
+`nts_1100_eco3_mapping.toml`), and the stage `flow/eco3.tcl` writes the claim
+tables `eco/nts_eco3_claims.tsv` and `eco/nts_1100_eco3_claims.tsv`. Each
+claimed flop joins one of the top's four `clk` scan chains, which grow to
+581, 580, 580 and 580 flops.
+
+![ECO 3 on the 1000 MHz top](doc/images/nts_eco3_claims.png)
+
+The west end of the 1000 MHz top's spine after ECO 3, with the claimed cells
+labelled by function and the changed nets drawn in orange.
+
+Release 1.4 is the commit that brings this section. Its release run, `make
+-j2 signoff THREADS=8` on a clean checkout, builds all eight levels, checks
+the six released DEFs against the manifest, signs off every level at the
+release bars and runs every proof and own check; its time and verdicts are
+recorded in `runs/release_1.4.rst`. What is open in 1.4 is listed in the
+release notes below and in `runs/eco3_queue_peak.rst`, section 10.
+`signoff/pending` is empty.
+
+### Targets of ECO 3
+
+The figures come from the whole runs of the sign-off command with
+`--record` on the final layouts of commit `66518a8` (runs eco3-signoff-1 and g1100-eco3-signoff-1) (recorded in
+`runs/signoff.csv`), from `make checks-eco3` and `make checks-1100-eco3` on
+them, and from the ECO 3 stage's own timing (`runs/eco3_queue_peak.rst`).
+
+| Target | Limit | `nts_eco3` (1000 MHz) | `nts_1100_eco3` (1100 MHz) | Source |
+|---|---|---|---|---|
+| Cells added, removed, resized, moved | 0 | 0 | 0 | `frozen`, `goals` |
+| Frozen against the start | base layers, placement, ports, pins, pin order, outline, clock tree; M6 to M9 and V5 to V8 | held | held | `frozen` |
+| Layers changed | | M1 (via pads), V1 to V4, M2 to M5 | the same | `frozen`, stage report |
+| Setup at SS with OCV | 0 ps or better | top +13.8, flat +10.1 ps (start +13.9) | top +10.8, flat +8.6 ps (start +14.2) | level runs, `checks-timing` |
+| Hold at SS and FF | 0 ps or better | top +7.0 ps, flat +7.0 ps (FF) | top +1.2 ps, flat +10.4 ps (FF) (start +1.4) | level runs, `checks-timing` |
+| Read data bits 12:9, setup at SS | 0 ps or better | +180.0 ps | +88.0 ps | stage timing |
+| New scan links, hold at FF in shift | 0 ps or better | +21.3 ps worst | +24.9 ps worst | stage timing |
+| Port budgets | fill and result 500 ps; the grade's query 650 and s_axi 900 ps | met | met | `slack`, `checks-ports` |
+| `clk` insertion and skew across the hierarchy | 595 ps and 100 ps | 477.9 and 61.8 ps | 479.9 and 56.9 ps | `checks-clock` |
+| `axi_clk` against `clk` insertion | within 100 ps | +0.4 ps | +5.9 ps | `checks-clock` |
+| Static IR drop per rail, VDD / VSS, lane and top together | 3% | 1.53 / 1.83% | 1.68 / 2.01% | `checks-ir` |
+| SLVT share | at most 25% | 0% | lane 10.0%, top 22.0%, block 11.5% | `checks-slvt` |
+| Scan chains | 21, each shifting | 21 chains, 30,506 flops | 21 chains, 30,506 flops | `checks-scan` |
+| Power at TT, workload | recorded | 293.40 mW (ECO 2 293.40) | 321.64 mW (grade 321.63) | level runs |
+| Wire length | recorded | 362,181 um (+2,307) | 374,125 um (+2,234) | level runs |
+| Line and branch coverage | at least 90% | 100% and 98.9% | 100% and 98.9% | `coverage` |
+| Mutants caught, all and control | the command's bars | 29/30 and 20/20 | 29/30 and 20/20 | `mutants` |
+| Deliberate bugs of the patches caught | every one | 7 of 7 (ECO 3's 4, ECO 2's 3) | 7 of 7 | `faults` |
+
 ## Release 1.3
 
 Release 1.3 adds the 1100 MHz speed grade of the block: ECO 2's function
@@ -165,6 +237,43 @@ estimate of 214,000 placed cells.
 
 ## Release notes
 
+Changes in release 1.4 from release 1.3 (commit `dc67428`):
+
+* Revision ECO 3 on both grades, `nts_eco3` and `nts_1100_eco3`: `STATUS`
+  bits 12:9 read `QUEUE_PEAK`. The RTL patch `eco/nts_eco3.patch` is applied
+  after ECO 2's; each grade's stage claims 43 or 44 spare cells of its top,
+  four flops among them, with no cell added, moved, resized or removed, and
+  joins each claimed flop to a `clk` scan chain.
+* The floorplan check reads every claim table of a layout: a claimed flop
+  must stand in a chain, on `scan_en` and on the clock tree, and an unclaimed
+  spare never in one. CI still holds every spare tied.
+* A manifest of all six released DEFs (`eco/release_1.3.sha256`), equal to
+  the release 1.3 run on another machine; each ECO 3 stage refuses another
+  start, and `make signoff` checks all six.
+* The bench works the peak out at the ports under the ECO 3 define and checks
+  it at every `STATUS` read, with new cases in the existing runs, and closes
+  ECO 2's three listed weaknesses (each seen to fail on a deliberate mutant in
+  `tests/cases/eco2_mutant_*.patch`). Four deliberate bugs of ECO 3's patch
+  are caught. CI runs the bench at ECO 3's behaviour at both grades' clocks.
+* The equivalence tool proves each ECO 3 netlist equal to ECO 3's RTL through
+  a checked map of the claimed flops, and equal to its start revision outside
+  the changed registers. ECO 2's and the grade's failing cases now decide and
+  pass only on NOT-EQUIVALENT.
+* The testbench left the specification's lock, which now holds only the
+  limits of the four levels; `tb/`, `tests/cases/` and `sim/` are the
+  project's own again.
+
+What is closed in 1.4: both ECO 3 levels give SIGNOFF PASS with no cell
+disturbed and their frozen layers held, the own checks pass on both (8 of 8
+and 9 of 9), both are proved equal to ECO 3's RTL, and the six released
+levels rebuild to the manifest. What is open in 1.4: the own DRC check of the
+unsampled windows finds one new M4.S.5 fault on each grade (a rule that the
+router is not given and the sign-off command does not judge); the grade's
+worst setup and hold moved by 3.4 and 0.3 ps with no cause traced; the peak
+register holds the earlier cycles' peak rather than the occupancy's next
+state; the spine's west end has few spare gates left
+(`runs/eco3_queue_peak.rst`, section 10).
+
 Changes in release 1.3 from release 1.2 (commit `0e13684`):
 
 * The 1100 MHz speed grade, `nts_lane_1100` and `nts_1100`, with its
@@ -296,26 +405,32 @@ sign-off of both levels, the self-tests of the project's own checks and of the
 ECO's change check, and the four-state reset check.
 
 CI also runs the grade's bench and coverage, its early sign-off, the
-self-tests of its own checks and the proof of its stitched lane.
+self-tests of its own checks and the proof of its stitched lane, and the
+bench and coverage on ECO 3's patched RTL at ECO 3's behaviour at both
+grades' clocks. In CI every spare cell must stay tied.
 
 Outside CI, `make flow-lane` and `make flow-block` build each level to GDS,
 `make flow-lane-1100` and `make flow-block-1100` build the grade,
 `make flow-eco` makes the ECO revision from the routed base block, `make
 flow-eco2` makes ECO 2 from the ECO revision's layout after checking its
-checksum, and `make views` builds the hand-off views of both levels in all
-three revisions and of the grade (`doc/integration.rst`, sections 9 and
-13). `make signoff` (or `make -j2 signoff`) builds every revision and the
-grade from a clean checkout, runs the sign-off command at the release bars on
-the two lanes and the four tops, checks the 1000 MHz DEFs against
-`eco/release_1.2.sha256`, proves the grade's routed levels equal to its RTL, proves the ECO
-equal to the base and ECO 2 equal to its patched RTL and to the ECO
-revision with the equivalence tool, and runs the project's own checks on
-every revision and on the grade (`make checks`, `make checks-eco`,
-`make checks-eco2`, `make checks-1100`,
-`checks/README.rst`). `make eco2-drc-windows` runs the own DRC check of the
-windows that the sign-off draws left out, and `make mutant-proofs` repeats
-the equivalence proofs of the mutant survivors. Every result is rebuilt from
-the committed files.
+checksum, `make flow-eco3` and `make flow-1100-eco3` make ECO 3 from ECO 2's
+and the grade's layouts after checking theirs, and `make views` builds the
+hand-off views of both levels in all four revisions and in both revisions of
+the grade (`doc/integration.rst`, sections 9, 13 and 14). `make signoff` (or
+`make -j2 signoff`) builds every revision and the grade from a clean
+checkout, runs the sign-off command at the release bars on the two lanes and
+the six tops, checks the six released DEFs against
+`eco/release_1.3.sha256`, proves the grade's routed levels equal to its RTL,
+proves the ECO equal to the base, ECO 2 equal to its patched RTL and to the
+ECO revision, and each ECO 3 equal to ECO 3's RTL and to its start revision
+with the equivalence tool, and runs the project's own checks on every
+revision and on the grade (`make checks`, `make checks-eco`,
+`make checks-eco2`, `make checks-1100`, `make checks-eco3`,
+`make checks-1100-eco3`, `checks/README.rst`). `make eco2-drc-windows` and
+`make eco3-drc-windows` run the own DRC check of the windows that the
+sign-off draws left out, and `make mutant-proofs` repeats the equivalence
+proofs of the mutant survivors. Every result is rebuilt from the committed
+files.
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off, and the tools listed in `tools/README.rst`, which also says which
@@ -332,8 +447,8 @@ tool runs each step. `build/` holds every generated file.
 | `tb/` | self-checking block testbench and the four-state reset check |
 | `tests/` | generator of the test cases and the cases it writes |
 | `constraints/` | SDC of each level in the functional and scan shift modes |
-| `eco/` | ECO 2's RTL patch and claim table, and the manifests of the release 1.1 and 1.2 DEFs |
+| `eco/` | the RTL patches of ECO 2 and ECO 3, their claim tables, and the manifests of the release 1.1, 1.2 and 1.3 DEFs |
 | `flow/` | layout stages, floorplan, pin, power grid and scan scripts, the ECO stages, GDS merge and hand-off views, settings by level |
 | `tools/` | tool-specific make rules, synthesis script and tool notes |
-| `signoff/` | sign-off configurations of all six levels and the specification's locked limits |
+| `signoff/` | sign-off configurations of all eight levels and the specification's locked limits |
 | `runs/` | table of layout runs and a record of each run that decided something |
