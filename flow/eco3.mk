@@ -167,7 +167,7 @@ fi
 endef
 
 .PHONY: flow-eco3-selftest
-flow-eco3-selftest:
+flow-eco3-selftest: $(FLOW_BUILD)/nts_eco2/final.stamp $(FLOW_BUILD)/nts_1100/final.stamp
 	$(call eco3_start_selftest,nts_eco3)
 	$(call eco3_start_selftest,nts_1100_eco3)
 
