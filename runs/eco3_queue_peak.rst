@@ -630,3 +630,14 @@ The hand-off views of both revisions were built and read back
   the base block's synthesized netlist, proved equal to the released RTL
   first, since a direct comparison with the RTL did not decide reliably
   (``tools/README.rst``).
+* The bench's checks of the SRAM models' contents (a zero-mask beat writes
+  nothing) reach inside the design, which the sign-off command refuses in a
+  bench, so they run only in ``make sim`` and the other simulator targets,
+  not in the sign-off runs.
+* Until the eight initial credits after a reset have all been given, a
+  credit at the ports cannot be told from a returned one, so the bench
+  checks the peak only against bounds in that window (after the random runs'
+  resets and the axi_reset run's last reset); everywhere else it is exact.
+* The bench's last-credit check after ``ENABLE`` clears assumes that the
+  dispatcher takes a query in every cycle in which it can.
+

@@ -51,13 +51,15 @@ claimed flop joins one of the top's four `clk` scan chains, which grow to
 The west end of the 1000 MHz top's spine after ECO 3, with the claimed cells
 labelled by function and the changed nets drawn in orange.
 
-Release 1.4 is the commit that brings this section. Its release run, `make
--j2 signoff THREADS=8` on a clean checkout, builds all eight levels, checks
-the six released DEFs against the manifest, signs off every level at the
-release bars and runs every proof and own check; its time and verdicts are
-recorded in `runs/release_1.4.rst`. What is open in 1.4 is listed in the
-release notes below and in `runs/eco3_queue_peak.rst`, section 10.
-`signoff/pending` is empty.
+Release 1.4 is commit `f8ec88c`. `make -j2 signoff THREADS=8` on a clean
+checkout of that commit built all eight levels, gave SIGNOFF PASS at the
+release bars for `nts_lane`, `nts`, `nts_eco`, `nts_eco2`, `nts_eco3`,
+`nts_lane_1100`, `nts_1100` and `nts_1100_eco3`, rebuilt the six released
+DEFs to the checksums of `eco/release_1.3.sha256`, passed every proof and
+failing case, and passed the project's own checks on all revisions (8, 8, 8,
+9, 8 and 9 of each), in 113 minutes (`runs/release_1.4.rst`). What is open
+in 1.4 is listed in the release notes below and in
+`runs/eco3_queue_peak.rst`, section 10. `signoff/pending` is empty.
 
 ### Targets of ECO 3
 
