@@ -22,6 +22,11 @@ include tools/eco2.mk
 include tools/grade.mk
 include tools/grade_proofs.mk
 include tools/eco3.mk
+include flow/revb.mk
+include flow/revb_top.mk
+include tools/revb.mk
+include tools/revb_top.mk
+include tools/revb_proofs.mk
 include flow/views.mk
 include checks/checks.mk
 include tools/checks.mk
