@@ -330,7 +330,7 @@ Release 1.1 added the tied-off spare cells of both levels: 16 clusters of 16
 cells in the lane and 42 in the top, so that every logic cell lies within
 25 um of one (specification, section 6.7). Release 1.0 was commit `5f1c22a`.
 
-What is closed:
+What is closed, at release 1.4 (commit `f8ec88c`):
 
 * All three revisions are signed off at every level, with the locked goals
   on die area. ECO 2 gave SIGNOFF PASS with `frozen` holding base layers,
@@ -347,8 +347,17 @@ What is closed:
   checked 18. The own check above ran the flow's deck on the last one
   (column 7, line 12) and found no marker that ECO 2 adds; it stands in for
   the command there.
+* ECO 3 claimed four spare flops on each grade and joined each to a `clk`
+  scan chain; the floorplan check holds every claimed flop in its chain, on
+  `scan_en` and on the clock tree, and the scan shift simulation shifts all
+  21 chains (`runs/eco3_queue_peak.rst`, section 6.3).
+* ECO 2's three weak bench cases were closed in release 1.4: a stall count
+  one cycle late at both ends of a disabled period, the last cycle in which a
+  query may leave after `ENABLE` clears, and a zero-mask beat that writes a
+  word are each caught, each seen to fail on a deliberate mutant
+  (`tests/cases/eco2_mutant_*.patch`, `runs/eco3_queue_peak.rst`, section 4).
 
-Known weaknesses:
+Known weaknesses, at release 1.4 (commit `f8ec88c`):
 
 * Two lane mutants survive the bench (23, `input_valid` not reset, and 101,
   `readout_hidden` stuck at 1). Both differ from the RTL at the lane's own
@@ -367,9 +376,21 @@ Known weaknesses:
 * The fill fix's setup slack at SS fell from +198.5 to +55.5 ps, since two
   NAND2x1 outputs each run 39 um between clusters 20 and 21. The block's
   worst path is elsewhere.
-* The bench would not see a stall count that is one cycle late at both the
-  start and the end of a disabled period, since the totals cancel
-  (`runs/eco2_spare_cells.rst`, section 6).
+* ECO 3 adds one M4.S.5 marker on each grade in window 6,13 at spare
+  cluster 15, found by `make eco3-drc-windows`, which fails on both grades
+  (`runs/eco3_queue_peak.rst`, section 8).
+* The west end of the top's spine has given up most of its spare gates in
+  ECO 2 and ECO 3, and chains 16, 17 and 19 reach their claimed flops over
+  links of 47 to 245 um on claimed buffers (`runs/eco3_queue_peak.rst`,
+  section 10).
+* The bench's checks of the SRAM models' contents reach inside the design,
+  which the sign-off command refuses in a bench, so they run only in the
+  simulator targets (`make sim`). Until the eight initial credits after a
+  reset have all been given, the bench checks the queue peak only against
+  bounds, and its last-credit check after `ENABLE` clears assumes that the
+  dispatcher takes a query in every cycle in which it can.
+* The equivalence proofs of ECO 3 pair the claimed flops by a map written
+  from the claim table, and scan mode is not compared against the RTL.
 * The deck drops M2 spacing markers on edges of 36 nm or less, so a short
   line-end fault on a changed wire would pass both the command and the own
   window check.
@@ -382,10 +403,7 @@ Known weaknesses:
 * The kit has no LVS deck: the sign-off command traces the GDS's metal to the
   cells' pins and extracts no device.
 
-What was not run:
-
-* No spare flop has been claimed, so the claim of a flop and its join to a
-  scan chain (specification, section 6.7) are untried.
+What was not run, at release 1.4 (commit `f8ec88c`):
 
 * The sign-off DRC runs on a random fifth of each die's windows (290 of the
   block's 1,450, 36 of the lane's 126); no run covered every window.
