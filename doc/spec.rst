@@ -1606,3 +1606,97 @@ with vias V1 to V4, and so alters the masks of M1 to M5 and V1 to V4 only (M1
 for the via landings on the cells' pins). Its goal holds cells added,
 removed, resized and moved at 0. Each stage refuses a start DEF whose sha256
 differs from the one in ``eco/release_1.3.sha256``.
+
+
+17. Revision B
+==============
+
+Revision B is an all-layer revision of the 1000 MHz block that gates the
+clock of each SRAM macro by its accesses. It is built from synthesis as
+``nts_lane_b`` and ``nts_b`` in the floorplan, partitions, macro places and
+outline of the 1000 MHz block, with the pins, port budgets and function of
+ECO 3. Nothing changes at the pins for the texture unit or for software: the
+registers are those of ECO 3 (interface definition, section 12), and the
+throughput, latency and credit timing do not change.
+
+17.1 RTL
+--------
+
+ECO 2's and ECO 3's changes are written into the sources of revision B in
+``rtl_b/``, which holds the files that differ from ``rtl/``. The queue peak
+keeps ECO 3's register, so the two revisions hold the same state at every
+register. The released levels read ``rtl/`` and the patches as released.
+
+Each SRAM wrapper places an ``nts_clock_gate`` (``u_gate``) in front of its
+macro (``u_ram``). The gate's enable is the macro's chip enable, which is
+asserted in every cycle in which the gather reads a latent bank or the fill
+writes it, and in every cycle in which the MLP's sequencer reads the weight
+SRAM or the fill writes it. The macro thus sees a rising edge only in a cycle
+with ``ce_in`` asserted. The SRAM models, like the macros, hold their read
+data in every cycle without a read, so a gated cycle and a cycle without
+``ce_in`` give the same read data behind the macro. The test enable is
+``scan_en``, so every SRAM is clocked in shift, and its contents are
+undefined after a shift as before.
+
+.. list-table:: SRAM clock gates of a lane
+   :header-rows: 1
+
+   * - Macro
+     - Gate
+     - Enable
+   * - Latent bank ``g_latent[b].u_bank.u_ram``, b = 0 to 3
+     - ``g_latent[b].u_bank.u_gate``
+     - read of bank b by the gather, or fill write to bank b
+   * - Weight SRAM ``u_weight.u_ram``
+     - ``u_weight.u_gate``
+     - read by the sequencer, or fill write to the weight SRAM
+
+17.2 Clock tree
+---------------
+
+The lane has a clock step of its own. Each SRAM gate is taken off the clock
+net before the register tree is built. After the tree, each SRAM clock pin is
+driven by its own root-cell buffer from the gate's output, and the gate's
+clock pin is tapped from the ungated tree net that brings the SRAM pin nearest
+the registers' mean arrival at SS. The gate stands beside its buffer and the
+macro's clock pin. A gate left to the tree builder would drive the 25 fF pin
+itself, since a net of one sink gets no tree, and would put the SRAM clock
+about 190 ps late at SS.
+
+The gate's clock pin thus stands ahead of the SRAM pin by the gate, the
+buffer and their wire, about 70 ps at SS, and the enable's gating check gives
+up that much against the ``ce_in`` setup at the macro. Where an enable misses
+its gating check, it is formed a cycle early from registered state, as long
+as it still covers every access.
+
+17.3 Power
+----------
+
+The kit's SRAM views charge 1.345 pJ on each rising and each falling edge of
+the clock pin, whatever ``ce_in`` is, so an ungated macro draws 2.69 mW at
+1 GHz from its clock pin alone, 13.45 mW of the base lane's 36.12 mW in the
+workload run. The fixed 3 mW per latent bank and 6 mW per weight SRAM
+(section 8.2) are charged whatever the clock, and stay.
+
+At the workload's sustained rate a latent bank is read in at most 5 of a
+query's 40 cycles, and the workload run clocks each bank in about one cycle
+in eight, which saves about 9.4 mW of a lane's clock-pin power. The weight
+SRAM is read in every MAC cycle, so its gate saves only the idle cycles of
+the run, about a third of them, or about 0.9 mW. The expected power at TT on
+the workload is given below, beside the limits.
+
+.. list-table:: Expected power of revision B at TT, workload
+   :header-rows: 1
+
+   * - Level
+     - Before
+     - Expected
+     - Limit
+   * - Lane
+     - 36.12 mW (``nts_lane``)
+     - about 26 mW
+     - 28.9 mW
+   * - Block
+     - 293.40 mW (``nts_eco3``)
+     - 211 to 218 mW
+     - 234.7 mW
