@@ -32,6 +32,13 @@ released layouts of both grades and the scan chains. It found five faults,
 cases Q1 to Q5, whose fixes are in the plan, the specification (section 16)
 and the flow.
 
+The plan of revision B was read the same way against the released RTL, flow
+and the kit's SRAM views. It found one fault, case B1, whose fix is in the
+plan, the specification (section 17.2) and the lane's own clock step, and it
+checked the power estimate, the enables' timing at SS, hold at the enables
+and the gates' function through fills, stalls, resets and shift without a
+failing case.
+
 Coverage is given by the runs of the top-level testbench (``+test=NAME``) and
 by the flow and its checks.
 
@@ -347,4 +354,21 @@ or the reason for none, and the run that covers it.
        bits 12:9 from the peak that the bench works out at the ports.
      - The twelve runs at ECO 3's behaviour in both ECO 3 sign-off runs and
        in CI, and at the released behaviours in the other levels' runs
-
+   * - B1
+     - The plan left the gated SRAM clocks to the tree builder. The released
+       lane clock step hangs every SRAM clock pin on an ungated tap, so the
+       gates drive nothing and the lane stays at about 36.1 mW against
+       28.9 mW. Left to the builder, a gate's net of one sink gets no tree,
+       and the ICGx1 drives the 25 fF pin itself, about 190 ps late at SS
+       with 237 ps of slew at TT: insertion about 665 ps against 595, skew
+       about 250 ps against 100, and about 75 ps more hold delay at every
+       SRAM input at FF.
+     - Misses the clock tree and power targets
+     - Revision B's lane has its own clock step. Each gate is taken off the
+       net before the tree is built, each SRAM pin keeps its buffer, driven
+       from the gate's output, and the gate's clock pin is tapped from the
+       ungated net that brings the SRAM pin nearest the registers' mean
+       arrival at SS.
+     - The floorplan check's gate rules and their two failing layouts, the
+       own clock-tree checks of revision B with the SRAM pins counted, and
+       the power goal of ``nts_lane_b``
