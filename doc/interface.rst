@@ -779,7 +779,7 @@ cases are listed below.
 12. Revisions
 =============
 
-The block is delivered in four revisions, and the 1100 MHz speed grade in two.
+The block is delivered in five revisions, and the 1100 MHz speed grade in two.
 The ECO revision differs from the base only in the place of the result pins,
 so software sees the same block in both. Revision ECO 2 changes two behaviours
 that the driver asked for, and nothing else: every port, register address,
@@ -817,6 +817,12 @@ revision ECO 2 stall cycles stop or start counting in that same cycle. With
 The speed grade behaves as revision ECO 2. Revision ECO 3, made on ECO 2 and
 on the grade alike, adds the field of section 12.1.
 
+Revision B behaves as revision ECO 3 at every port and register. It has both
+behaviours of ECO 2 and ``STATUS.QUEUE_PEAK``, so the ECO 2 column above and
+the ECO 3 row below apply to it. It adds no field, latency or throughput. The
+clock gates of its SRAMs open in exactly the cycles in which an SRAM is read
+or written, so they cannot be seen at the ports.
+
 .. list-table:: STATUS bits 12:9 by revision
    :header-rows: 1
 
@@ -824,7 +830,7 @@ on the grade alike, adds the field of section 12.1.
      - Bits 12:9
    * - Base, ECO, ECO 2, 1100 MHz grade
      - Read 0
-   * - ECO 3 of both grades
+   * - ECO 3 of both grades, revision B
      - ``QUEUE_PEAK``
 
 12.1 Queue peak
