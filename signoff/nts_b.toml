@@ -363,3 +363,45 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# ----------------------------------------------------------------------------
+# Deliberate bugs
+# ----------------------------------------------------------------------------
+# Each SRAM clock gate, and each change of ECO 3 and ECO 2 that revision B
+# holds in its RTL, must fail the bench. A gate's fault gives the gate an
+# enable of its own, since the macro's chip enable keeps its full term.
+[[fault]]
+patch = "tests/cases/revb_fault_latent_gate_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/revb_fault_weight_gate_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/revb_fault_peak_from_register.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/revb_fault_peak_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/revb_fault_peak_compare.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/revb_fault_read_bits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/revb_fault_zero_mask.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/revb_fault_mask_valid.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/revb_fault_stall_enable.patch"
+fails = "bench"

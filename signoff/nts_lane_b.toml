@@ -76,3 +76,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# ----------------------------------------------------------------------------
+# Deliberate bugs
+# ----------------------------------------------------------------------------
+# Each SRAM clock gate must fail the bench. A gate's fault gives the gate an
+# enable of its own, since the macro's chip enable keeps its full term.
+[[fault]]
+patch = "tests/cases/revb_fault_latent_gate_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/revb_fault_weight_gate_late.patch"
+fails = "bench"
