@@ -1,3 +1,77 @@
 # ============================================================================
 # revb.mk : layout stages of revision B's lane
 # ============================================================================
+# Included by the Makefile after flow/eco3.mk. nts_lane_b is the lane with
+# each SRAM's clock gated by its accesses, built from synthesis in the
+# 1000 MHz lane's outline, macro places and pins. Its top module keeps the
+# name nts_lane.
+
+LANE_B_DIR := $(FLOW_BUILD)/nts_lane_b
+LANE_B_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/nts_lane_b.json'))['files']))")
+
+# ----------------------------------------------------------------------------
+# Level
+# ----------------------------------------------------------------------------
+TOP_nts_lane_b        := nts_lane
+BLOCK_LEFS_nts_lane_b :=
+BLOCK_LIBS_nts_lane_b :=
+BLOCK_GDS_nts_lane_b  :=
+LANE_B_VIEWS          := $(LANE_B_DIR)/views/nts_lane_b.lef \
+                         $(foreach corner,SS TT FF,$(LANE_B_DIR)/views/nts_lane_b_$(corner).lib) \
+                         $(LANE_B_DIR)/views/nts_lane_b_clock_SS.txt
+
+# The supply grid is the released lane's, and the stage also depends on it.
+$(LANE_B_DIR)/power.stamp: flow/power_nts_lane.tcl
+
+# ----------------------------------------------------------------------------
+# Views of the routed lane for revision B's top
+# ----------------------------------------------------------------------------
+# One session for each corner, from constraints without driving cells.
+$(LANE_B_DIR)/views/nts_lane_b.lef: $(LANE_B_DIR)/views.stamp ;
+$(LANE_B_DIR)/views/nts_lane_b_%.lib: $(LANE_B_DIR)/views.stamp ;
+$(LANE_B_DIR)/views/nts_lane_b_clock_%.txt: $(LANE_B_DIR)/views.stamp ;
+
+$(LANE_B_DIR)/views.stamp: $(LANE_B_DIR)/final.odb flow/views.tcl flow/views_sdc.py flow/common.tcl $(FLOW_HOOKS) \
+        $(LANE_B_DIR)/settings.tcl constraints/nts_lane_b_func.sdc constraints/nts_lane_b_common.sdc
+	@mkdir -p $(LANE_B_DIR)/views
+	@$(STAMP) check $@ $^ || { \
+	    $(PYTHON) flow/views_sdc.py constraints/nts_lane_b_func.sdc $(LANE_B_DIR)/views/nts_lane_b_views.sdc && \
+	    for corner in SS TT FF; do \
+	        echo "flow: nts_lane_b views at $$corner"; \
+	        $(call router_env,nts_lane_b,$(LANE_B_DIR)/views/nts_lane_b_views.sdc) FLOW_CORNER=$$corner \
+	            timeout $(STAGE_TIME) $(ROUTER) flow/views.tcl > $(LANE_B_DIR)/views/$$corner.log 2>&1 \
+	            || { tail -20 $(LANE_B_DIR)/views/$$corner.log; exit 1; }; \
+	    done && $(STAMP) write $@ $^; }
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+.PHONY: flow-lane-b flow-lane-b-placed
+flow-lane-b-placed: $(LANE_B_DIR)/detail_place.stamp
+flow-lane-b: $(LANE_B_DIR)/final.stamp $(LANE_B_DIR)/views.stamp
+
+# ----------------------------------------------------------------------------
+# SRAM clocks and enables
+# ----------------------------------------------------------------------------
+# Clock arrival at each SRAM gate and SRAM pin against the registers' mean,
+# the gates' enable checks, and setup and hold at the SRAM inputs, for the
+# released lane and revision B's.
+# $(call sram_clocks,LEVEL,STAGE)
+define sram_clocks
+@echo "flow: $1 SRAM clocks after $2"
+@mkdir -p $(FLOW_BUILD)/$1/reports
+@$(call router_env,$1,constraints/$1_func.sdc) SRAM_STAGE=$2 timeout $(STAGE_TIME) \
+    $(ROUTER) flow/sram_clocks.tcl > $(FLOW_BUILD)/$1/reports/sram_clocks_$2.log 2>&1 \
+    || { tail -20 $(FLOW_BUILD)/$1/reports/sram_clocks_$2.log; exit 1; }
+@cat $(FLOW_BUILD)/$1/reports/sram_clocks_$2.txt
+endef
+
+.PHONY: flow-lane-b-sram-clocks-placed flow-lane-b-sram-clocks
+flow-lane-b-sram-clocks-placed: $(LANE_DIR)/detail_place.stamp $(LANE_B_DIR)/detail_place.stamp flow/sram_clocks.tcl
+	$(call sram_clocks,nts_lane,detail_place)
+	$(call sram_clocks,nts_lane_b,detail_place)
+
+flow-lane-b-sram-clocks: $(LANE_DIR)/final.stamp $(LANE_B_DIR)/final.stamp flow/sram_clocks.tcl
+	$(call sram_clocks,nts_lane_b,cts)
+	$(call sram_clocks,nts_lane,final)
+	$(call sram_clocks,nts_lane_b,final)
