@@ -398,6 +398,13 @@ def check_spares(spares, components, nets, sizes, claims=None):
     faults = []
     prefix = spares["prefix"]
     kinds = dict(spares["mix"], **{spares["tie"]: spares["ties"]})
+    # Clusters near the units that the settings name hold the near mix on top
+    near_kinds = None
+    if "near" in spares:
+        near_kinds = dict(kinds)
+        for master, count in spares["near"]["mix"].items():
+            near_kinds[master] = near_kinds.get(master, 0) + count
+    near_clusters = []
     clusters = {}
     for name, comp in components.items():
         if name.startswith(prefix):
@@ -417,7 +424,9 @@ def check_spares(spares, components, nets, sizes, claims=None):
         counts = {}
         for name, comp in members:
             counts[comp["master"]] = counts.get(comp["master"], 0) + 1
-        if counts != kinds:
+        if near_kinds and counts == near_kinds:
+            near_clusters.append(cluster)
+        elif counts != kinds:
             extra = sorted(set(counts.items()) ^ set(kinds.items()))
             faults.append(f"spare cluster {cluster} differs from the mix in {extra[0][0]}")
         loose = [name for name, comp in members if comp["status"] != "FIXED"]
@@ -472,6 +481,11 @@ def check_spares(spares, components, nets, sizes, claims=None):
     print(f"spares: {len(clusters)} clusters, {count} cells "
           f"({', '.join(f'{kind} {number}' for kind, number in totals.items())}), "
           f"farthest logic cell {farthest:.1f} um from a cluster ({far_cell})")
+    if near_kinds is not None:
+        if not near_clusters:
+            faults.append(f"no spare cluster holds the near mix of {' '.join(spares['near']['patterns'])}")
+        else:
+            print(f"spares: clusters {' '.join(near_clusters)} hold the near mix")
 
     if claims is not None:
         faults += check_claims(claims, components, nets, pins_of, prefix, spares["tie"])

@@ -9,11 +9,15 @@ gets a regular grid of cluster sites, at most the settings' pitch apart across
 and up. A band is covered whole, since repair and clock tree buffers come
 later and may stand anywhere in it. Each cluster then takes the
 legal place nearest its site, clear of macros, their halos, fixed cells and
-the other clusters. The plan is written as Tcl calls for flow/spares.tcl.
+the other clusters. Where the settings name a [spares.near] table, the
+clusters whose site lies within its distance of the mean place of the cells
+that match its patterns take its cells on top of the mix. The plan is written
+as Tcl calls for flow/spares.tcl.
 """
 
 import argparse
 import bisect
+import fnmatch
 import glob
 import math
 import os
@@ -176,7 +180,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--rows", required=True, help="x0 y0 x1 y1 orientation site width, um")
     parser.add_argument("--obstacles", required=True, help="kind x0 y0 x1 y1, um")
-    parser.add_argument("--cells", required=True, help="x y of each logic cell, um")
+    parser.add_argument("--cells", required=True, help="x y of each logic cell, um, and its name")
     parser.add_argument("--output", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -188,9 +192,10 @@ def main():
     pitch = nm(spares["pitch"])
     search = nm(spares["search"])
 
+    near = spares.get("near")
     lefs = glob.glob(os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_*_1x_*.lef"))
     sizes, _ = read_lef_sizes(lefs)
-    masters = [spares["tie"]] + list(spares["mix"])
+    masters = [spares["tie"]] + list(spares["mix"]) + list(near["mix"] if near else [])
     missing = [master for master in masters if master not in sizes]
     if missing:
         sys.exit(f"spare_cells: no LEF size for {' '.join(missing)}")
@@ -204,9 +209,19 @@ def main():
     rows = read_rows(args.rows)
     for row in rows:
         row["free"] = free_segments(row, obstacles)
-    cells = [(nm(x), nm(y)) for x, y in read_table(args.cells)]
+    table = read_table(args.cells)
+    cells = [(nm(fields[0]), nm(fields[1])) for fields in table]
     if not cells:
         sys.exit("spare_cells: the placement holds no logic cell")
+
+    # Mean place of the units that the near clusters serve
+    centre = None
+    if near:
+        matched = [(nm(fields[0]), nm(fields[1])) for fields in table if len(fields) > 2
+                   and any(fnmatch.fnmatchcase(fields[2], pattern) for pattern in near["patterns"])]
+        if not matched:
+            sys.exit(f"spare_cells: no logic cell matches {' '.join(near['patterns'])}")
+        centre = (sum(x for x, _ in matched) / len(matched), sum(y for _, y in matched) / len(matched))
 
     # Cluster sites of every band that holds logic
     bands = bands_of(rows)
@@ -221,13 +236,29 @@ def main():
         members += [(f"{kind}_{index}", master) for index in range(count)]
     layout = cluster_layout(members, widths, spares["cluster_rows"])
 
+    # Near clusters number their added cells after the mix's of each kind
+    if near:
+        near_members = list(members)
+        for master, count in near["mix"].items():
+            kind = master.split("_")[0].lower()
+            first = spares["mix"].get(master, 0)
+            near_members += [(f"{kind}_{index}", master) for index in range(first, first + count)]
+        near_layout = cluster_layout(near_members, widths, spares["cluster_rows"])
+
     prefix = spares["prefix"]
     taken = {}
     shifts = []
     lines = ["# written by flow/spare_cells.py"]
     report = ["cluster\tsite_x\tsite_y\tx\ty\tshift\tpitch_x\tpitch_y"]
+    near_clusters = []
+    count = 0
     for cluster, (x, y, step_x, step_y, number) in enumerate(sites):
-        placed = place_cluster(bands[number], (x, y), layout, widths, taken, search)
+        chosen = layout
+        if centre and math.hypot(x - centre[0], y - centre[1]) <= nm(near["distance"]):
+            chosen = near_layout
+            near_clusters.append(cluster)
+        count += sum(len(row) for row in chosen)
+        placed = place_cluster(bands[number], (x, y), chosen, widths, taken, search)
         if placed is None:
             sys.exit(f"spare_cells: no legal place within {um(search)} um of the site at "
                      f"{um(x)} {um(y)} um")
@@ -247,9 +278,12 @@ def main():
         stream.write("\n".join(lines) + "\n")
     with open(args.report, "w") as stream:
         stream.write("\n".join(report) + "\n")
-    count = len(sites) * len(members)
     print(f"spare_cells: {len(sites)} clusters of {len(members)} cells in {len(bands)} bands of rows, "
           f"{count} cells, largest shift from a site {um(max(shifts))} um")
+    if near:
+        print(f"spare_cells: clusters {' '.join(str(cluster) for cluster in near_clusters)} of "
+              f"{len(near_members)} cells, within {near['distance']} um of the mean place of "
+              f"{' '.join(near['patterns'])} at {um(centre[0])} {um(centre[1])} um")
 
 
 if __name__ == "__main__":

@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
     } elseif {[$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER}} {
         puts $obstacles [join [concat cell [corners [$inst getBBox]]] \t]
     } elseif {[$master getType] eq "CORE"} {
-        puts $cells [join [centre [$inst getBBox]] \t]
+        puts $cells [join [concat [centre [$inst getBBox]] [list [$inst getName]]] \t]
     }
 }
 close $obstacles
