@@ -64,7 +64,8 @@ sim_verilate = mkdir -p $(dir $1) && \
 # ----------------------------------------------------------------------------
 # Verilator leaves its binary untouched when the sources have not changed, so
 # the rules touch it to keep make from building it again.
-.PHONY: sim sim-n8 sim-eco2 sim-eco3 sim-eco3-on-eco2 sim-poppy xcheck model-test cases-check
+.PHONY: sim sim-n8 sim-eco2 sim-eco3 sim-eco3-on-eco2 sim-poppy xcheck model-test cases-check \
+        sim-b sim-b-sram sim-eco3-sram sim-b-sram-selftest xcheck-b
 
 sim: $(SIM_RUNS:%=$(SIM_BUILD)/verilator/%.log)
 	@$(PYTHON) -c "print('sim: $(words $(SIM_RUNS)) runs passed')"
@@ -133,11 +134,61 @@ sim-eco3-on-eco2: $(SIM_BUILD)/verilator_eco3_on_eco2/nts_tb $(SIM_CASES)
 	if [ -n "$$passed" ]; then echo "sim-eco3-on-eco2: FAIL, passed on ECO 2's RTL:$$passed"; exit 1; fi; \
 	echo "sim-eco3-on-eco2: every run failed on ECO 2's RTL"
 
-# Run rules, one set for each build
+# ----------------------------------------------------------------------------
+# Verilator, revision B
+# ----------------------------------------------------------------------------
+# Revision B's sources are rtl/ with each file of rtl_b/ in its place, run at
+# ECO 3's behaviour. Its builds and logs go under $(SIM_B_BUILD).
+SIM_B_BUILD ?= build/tb-b
+SIM_B_RTL   := $(foreach file,$(SIM_RTL),$(if $(wildcard rtl_b/$(notdir $(file))),rtl_b/$(notdir $(file)),$(file)))
+
+sim-b: $(SIM_RUNS:%=$(SIM_B_BUILD)/verilator_b/%.log)
+	@$(PYTHON) -c "print('sim-b: $(words $(SIM_RUNS)) runs passed')"
+
+$(SIM_B_BUILD)/verilator_b/nts_tb: $(SIM_B_RTL) $(SIM_MODELS) $(SIM_BENCH)
+	@$(call sim_verilate,$@,$(SIM_B_RTL),+define+NTS_ECO2 +define+NTS_ECO3)
+	@touch $@
+
+# SRAM content checks
+# Every Verilator build of this file holds them, so these are the runs of
+# sim-eco3 and sim-b. They stay out of the sign-off runs.
+sim-eco3-sram: sim-eco3
+	@echo "sim-eco3-sram: SRAM contents checked in every run at ECO 3's behaviour"
+
+sim-b-sram: sim-b
+	@echo "sim-b-sram: SRAM contents checked in every run of revision B"
+
+# The fills run on revision B with the latent banks' gates closed to fills
+# must fail, and the SRAM content check must be among its failures, to show
+# that the check is built in and reads the macros behind their gates.
+SIM_B_SELFTEST       := $(SIM_B_BUILD)/sram_selftest
+SIM_B_SELFTEST_PATCH := tests/cases/revb_fault_latent_gate_write.patch
+SIM_B_SELFTEST_RTL   := $(patsubst rtl_b/%,$(SIM_B_SELFTEST)/rtl_b/%,$(SIM_B_RTL))
+
+$(SIM_B_SELFTEST)/nts_tb: $(SIM_B_RTL) $(SIM_MODELS) $(SIM_BENCH) $(SIM_B_SELFTEST_PATCH)
+	@rm -rf $(SIM_B_SELFTEST)/rtl_b && mkdir -p $(SIM_B_SELFTEST)
+	@cp -r rtl_b $(SIM_B_SELFTEST)/rtl_b
+	@patch -s -p1 -d $(SIM_B_SELFTEST) < $(SIM_B_SELFTEST_PATCH)
+	@$(call sim_verilate,$@,$(SIM_B_SELFTEST_RTL),+define+NTS_ECO2 +define+NTS_ECO3)
+	@touch $@
+
+sim-b-sram-selftest: $(SIM_B_SELFTEST)/nts_tb $(SIM_CASES)
+	@log=$(SIM_B_SELFTEST)/fills.log; \
+	timeout 120 $< +test=fills +keep_going +period_ns=1 > $$log 2>&1; \
+	if $(call sim_verdict,$$log); then \
+	    echo "sim-b-sram-selftest: FAIL, the fills run passed with $(SIM_B_SELFTEST_PATCH)"; exit 1; \
+	fi; \
+	if ! grep -q 'SRAM words differ' $$log; then \
+	    tail -8 $$log; echo "sim-b-sram-selftest: FAIL, the run failed but not on the SRAM contents"; exit 1; \
+	fi; \
+	grep -m 1 'SRAM words differ' $$log | sed 's/^/    /'; \
+	echo "sim-b-sram-selftest: pass, the fills run failed on the SRAM contents with $(SIM_B_SELFTEST_PATCH)"
+
+# Run rules, one set for each build, under $(SIM_BUILD) unless a folder is given
 define sim_run_rule
-$(SIM_BUILD)/$1/%.log: $(SIM_BUILD)/$1/nts_tb $(SIM_CASES)
+$(or $2,$(SIM_BUILD))/$1/%.log: $(or $2,$(SIM_BUILD))/$1/nts_tb $(SIM_CASES)
 	@start=$$$$(date +%s.%N); \
-	timeout 120 $(SIM_BUILD)/$1/nts_tb $$(call sim_plusargs,$$*) +period_ns=1 > $$@.tmp 2>&1; \
+	timeout 120 $(or $2,$(SIM_BUILD))/$1/nts_tb $$(call sim_plusargs,$$*) +period_ns=1 > $$@.tmp 2>&1; \
 	end=$$$$(date +%s.%N); \
 	if $$(call sim_verdict,$$@.tmp); then \
 	    mv $$@.tmp $$@; \
@@ -150,6 +201,7 @@ $(eval $(call sim_run_rule,verilator))
 $(eval $(call sim_run_rule,verilator_n8))
 $(eval $(call sim_run_rule,verilator_eco2))
 $(eval $(call sim_run_rule,verilator_eco3))
+$(eval $(call sim_run_rule,verilator_b,$(SIM_B_BUILD)))
 
 # ----------------------------------------------------------------------------
 # poppy, four states
@@ -186,6 +238,22 @@ xcheck: $(SIM_BUILD)/poppy/files.f $(SIM_XCHECK_BENCH)
 	    echo "xcheck: pass"; \
 	else \
 	    tail -20 $(SIM_BUILD)/poppy/xcheck.log; echo "xcheck: FAIL (exit $$status)"; exit 1; \
+	fi
+
+# The same check on revision B's RTL
+$(SIM_B_BUILD)/poppy/files.f: $(SIM_B_RTL) $(SIM_MODELS) $(SIM_XCHECK_BENCH)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(SIM_B_RTL) $(SIM_MODELS) $(SIM_CELL_LIBRARY) > $@
+
+xcheck-b: $(SIM_B_BUILD)/poppy/files.f $(SIM_XCHECK_BENCH)
+	@timeout $(SIM_TIME) $(POPPY) sim -f $(SIM_B_BUILD)/poppy/files.f $(SIM_XCHECK_BENCH) \
+	    --timescale 1ns/1ps --top nts_xcheck_tb --seed 1 --threads $(SIM_THREADS) \
+	    $(XCHECK_ARGS) > $(SIM_B_BUILD)/poppy/xcheck.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] && $(call sim_verdict,$(SIM_B_BUILD)/poppy/xcheck.log); then \
+	    echo "xcheck-b: pass"; \
+	else \
+	    tail -20 $(SIM_B_BUILD)/poppy/xcheck.log; echo "xcheck-b: FAIL (exit $$status)"; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------------
