@@ -39,8 +39,8 @@ CI_BUILD := build/ci
 # The lock, design.json, every bench run, coverage and the mutants, by the sign-off
 # command. The lane is tested where it stands, by the block's bench. The bench
 # also runs on ECO 2's patched RTL at ECO 2's behaviour, on the 1100 MHz
-# grade's RTL at its clocks, and on ECO 3's RTL at ECO 3's behaviour at both
-# grades' clocks.
+# grade's RTL at its clocks, on ECO 3's RTL at ECO 3's behaviour at both
+# grades' clocks, and on revision B, with its mutants.
 .PHONY: function
 function: eco2-rtl grade-rtl eco3-rtl
 	@mkdir -p $(CI_BUILD)
@@ -51,6 +51,8 @@ function: eco2-rtl grade-rtl eco3-rtl
 	signoff run signoff/nts_lane_1100.toml --only lock,design --out $(CI_BUILD)/nts_lane_1100-function
 	signoff run signoff/nts_eco3.toml --only design,bench,coverage --out $(CI_BUILD)/nts_eco3-function
 	signoff run signoff/nts_1100_eco3.toml --only design,bench,coverage --out $(CI_BUILD)/nts_1100_eco3-function
+	signoff run signoff/nts_b.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/revb-function
+	signoff run signoff/nts_lane_b.toml --only lock,design --out $(CI_BUILD)/revb-lane-function
 
 # ----------------------------------------------------------------------------
 # Early sign-off
@@ -66,8 +68,20 @@ early: $(LANE_DIR)/scan_stitch.stamp $(BLOCK_DIR)/synth.stamp $(LANE_G_DIR)/scan
 	signoff run signoff/nts_1100.toml --early $(BLOCK_G_DIR)/synth.v --out $(CI_BUILD)/nts_1100-early
 
 # ----------------------------------------------------------------------------
+# Four-state check
+# ----------------------------------------------------------------------------
+# The x-check bench runs on revision B's RTL too. The own checks of every
+# revision call xcheck with their RTL on the command line, and then run it
+# alone.
+ifneq ($(origin SIM_RTL),command line)
+xcheck: xcheck-b
+endif
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
+# The SRAM content checks run in the simulator's own builds at ECO 3's
+# behaviour and on revision B, and their self-test must see them fail.
 .PHONY: test
 test: model-test cases-check checks-selftest-files checks-selftest-1100-files flow-eco-selftest function flow-ci \
-      grade-lane-stitched early xcheck
+      grade-lane-stitched early xcheck sim-eco3-sram sim-b-sram sim-b-sram-selftest
