@@ -51,6 +51,56 @@ flow-lane-b-placed: $(LANE_B_DIR)/detail_place.stamp
 flow-lane-b: $(LANE_B_DIR)/final.stamp $(LANE_B_DIR)/views.stamp
 
 # ----------------------------------------------------------------------------
+# Checks of the lane
+# ----------------------------------------------------------------------------
+# Constraints in both modes, macros, supplies and the floorplan rules after
+# stitching, as for the released lane, then the SRAM clock gates on the
+# routed lane, where the clock step has placed them.
+# $(call clock_gate_check,DEF[,OPTIONS])
+clock_gate_check = $(PYTHON) flow/check_clock_gates.py --settings flow/settings/nts_lane_b.toml --def $1 $2
+
+.PHONY: flow-lane-b-checks
+flow-lane-b-checks: $(LANE_B_DIR)/scan_stitch.stamp $(LANE_B_DIR)/final.stamp flow/checks.tcl \
+        flow/check_floorplan.py flow/check_clock_gates.py
+	$(call run_checks,nts_lane_b,scan_stitch)
+	$(call clock_gate_check,$(LANE_B_DIR)/final.def)
+
+# Revision B's top holds no SRAM of its own, so the rules are checked inside
+# the DEF of the lane that its eight lane instances are.
+.PHONY: flow-block-b-clock-gates
+flow-block-b-clock-gates: $(FLOW_BUILD)/nts_b/final.stamp $(LANE_B_DIR)/final.stamp flow/check_clock_gates.py
+	$(call clock_gate_check,$(FLOW_BUILD)/nts_b/final.def,--block nts_lane=$(LANE_B_DIR)/final.def)
+
+# The gate check must fail on a lane with an SRAM pin on an ungated tap and on
+# one with a gate moved away from its pin, also where a top names the lane,
+# and pass the same cut of the routed lane as built.
+# $(call clock_gate_selftest,NAME,DEF,TEXT[,OPTIONS])
+define clock_gate_selftest
+@if $(call clock_gate_check,$2,$4) > $(FLOW_BUILD)/clock_gate_selftest_$1.log 2>&1; then \
+    echo "flow: the clock gate check passed $(strip $2 $4)"; exit 1; \
+else \
+    grep -q "$3" $(FLOW_BUILD)/clock_gate_selftest_$1.log \
+        || { echo "flow: the clock gate check failed on $(strip $2 $4) without '$3'"; exit 1; }; \
+    grep "FAIL" $(FLOW_BUILD)/clock_gate_selftest_$1.log; \
+    echo "flow: the clock gate check failed as it must on $(strip $2 $4)"; \
+fi
+endef
+
+GATE_CASES := tests/cases/clock_gates
+
+.PHONY: flow-lane-b-check-selftest
+flow-lane-b-check-selftest: flow/check_clock_gates.py
+	@mkdir -p $(FLOW_BUILD)
+	$(call clock_gate_selftest,ungated,$(GATE_CASES)_ungated_tap.def,\
+	    SRAM g_latent\[2\].u_bank.u_ram has its clk pin on an ungated tap)
+	$(call clock_gate_selftest,far,$(GATE_CASES)_gate_far.def,gate u_weight.u_gate.u_icg stands 35.0 um)
+	$(call clock_gate_selftest,block,tests/cases/slvt_block.def,on an ungated tap,\
+	    --block nts_lane=$(GATE_CASES)_ungated_tap.def)
+	@$(call clock_gate_check,$(GATE_CASES)_lane.def) > $(FLOW_BUILD)/clock_gate_selftest_lane.log 2>&1 \
+	    || { cat $(FLOW_BUILD)/clock_gate_selftest_lane.log; echo "flow: the clock gate check failed on $(GATE_CASES)_lane.def"; exit 1; }
+	@tail -1 $(FLOW_BUILD)/clock_gate_selftest_lane.log; echo "flow: the clock gate check passed $(GATE_CASES)_lane.def, as it must"
+
+# ----------------------------------------------------------------------------
 # SRAM clocks and enables
 # ----------------------------------------------------------------------------
 # Clock arrival at each SRAM gate and SRAM pin against the registers' mean,
