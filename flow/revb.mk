@@ -125,3 +125,23 @@ flow-lane-b-sram-clocks: $(LANE_DIR)/final.stamp $(LANE_B_DIR)/final.stamp flow/
 	$(call sram_clocks,nts_lane_b,cts)
 	$(call sram_clocks,nts_lane,final)
 	$(call sram_clocks,nts_lane_b,final)
+
+# ----------------------------------------------------------------------------
+# Sign-off of the lane
+# ----------------------------------------------------------------------------
+# Revision B's top reads the lane's report, so the lane runs first.
+.PHONY: signoff-lane-b
+signoff-lane-b: flow-lane-b
+	@mkdir -p $(SIGNOFF_RUNS)
+	signoff run signoff/nts_lane_b.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/nts_lane_b
+
+# ----------------------------------------------------------------------------
+# Pictures of the lane
+# ----------------------------------------------------------------------------
+# The routed lane by openroad, and by KLayout with the five SRAM gates, their
+# buffers and their clock wires marked.
+.PHONY: flow-lane-b-pictures
+flow-lane-b-pictures: $(LANE_B_DIR)/final.stamp flow/picture.tcl flow/gate_picture.py
+	@mkdir -p doc/images
+	$(call draw,$(LANE_B_DIR)/final.def,doc/images/nts_lane_b_routed.png,,520,,M1 M2 M3 M4 M5)
+	$(PYTHON) flow/gate_picture.py --def $(LANE_B_DIR)/final.def --width 800 --output doc/images/nts_lane_b_gates.png
