@@ -58,14 +58,18 @@ function: eco2-rtl grade-rtl eco3-rtl
 # Early sign-off
 # ----------------------------------------------------------------------------
 # Constraints and taps of each level before routing: the lanes on their
-# placed DEF, the blocks on their synthesized netlist, in both grades.
+# placed DEF, the blocks on their synthesized netlist, in both grades and in
+# revision B.
 .PHONY: early
-early: $(LANE_DIR)/scan_stitch.stamp $(BLOCK_DIR)/synth.stamp $(LANE_G_DIR)/scan_stitch.stamp $(BLOCK_G_DIR)/synth.stamp
+early: $(LANE_DIR)/scan_stitch.stamp $(BLOCK_DIR)/synth.stamp $(LANE_G_DIR)/scan_stitch.stamp $(BLOCK_G_DIR)/synth.stamp \
+       $(LANE_B_DIR)/scan_stitch.stamp $(BLOCK_B_DIR)/synth.stamp
 	@mkdir -p $(CI_BUILD)
 	signoff run signoff/nts_lane.toml --early $(LANE_DIR)/scan_stitch.def --out $(CI_BUILD)/nts_lane-early
 	signoff run signoff/nts.toml --early $(BLOCK_DIR)/synth.v --out $(CI_BUILD)/nts-early
 	signoff run signoff/nts_lane_1100.toml --early $(LANE_G_DIR)/scan_stitch.def --out $(CI_BUILD)/nts_lane_1100-early
 	signoff run signoff/nts_1100.toml --early $(BLOCK_G_DIR)/synth.v --out $(CI_BUILD)/nts_1100-early
+	signoff run signoff/nts_lane_b.toml --early $(LANE_B_DIR)/scan_stitch.def --out $(CI_BUILD)/revb-lane-early
+	signoff run signoff/nts_b.toml --early $(BLOCK_B_DIR)/synth.v --out $(CI_BUILD)/revb-early
 
 # ----------------------------------------------------------------------------
 # Four-state check
