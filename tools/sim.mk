@@ -65,7 +65,7 @@ sim_verilate = mkdir -p $(dir $1) && \
 # Verilator leaves its binary untouched when the sources have not changed, so
 # the rules touch it to keep make from building it again.
 .PHONY: sim sim-n8 sim-eco2 sim-eco3 sim-eco3-on-eco2 sim-poppy xcheck model-test cases-check \
-        sim-b sim-b-sram sim-eco3-sram sim-b-sram-selftest xcheck-b
+        sim-b sim-b-sram sim-eco3-sram sim-b-sram-selftest xcheck-b xcheck-b-selftest
 
 sim: $(SIM_RUNS:%=$(SIM_BUILD)/verilator/%.log)
 	@$(PYTHON) -c "print('sim: $(words $(SIM_RUNS)) runs passed')"
@@ -245,15 +245,29 @@ $(SIM_B_BUILD)/poppy/files.f: $(SIM_B_RTL) $(SIM_MODELS) $(SIM_XCHECK_BENCH)
 	@mkdir -p $(@D)
 	@printf '%s\n' $(SIM_B_RTL) $(SIM_MODELS) $(SIM_CELL_LIBRARY) > $@
 
+# $(call xcheck_b_run,ARGS,LOG)
+xcheck_b_run = timeout $(SIM_TIME) $(POPPY) sim -f $(SIM_B_BUILD)/poppy/files.f $(SIM_XCHECK_BENCH) \
+    --timescale 1ns/1ps --top nts_xcheck_tb --seed 1 --threads $(SIM_THREADS) $1 > $2 2>&1
+
 xcheck-b: $(SIM_B_BUILD)/poppy/files.f $(SIM_XCHECK_BENCH)
-	@timeout $(SIM_TIME) $(POPPY) sim -f $(SIM_B_BUILD)/poppy/files.f $(SIM_XCHECK_BENCH) \
-	    --timescale 1ns/1ps --top nts_xcheck_tb --seed 1 --threads $(SIM_THREADS) \
-	    $(XCHECK_ARGS) > $(SIM_B_BUILD)/poppy/xcheck.log 2>&1; \
+	@$(call xcheck_b_run,$(XCHECK_ARGS),$(SIM_B_BUILD)/poppy/xcheck.log); \
 	status=$$?; \
 	if [ $$status -eq 0 ] && $(call sim_verdict,$(SIM_B_BUILD)/poppy/xcheck.log); then \
 	    echo "xcheck-b: pass"; \
 	else \
 	    tail -20 $(SIM_B_BUILD)/poppy/xcheck.log; echo "xcheck-b: FAIL (exit $$status)"; exit 1; \
+	fi
+
+# Without the core reset, control outputs must be found unknown
+xcheck-b-selftest: $(SIM_B_BUILD)/poppy/files.f $(SIM_XCHECK_BENCH)
+	@log=$(SIM_B_BUILD)/poppy/xcheck_selftest.log; \
+	$(call xcheck_b_run,+core_reset_cycles=0,$$log); \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'is unknown at cycle' $$log; then \
+	    grep -m 1 'is unknown at cycle' $$log | sed 's/^/    /'; \
+	    echo "xcheck-b-selftest: pass, the run without a core reset failed"; \
+	else \
+	    tail -8 $$log; echo "xcheck-b-selftest: FAIL, the run without a core reset ended with exit $$status"; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------------
