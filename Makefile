@@ -88,4 +88,4 @@ endif
 # behaviour and on revision B, and their self-test must see them fail.
 .PHONY: test
 test: model-test cases-check checks-selftest-files checks-selftest-1100-files flow-eco-selftest function flow-ci \
-      grade-lane-stitched early xcheck sim-eco3-sram sim-b-sram sim-b-sram-selftest
+      grade-lane-stitched early xcheck xcheck-b-selftest sim-eco3-sram sim-b-sram sim-b-sram-selftest
