@@ -15,7 +15,8 @@ PYTHON         ?= python3
 # ----------------------------------------------------------------------------
 # The base block or its ECO, which differ in the block's layout, sign-off run
 # and pin edges. Each revision's checks write a folder of their own. The
-# 1100 MHz grade has a lane, constraints, settings and bars of its own.
+# 1100 MHz grade and revision B have a lane, constraints, settings and bars of
+# their own.
 CHECKS_REVISION ?= base
 ifeq ($(CHECKS_REVISION),base)
 BLOCK_LEVEL           ?= nts
@@ -72,8 +73,25 @@ CHECKS_PORT_GROUPS    ?= query_* fill_* result_* s_axi_*
 CHECKS_PORT_BUDGETS   ?= --budget query_=650:clk --budget fill_=500:clk --budget result_=500:clk \
                          --budget s_axi_=900:axi_clk --min-limit 0
 CHECKS_ALL            ?= timing clock floorplan slvt ir scan ports xcheck xnetlist
+else ifeq ($(CHECKS_REVISION),b)
+CHECKS_LANE_LEVEL     ?= nts_lane_b
+BLOCK_LEVEL           ?= nts_b
+CHECKS_BUILD          ?= build/checks-b
+CHECKS_CONSTRAINTS    ?= nts_b
+CHECKS_LANE_SETTINGS  ?= flow/settings/nts_lane_b.toml
+CHECKS_BLOCK_SETTINGS ?= flow/settings/nts_b.toml
+CHECKS_BLOCK_CHAINS   ?= $(FLOW_BUILD)/nts_b/scan_chains.tsv
+CHECKS_CLOCK_GATES    ?= --settings flow/settings/nts_lane_b.toml
+CHECKS_CLOCK_ARGS     ?= --srams 40
+CHECKS_XCHECK_ARGS    ?= SIM_RTL="$(SIM_B_RTL)" SIM_BUILD=build/tb-b-xcheck
+CHECKS_IR_LIMITS      ?= --lane-limit 1.0 --top-limit 2.0
+CHECKS_PORTS_SDC      ?= constraints/nts_b_func.sdc constraints/nts_b_common.sdc
+CHECKS_PORT_GROUPS    ?= query_* fill_* result_* s_axi_*
+CHECKS_PORT_BUDGETS   ?= --budget query_=650:clk --budget fill_=500:clk --budget result_=500:clk \
+                         --budget s_axi_=900:axi_clk --min-limit 0
+CHECKS_ALL            ?= timing clock floorplan slvt ir scan ports xcheck xnetlist
 else
-$(error CHECKS_REVISION must be base, eco, eco2, eco3, 1100 or 1100_eco3, not $(CHECKS_REVISION))
+$(error CHECKS_REVISION must be base, eco, eco2, eco3, 1100, 1100_eco3 or b, not $(CHECKS_REVISION))
 endif
 
 # Lane level, constraints and lane settings where the revision names none
@@ -189,7 +207,7 @@ checks-timing: $(CHECKS_TIMING_RUNS:%=$(CHECKS_TIMING)/%.tsv)
 	    $(foreach run,$(CHECKS_TIMING_RUNS),$(subst _,:,$(run)):$(CHECKS_TIMING)/$(run).tsv)
 
 checks-clock: $(CHECKS_TIMING)/func_SS.tsv
-	@$(PYTHON) checks/clock_tree.py --sinks $(CHECKS_TIMING)/func_SS_sinks.tsv
+	@$(PYTHON) checks/clock_tree.py --sinks $(CHECKS_TIMING)/func_SS_sinks.tsv $(CHECKS_CLOCK_ARGS)
 
 # ----------------------------------------------------------------------------
 # Floorplan and threshold voltages
@@ -205,6 +223,9 @@ checks-floorplan:
 	    --chains $(CHECKS_BLOCK_CHAINS) --lef $(CHECKS_LANE_LEF) \
 	    $(foreach table,$(CHECKS_BLOCK_CLAIMS),--claims $(table)) \
 	    || { echo "floorplan: FAIL the block breaks the rules of $(CHECKS_BLOCK_SETTINGS)"; exit 1; }
+	$(if $(CHECKS_CLOCK_GATES),@$(PYTHON) flow/check_clock_gates.py $(CHECKS_CLOCK_GATES) --def $(CHECKS_BLOCK_DEF) \
+	    --block nts_lane=$(CHECKS_LANE_DEF) \
+	    || { echo "floorplan: FAIL the lane's SRAM clock gates break the rules"; exit 1; })
 	@$(PYTHON) checks/floorplan_figures.py --lane-start $(CHECKS_LANE_START_DEF) \
 	    --lane $(CHECKS_LANE_DEF) --block $(CHECKS_BLOCK_DEF) \
 	    $(foreach lef,$(CHECKS_CELL_LEFS) $(CHECKS_LANE_LEF),--lef $(lef))
@@ -311,6 +332,11 @@ checks-eco3:
 
 checks-1100-eco3:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks CHECKS_REVISION=1100_eco3
+
+# And on revision B, whose lane gates its SRAM clocks
+.PHONY: checks-b
+checks-b:
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks CHECKS_REVISION=b
 
 # And on the 1100 MHz grade, whose lane, constraints and bars are its own. Its
 # four-state simulation runs the grade's RTL and both routed netlists.
@@ -436,4 +462,50 @@ checks-selftest-1100-files: $(CHECKS_GRADE_SDC)/nts_1100_func.sdc \
 	    CHECKS_PORTS=$(CHECKS_GRADE_CASES)/ports CHECKS_PORTS_NETLIST=$(CHECKS_SELFTEST_NETLIST) \
 	    CHECKS_PORTS_LANE=$(CHECKS_SELFTEST_LANE) \
 	    CHECKS_PORTS_SDC="$(CHECKS_GRADE_SDC)/nts_1100_func.sdc $(CHECKS_GRADE_SDC)/nts_1100_common.sdc",\
+	    s_axi_awvalid min input delay 20.0 ps over 0 ps)
+
+# ----------------------------------------------------------------------------
+# Bad inputs of revision B
+# ----------------------------------------------------------------------------
+# Revision B's own bars: every SRAM clock pin reached through its gate, the
+# query, AXI and min port budgets under its constraints, each level's share of
+# the IR drop, the near spare clusters and the lane's SRAM clock gates. The
+# scan shift and the netlist x-check break revision B's routed netlists.
+CHECKS_B_CASES := $(CHECKS_CASES)/b
+CHECKS_B_SDC   := $(CHECKS_B_CASES)/ports_sdc
+CHECKS_B_NETLIST := $(FLOW_BUILD)/nts_b/synth.v
+CHECKS_B_LANE    := $(FLOW_BUILD)/nts_lane_b/views/nts_lane_b_SS.lib
+
+# A copy of revision B's functional constraints with the query budgets at
+# 600 ps and the AXI inputs' min delay at 20 ps
+$(CHECKS_B_SDC)/nts_b_func.sdc: constraints/nts_b_func.sdc constraints/nts_b_common.sdc
+	@mkdir -p $(@D)
+	@cp constraints/nts_b_common.sdc $(@D)/nts_b_common.sdc
+	@sed -E -e '/query/s/-max 650 /-max 600 /' -e '/axi_inputs$$/s/-min 0 /-min 20 /' constraints/nts_b_func.sdc > $@.tmp
+	@test "$$(diff constraints/nts_b_func.sdc $@.tmp | grep -c '^>')" = 3 \
+	    || { echo "selftest ports: FAIL the two query budgets and the AXI min delay were not found"; exit 1; }
+	@mv $@.tmp $@
+
+.PHONY: checks-selftest-b checks-selftest-b-files
+checks-selftest-b: checks-selftest-files checks-selftest-b-files flow-block-b-check-selftest flow-lane-b-check-selftest
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks-selftest-scan checks-selftest-xnetlist \
+	    CHECKS_REVISION=b
+	@echo "checks-selftest-b: every check of revision B failed on its bad input"
+
+checks-selftest-b-files: $(CHECKS_B_SDC)/nts_b_func.sdc
+	@$(call checks_require,$(CHECKS_B_NETLIST) $(CHECKS_B_LANE))
+	@$(call checks_expect_failure,clock_sram_b,$(PYTHON) checks/clock_tree.py \
+	    --sinks tests/cases/clock_sinks_sram_missing.tsv --srams 5,clk reaches 4 SRAM clock pins)
+	@$(call checks_expect_failure,ir_lane_b,$(PYTHON) checks/ir_drop.py \
+	    --lane tests/cases/ir_drop_lane_1100.json --block tests/cases/ir_drop_top_1100.json \
+	    --lane-limit 1.0 --top-limit 2.0,lane VDD 1.050% over 1.0%)
+	@$(call checks_expect_failure,ports_query_b,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory \
+	    checks-ports CHECKS_REVISION=b CHECKS_BUILD=$(CHECKS_B_CASES)/build \
+	    CHECKS_PORTS=$(CHECKS_B_CASES)/ports CHECKS_PORTS_NETLIST=$(CHECKS_B_NETLIST) CHECKS_PORTS_LANE=$(CHECKS_B_LANE) \
+	    CHECKS_PORTS_SDC="$(CHECKS_B_SDC)/nts_b_func.sdc $(CHECKS_B_SDC)/nts_b_common.sdc",\
+	    query_valid input delay 600.0 ps under 650 ps)
+	@$(call checks_expect_failure,ports_min_b,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory \
+	    checks-ports CHECKS_REVISION=b CHECKS_BUILD=$(CHECKS_B_CASES)/build \
+	    CHECKS_PORTS=$(CHECKS_B_CASES)/ports CHECKS_PORTS_NETLIST=$(CHECKS_B_NETLIST) CHECKS_PORTS_LANE=$(CHECKS_B_LANE) \
+	    CHECKS_PORTS_SDC="$(CHECKS_B_SDC)/nts_b_func.sdc $(CHECKS_B_SDC)/nts_b_common.sdc",\
 	    s_axi_awvalid min input delay 20.0 ps over 0 ps)

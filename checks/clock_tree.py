@@ -78,6 +78,7 @@ def main():
     parser.add_argument("--sinks", required=True, help="sink table of the flat session at SS")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--balanced", default="axi_clk", help="clock balanced to the main one")
+    parser.add_argument("--srams", type=int, help="SRAM clock pins that the main clock must reach")
     options = parser.parse_args()
 
     try:
@@ -114,6 +115,13 @@ def main():
             faults.append(f"{clock} insertion {found['insertion']:.1f} ps over {INSERTION_LIMIT_PS:.0f}")
         if found["skew"] > SKEW_LIMIT_PS:
             faults.append(f"{clock} skew {found['skew']:.1f} ps over {SKEW_LIMIT_PS:.0f}")
+    # A gated SRAM pin that the clock does not reach through its gate is missing
+    # from the sink table, so the pins are counted.
+    if options.srams is not None:
+        reached = len({sink[1] for sink in sinks[options.clock] if sink[0] == "sram"})
+        print(f"{options.clock}: {reached} SRAM clock pins reached")
+        if reached != options.srams:
+            faults.append(f"{options.clock} reaches {reached} SRAM clock pins, not {options.srams}")
     offset = results[options.balanced]["mean"] - results[options.clock]["mean"]
     print(f"{options.balanced}: mean insertion {offset:+.1f} ps from {options.clock}'s")
     if abs(offset) > OFFSET_LIMIT_PS:
