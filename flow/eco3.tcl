@@ -1,7 +1,8 @@
 # ============================================================================
 # eco3.tcl : spare gates and flops of ECO 3 on a routed top
 # ============================================================================
-source [file join [file dirname [info script]] common.tcl]
+set scripts [file dirname [file normalize [info script]]]
+source $scripts/common.tcl
 # Port budgets count from the registers' mean clock arrival on the built tree.
 set ::clock_tree_built 1
 source $flow_dir/mapping.tcl
@@ -1105,30 +1106,175 @@ write_summary eco3_spares "free spare cells by master" $lines
 # with wire above its top layer, whatever their dont_touch or wire type. Each
 # routed net outside the change therefore lends its wire to a special copy,
 # which the router keeps, and takes it back after.
-set held {}
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isSpecial] || $net in $changed} {
-        continue
+proc hold_wires {free} {
+    global block
+    set held {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net isSpecial] || $net in $free} {
+            continue
+        }
+        set copy [special_copy_of_wire $net $wire]
+        $wire detach
+        $net setSpecial
+        lappend held [list $net $wire $copy]
     }
-    set copy [special_copy_of_wire $net $wire]
-    $wire detach
-    $net setSpecial
-    lappend held [list $net $wire $copy]
+    return $held
 }
-puts "eco3: [llength $held] routed nets held"
 
-route_in_detail $::settings(route.time_limit) \
-    -output_drc $reports/eco3_drc.txt \
-    -bottom_routing_layer $::settings(routing.bottom_layer) \
-    -top_routing_layer $::settings(eco.top_layer) \
-    -verbose 1
-foreach entry $held {
-    lassign $entry net wire copy
-    odb::dbSWire_destroy $copy
-    $net clearSpecial
-    $wire attach $net
+proc release_wires {held} {
+    foreach entry $held {
+        lassign $entry net wire copy
+        odb::dbSWire_destroy $copy
+        $net clearSpecial
+        $wire attach $net
+    }
 }
+
+proc route_changed {report} {
+    route_in_detail $::settings(route.time_limit) \
+        -output_drc $report \
+        -bottom_routing_layer $::settings(routing.bottom_layer) \
+        -top_routing_layer $::settings(eco.top_layer) \
+        -verbose 1
+}
+
+set held [hold_wires $changed]
+set nets_held [llength $held]
+puts "eco3: $nets_held routed nets held"
+route_changed $reports/eco3_drc.txt
+release_wires $held
+
+# ----------------------------------------------------------------------------
+# Short parallel runs on M4
+# ----------------------------------------------------------------------------
+# The kit's deck asks for 44 nm of parallel run between M4 wires on adjacent
+# tracks (M4.S.5). LEF has no such rule, so the router ends wires beside via
+# pads on the next track with runs of 1 to 34 nm. Every such run that touches
+# a changed net, or a net of an earlier revision of the same masks
+# (FLOW_RECHECK), is found on a written DEF, and the net is rerouted with a
+# blockage over its own track there and every other wire held, until no run
+# is left.
+set recheck {}
+if {[info exists ::env(FLOW_RECHECK)] && $::env(FLOW_RECHECK) ne ""} {
+    set stream [open $::env(FLOW_RECHECK)]
+    foreach name [split [string trim [read $stream]] \n] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco3: $name of $::env(FLOW_RECHECK) is not in the layout"
+        }
+        lappend recheck $net
+    }
+    close $stream
+}
+
+proc short_runs {nets} {
+    global flow_dir platform
+    write_def $flow_dir/runs.def
+    set stream [open $flow_dir/runs_nets.txt w]
+    puts $stream [join [lsort -unique [lmap net $nets {$net getName}]] \n]
+    close $stream
+    set output [exec python3 $::scripts/parallel_runs.py --def $flow_dir/runs.def \
+        --lef $platform/lef/asap7_tech_1x_201209.lef --net-list $flow_dir/runs_nets.txt --list]
+    file delete $flow_dir/runs.def
+    set runs {}
+    foreach line [split $output \n] {
+        set fields [split $line \t]
+        if {[llength $fields] == 7 && [string is double -strict [lindex $fields 0]]} {
+            lappend runs $fields
+        }
+    }
+    return $runs
+}
+
+# The net to reroute is the shorter of the checked nets at the run, and its
+# blockage covers its own track over the run and one pitch to either side,
+# so that its wire there ends past the tip spacing or moves to another track.
+set m4 [[ord::get_db_tech] findLayer M4]
+set width [$m4 getWidth]
+set beyond [$m4 getPitch]
+set checked [concat $changed $recheck]
+set by_name [dict create]
+foreach net $checked {
+    dict set by_name [plain [$net getName]] $net
+}
+set repaired {}
+set blockages {}
+set found {}
+for {set round 1} {1} {incr round} {
+    set runs [short_runs $checked]
+    puts "eco3: [llength $runs] short runs on M4 at round $round"
+    if {![llength $runs]} {
+        break
+    }
+    if {$round > $::settings(eco.run_repair_rounds)} {
+        error "eco3: [llength $runs] short runs on M4 are left after [expr {$round - 1}] rounds of repair"
+    }
+    set rerouted {}
+    foreach run $runs {
+        lassign $run x0 x1 y_lower y_upper length lower upper
+        set choices {}
+        foreach side {lower upper} {
+            foreach name [split [set $side] ,] {
+                if {[dict exists $by_name $name]} {
+                    set net [dict get $by_name $name]
+                    lappend choices [list [[$net getWire] getLength] $name $side $net]
+                }
+            }
+        }
+        lassign [lindex [lsort -integer -index 0 [lsort -index 1 $choices]] 0] - name side net
+        if {$side eq "lower"} {
+            set bottom [expr {[ord::microns_to_dbu $y_lower] - $width}]
+        } else {
+            set bottom [ord::microns_to_dbu $y_upper]
+        }
+        set left [expr {[ord::microns_to_dbu $x0] - $beyond}]
+        set right [expr {[ord::microns_to_dbu $x1] + $beyond}]
+        lappend blockages [odb::dbObstruction_create $block $m4 $left $bottom $right [expr {$bottom + $width}]]
+        puts "eco3: run of $length nm at ([format %.3f $x0], $y_lower) between $lower and $upper,\
+              $name rerouted off M4 from [format %.3f [ord::dbu_to_microns $left]] to\
+              [format %.3f [ord::dbu_to_microns $right]] um"
+        lappend rerouted $net
+        lappend found [join [concat $round $run $name] \t]
+    }
+    set rerouted [lsort -unique $rerouted]
+
+    # Each net's pins are joined again, so that the global route takes it up
+    global_route -start_incremental
+    foreach net $rerouted {
+        $net setDoNotTouch 0
+        odb::dbWire_destroy [$net getWire]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    global_route -end_incremental
+    set held [hold_wires $rerouted]
+    route_changed $reports/eco3_repair_drc_$round.txt
+    release_wires $held
+    lappend repaired {*}$rerouted
+}
+foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+}
+set repaired [lsort -unique $repaired]
+set names [lsort [lmap net $repaired {$net getName}]]
+puts "eco3: [llength $repaired] nets rerouted for [llength $found] short runs on M4: [join $names]"
+set stream [open $flow_dir/repaired_nets.txt w]
+puts $stream [join $names \n]
+close $stream
+set stream [open $reports/eco3_short_runs.txt w]
+puts $stream [join {round x0_um x1_um y_lower_um y_upper_um run_nm lower_nets upper_nets rerouted} \t]
+puts $stream [join $found \n]
+close $stream
+
+# The repaired nets of an earlier revision are timed and listed with the
+# changed nets from here on.
+set changed [lsort -unique [concat $changed $repaired]]
+set stream [open $flow_dir/changed_nets.txt w]
+puts $stream [join [lsort [lmap net $changed {$net getName}]] \n]
+close $stream
 
 # Spare gates and tie nets under dont_touch, as the base flow left them
 foreach inst [$block getInsts] {
@@ -1165,7 +1311,7 @@ tapped_slacks final $tapped
 lassign [changed_paths final] changed_slack limits
 set link_worst [tcl::mathfunc::min {*}[lmap entry [link_slacks final] {lindex $entry 1}]]
 set summary [list "antennas $antennas" "router_markers $markers" "wiring_faults $faults" \
-    "nets_held [llength $held]" "nets_changed [llength $changed]" "link_buffers $buffers"]
+    "nets_held $nets_held" "nets_changed [llength $changed]" "nets_repaired [llength $repaired]" "link_buffers $buffers"]
 foreach corner $corners {
     report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
         > $reports/final_setup_$corner.txt
