@@ -509,3 +509,5 @@ checks-selftest-b-files: $(CHECKS_B_SDC)/nts_b_func.sdc
 	    CHECKS_PORTS=$(CHECKS_B_CASES)/ports CHECKS_PORTS_NETLIST=$(CHECKS_B_NETLIST) CHECKS_PORTS_LANE=$(CHECKS_B_LANE) \
 	    CHECKS_PORTS_SDC="$(CHECKS_B_SDC)/nts_b_func.sdc $(CHECKS_B_SDC)/nts_b_common.sdc",\
 	    s_axi_awvalid min input delay 20.0 ps over 0 ps)
+
+include checks/revb.mk
