@@ -135,3 +135,18 @@ nts_lane_1100,setup_slack_ns,0.013145
 nts_lane_1100,synth_cells,17485
 nts_lane_1100,timed_endpoints,14876
 nts_lane_1100,wire_length_um,142666
+nts_lane_b,bench_cycles_per_texel,5
+nts_lane_b,bench_latency_cycles,57
+nts_lane_b,bench_mac_columns,16
+nts_lane_b,cell_area_um2,3250.74
+nts_lane_b,core_area_um2,8329.15
+nts_lane_b,die_area_um2,11553.9
+nts_lane_b,excepted_endpoints,0
+nts_lane_b,exceptions,2
+nts_lane_b,hold_slack_ns,0.006503
+nts_lane_b,period_ns,1
+nts_lane_b,power_mw,25.9919
+nts_lane_b,setup_slack_ns,0.043491
+nts_lane_b,synth_cells,17858
+nts_lane_b,timed_endpoints,14886
+nts_lane_b,wire_length_um,149319
