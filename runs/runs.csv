@@ -60,3 +60,11 @@ g1100-eco3-1,nts_1100_eco3,16,global_route,-106.6,-,-,0,not routed,-,-,eco3_queu
 g1100-eco3-2,nts_1100_eco3,16,global_route,20.0,-,4.3,0,not routed,-,-,eco3_queue_peak.rst
 g1100-eco3-3,nts_1100_eco3,16,final,20.1,0.0,4.3,0,0,-,-,eco3_queue_peak.rst
 g1100-eco3-4,nts_1100_eco3,16,final,20.1,0.0,4.3,0,0,-,-,eco3_queue_peak.rst
+revb-function-1,nts_b,16,rtl,-,-,-,-,not routed,-,-,revision_b_function.rst
+revb-lane-faults-1,nts_lane_b,16,rtl,-,-,-,-,not routed,-,-,revision_b_function.rst
+revb-faults-1,nts_b,16,rtl,-,-,-,-,not routed,-,-,revision_b_function.rst
+revb-lane-function-1,nts_lane_b,16,rtl,-,-,-,-,not routed,-,-,revision_b_function.rst
+revb-lane-early-1,nts_lane_b,16,scan_stitch,-,-,-,-,not routed,-,-,revision_b_function.rst
+revb-early-1,nts_b,16,synthesis,-,-,-,-,not routed,-,-,revision_b_function.rst
+revb-ci-1,nts_b,16,synthesis,-,-,-,-,not routed,-,-,revision_b_function.rst
+revb-xcheck-1,nts_b,16,rtl,-,-,-,-,not routed,-,-,revision_b_function.rst
