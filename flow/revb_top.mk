@@ -60,3 +60,21 @@ flow-block-b-check-selftest:
 	    grep "FAIL.*spare" $(FLOW_BUILD)/check_selftest_near.log; \
 	    echo "flow: the floorplan check failed as it must on tests/cases/floorplan_spare_near_short.def"; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Sign-off of the top
+# ----------------------------------------------------------------------------
+# The top's run reads the lane's report, so the lane runs first. The feed
+# points of the configuration must match the top's grid as built.
+.PHONY: signoff-b
+signoff-b: signoff-lane-b flow-block-b
+	$(PYTHON) flow/bump_sources.py $(BLOCK_B_DIR)/final.def --check signoff/nts_b.toml
+	signoff run signoff/nts_b.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/nts_b
+
+# ----------------------------------------------------------------------------
+# Pictures of the top
+# ----------------------------------------------------------------------------
+.PHONY: flow-b-pictures
+flow-b-pictures: $(BLOCK_B_DIR)/final.stamp flow/picture.tcl
+	@mkdir -p doc/images
+	$(call draw,$(BLOCK_B_DIR)/final.def,doc/images/nts_b_routed.png,$(BLOCK_LEFS_nts_b),780,,M1 M2 M3 M4 M5 M6 M7)

@@ -159,9 +159,27 @@ $(VIEWS_BUILD)/g1100-eco3/nts_1100/views.stamp: $(nts_1100_eco3_DIR)/final.odb $
 	$(call build_views,nts_1100,$(nts_1100_eco3_DIR),$(VIEWS_BUILD)/g1100-eco3/nts_lane_1100,nts)
 
 # ----------------------------------------------------------------------------
+# Revision B
+# ----------------------------------------------------------------------------
+# Both levels are built again for revision B. Their views keep the names of
+# the modules, nts_lane and nts, as the grade's do.
+LANE_B_SDC  := constraints/nts_lane_b_func.sdc constraints/nts_lane_b_shift.sdc \
+               constraints/nts_lane_b_common.sdc
+BLOCK_B_SDC := constraints/nts_b_func.sdc constraints/nts_b_shift.sdc constraints/nts_b_common.sdc
+
+$(VIEWS_BUILD)/b/nts_lane_b/views.stamp: $(LANE_B_DIR)/final.odb $(LANE_B_DIR)/final.v \
+        $(LANE_B_DIR)/final.gds $(LANE_B_SDC) $(HANDOFF_SCRIPTS)
+	$(call build_views,nts_lane_b,$(LANE_B_DIR),,nts_lane)
+
+$(VIEWS_BUILD)/b/nts_b/views.stamp: $(BLOCK_B_DIR)/final.odb $(BLOCK_B_DIR)/final.v \
+        $(BLOCK_B_DIR)/final.gds $(REVB_LANE_VIEWS) $(VIEWS_BUILD)/b/nts_lane_b/views.stamp \
+        $(BLOCK_B_SDC) $(HANDOFF_SCRIPTS)
+	$(call build_views,nts_b,$(BLOCK_B_DIR),$(VIEWS_BUILD)/b/nts_lane_b,nts)
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: views views-base views-eco views-eco2 views-1100 views-eco3 views-1100-eco3
+.PHONY: views views-base views-eco views-eco2 views-1100 views-eco3 views-1100-eco3 views-b
 views: views-base views-eco views-eco2
 views-base: $(VIEWS_BUILD)/base/nts_lane/views.stamp $(VIEWS_BUILD)/base/nts/views.stamp
 views-eco: $(VIEWS_BUILD)/eco/nts_lane/views.stamp $(VIEWS_BUILD)/eco/nts/views.stamp
@@ -170,3 +188,5 @@ views-1100: $(VIEWS_BUILD)/g1100/nts_lane_1100/views.stamp $(VIEWS_BUILD)/g1100/
 views: views-1100 views-eco3 views-1100-eco3
 views-eco3: $(VIEWS_BUILD)/eco3/nts_lane/views.stamp $(VIEWS_BUILD)/eco3/nts/views.stamp
 views-1100-eco3: $(VIEWS_BUILD)/g1100-eco3/nts_lane_1100/views.stamp $(VIEWS_BUILD)/g1100-eco3/nts_1100/views.stamp
+views: views-b
+views-b: $(VIEWS_BUILD)/b/nts_lane_b/views.stamp $(VIEWS_BUILD)/b/nts_b/views.stamp
