@@ -68,3 +68,8 @@ revb-lane-early-1,nts_lane_b,16,scan_stitch,-,-,-,-,not routed,-,-,revision_b_fu
 revb-early-1,nts_b,16,synthesis,-,-,-,-,not routed,-,-,revision_b_function.rst
 revb-ci-1,nts_b,16,synthesis,-,-,-,-,not routed,-,-,revision_b_function.rst
 revb-xcheck-1,nts_b,16,rtl,-,-,-,-,not routed,-,-,revision_b_function.rst
+lane-b-1,nts_lane_b,16,cts,32.6,0.0,10.0,1,not routed,-,-,revision_b_lane.rst
+lane-b-2,nts_lane_b,16,cts,30.3,0.0,10.0,20,not routed,-,-,revision_b_lane.rst
+lane-b-3,nts_lane_b,16,cts,32.6,0.0,10.0,1,not routed,-,-,revision_b_lane.rst
+lane-b-4,nts_lane_b,16,final,43.5,0.0,6.5,0,0,3250.7,17854,revision_b_lane.rst
+lane-b-5,nts_lane_b,16,final,38.3,0.0,5.4,0,0,-,-,revision_b_lane.rst
