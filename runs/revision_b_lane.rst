@@ -13,9 +13,9 @@ runs lane-b-1 to lane-b-5 of ``runs/runs.csv``. The signed-off layout is run
 lane-b-4, built with the files of commit ``0e50214`` and rebuilt at
 ``384bcde`` (settings of the gate check added) to the same final DEF, whose
 sha256 begins ``0b2ae318``. Its sign-off ran at ``96892d3``. The released
-lane's figures come from run lane-19, whose final DEF the release 1.4 run rebuilt to the
-checksum of ``eco/release_1.4.sha256`` (commit ``f8ec88c``), and from that
-run's sign-off report.
+lane's figures come from run lane-19, whose final DEF the release 1.4 run
+rebuilt to the checksum of ``eco/release_1.4.sha256`` (commit ``f8ec88c``),
+and from that run's sign-off report.
 
 
 1. Clock step
