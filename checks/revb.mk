@@ -43,10 +43,23 @@ checks-sram-gates-top:
 # Two excerpts of a lane with one bank each: the gate's enable without the
 # write term, and the macro on an ungated tap.
 .PHONY: checks-sram-gates-selftest
-checks-sram-gates-selftest: CHECKS_CASES := build/proofs-b-gates/selftest
+checks-sram-gates-selftest: CHECKS_CASES = $(SRAM_GATES_CASES)/selftest
 checks-sram-gates-selftest:
 	@$(call checks_expect_failure,sram_gate_write,$(SRAM_GATES) --expect 1 \
 	    --netlist tests/cases/sram_gate_write_dropped.v,ce_in can be 1 with ENA and SE of g_latent\[0\].u_bank.u_gate.u_icg at 0)
 	@$(call checks_expect_failure,sram_gate_ungated,$(SRAM_GATES) --expect 1 \
 	    --netlist tests/cases/sram_gate_ungated.v,clk reaches the port clk with no clock gate)
 	@echo "checks-sram-gates-selftest: the SRAM gate check failed on both bad inputs"
+
+# The routed lane with the write term dropped from the gate of bank 0 by two
+# new cells, written by tests/cases/sram_gate_drop_write.py
+SRAM_GATES_CASES := build/proofs-b-gates
+
+.PHONY: checks-sram-gates-routed-selftest
+checks-sram-gates-routed-selftest: CHECKS_CASES := $(SRAM_GATES_CASES)/selftest
+checks-sram-gates-routed-selftest:
+	@$(call checks_require,$(SRAM_GATES_LANE_NETLIST))
+	@mkdir -p $(SRAM_GATES_CASES)
+	@$(PYTHON) tests/cases/sram_gate_drop_write.py $(SRAM_GATES_LANE_NETLIST) $(SRAM_GATES_CASES)/write_dropped.v
+	@$(call checks_expect_failure,sram_gate_routed_write,$(SRAM_GATES) --expect 5 \
+	    --netlist $(SRAM_GATES_CASES)/write_dropped.v,ce_in can be 1 with ENA and SE of g_latent\[0\].u_bank.u_gate.u_icg at 0)
