@@ -51,6 +51,23 @@ nts_1100_eco3,synth_cells,9667
 nts_1100_eco3,texel_interval_times_columns,80
 nts_1100_eco3,timed_endpoints,12842
 nts_1100_eco3,wire_length_um,374125
+nts_b,bench_cycles_per_texel,5
+nts_b,bench_latency_cycles,57
+nts_b,bench_mac_columns,16
+nts_b,cell_area_um2,3078.35
+nts_b,core_area_um2,73455.2
+nts_b,die_area_um2,138998
+nts_b,excepted_endpoints,0
+nts_b,exceptions,2
+nts_b,hold_slack_ns,0.010455
+nts_b,latency_beyond_mlp_cycles,17
+nts_b,period_ns,1
+nts_b,power_mw,212.412
+nts_b,setup_slack_ns,0.020548
+nts_b,synth_cells,9524
+nts_b,texel_interval_times_columns,80
+nts_b,timed_endpoints,12842
+nts_b,wire_length_um,362410
 nts_eco,bench_cycles_per_texel,5
 nts_eco,bench_latency_cycles,57
 nts_eco,bench_mac_columns,16
