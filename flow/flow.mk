@@ -305,10 +305,10 @@ flow-ci: flow-check-selftest flow-lane-checks lane-equivalence flow-block-checks
 # ----------------------------------------------------------------------------
 # Outside CI: every level of the four 1000 MHz revisions, of both 1100 MHz
 # revisions and of revision B from synthesis to GDS, then the sign-off
-# command at the release bars on the ten levels, the proofs of the ECOs and of
-# the grade, the six released DEFs against release 1.3's manifest, and the
-# project's own checks on each revision, on the grade and on revision B with
-# their bad inputs. The
+# command at the release bars on the ten levels, the proofs of the ECOs, of
+# the grade and of revision B, the six released DEFs against release 1.3's
+# manifest, and the project's own checks on each revision, on the grade and
+# on revision B with their bad inputs. The
 # blocks' runs read the lane's report, so the lane runs first, and two blocks
 # can run side by side (make -j2 signoff). The feed points in each block's configuration
 # must match the block's grid as built. SIGNOFF_FLAGS= gives a plain whole
@@ -320,7 +320,7 @@ SIGNOFF_FLAGS ?= --release
 signoff: signoff-lane signoff-block signoff-eco signoff-eco2 eco-equivalence eco2-proofs eco2-proofs-selftest \
         signoff-block-1100 grade-proofs grade-proofs-selftest \
         signoff-eco3 signoff-1100-eco3 flow-eco3-selftest eco3-proofs eco3-proofs-selftest \
-        signoff-lane-b signoff-b
+        signoff-lane-b signoff-b revb-proofs revb-proofs-selftest
 	$(MAKE) --no-print-directory manifest-check
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory checks-eco
