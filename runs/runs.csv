@@ -75,3 +75,5 @@ lane-b-4,nts_lane_b,16,final,43.5,0.0,6.5,0,0,3250.7,17854,revision_b_lane.rst
 lane-b-5,nts_lane_b,16,final,38.3,0.0,5.4,0,0,-,-,revision_b_lane.rst
 revb-top-1,nts_b,16,detail_place,73.9,0.0,48.2,0,not routed,2623.7,17260,revision_b_top.rst
 revb-top-2,nts_b,16,final,20.5,0.0,10.5,0,0,3078.3,9516,revision_b_top.rst
+revb-proofs-1,nts_b,16,final,-,-,-,-,-,-,-,revision_b_proofs.rst
+revb-gates-1,nts_lane_b,16,final,-,-,-,-,-,-,-,revision_b_proofs.rst
