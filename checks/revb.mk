@@ -8,6 +8,7 @@
 SRAM_GATES_LANE_NETLIST  ?= $(FLOW_BUILD)/nts_lane_b/final.v
 SRAM_GATES_BLOCK_NETLIST ?= $(FLOW_BUILD)/nts_b/final.v
 SRAM_GATES_TIMEOUT       ?= 120
+SRAM_GATES_CASES         := build/proofs-b-gates
 
 # Cell functions come from the combinational libraries. Flops, clock gates
 # and macros are read as black boxes, so their outputs are free in the proof.
@@ -43,7 +44,7 @@ checks-sram-gates-top:
 # Two excerpts of a lane with one bank each: the gate's enable without the
 # write term, and the macro on an ungated tap.
 .PHONY: checks-sram-gates-selftest
-checks-sram-gates-selftest: CHECKS_CASES = $(SRAM_GATES_CASES)/selftest
+checks-sram-gates-selftest: CHECKS_CASES := $(SRAM_GATES_CASES)/selftest
 checks-sram-gates-selftest:
 	@$(call checks_expect_failure,sram_gate_write,$(SRAM_GATES) --expect 1 \
 	    --netlist tests/cases/sram_gate_write_dropped.v,ce_in can be 1 with ENA and SE of g_latent\[0\].u_bank.u_gate.u_icg at 0)
@@ -53,8 +54,6 @@ checks-sram-gates-selftest:
 
 # The routed lane with the write term dropped from the gate of bank 0 by two
 # new cells, written by tests/cases/sram_gate_drop_write.py
-SRAM_GATES_CASES := build/proofs-b-gates
-
 .PHONY: checks-sram-gates-routed-selftest
 checks-sram-gates-routed-selftest: CHECKS_CASES := $(SRAM_GATES_CASES)/selftest
 checks-sram-gates-routed-selftest:
