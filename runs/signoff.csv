@@ -42,7 +42,7 @@ nts_1100_eco3,die_area_um2,138998
 nts_1100_eco3,eco_cells_disturbed,0
 nts_1100_eco3,excepted_endpoints,0
 nts_1100_eco3,exceptions,2
-nts_1100_eco3,hold_slack_ns,0.001155
+nts_1100_eco3,hold_slack_ns,0.001108
 nts_1100_eco3,latency_beyond_mlp_cycles,17
 nts_1100_eco3,period_ns,0.909
 nts_1100_eco3,power_mw,321.636
@@ -121,7 +121,7 @@ nts_eco3,setup_slack_ns,0.013843
 nts_eco3,synth_cells,9539
 nts_eco3,texel_interval_times_columns,80
 nts_eco3,timed_endpoints,12842
-nts_eco3,wire_length_um,362181
+nts_eco3,wire_length_um,362180
 nts_lane,bench_cycles_per_texel,5
 nts_lane,bench_latency_cycles,57
 nts_lane,bench_mac_columns,16
