@@ -2,15 +2,7 @@
 # ============================================================================
 # revb_reference.py : references of revision B's equivalence proofs
 # ============================================================================
-"""Edit the gatesyn references of revision B's proofs, and judge a report.
-
-lower:  a copy of a reference in Yosys's gate cells, which eqcheck takes as a
-        candidate, with each flop named after the bit that it stores
-cut:    a copy with the clk pin of every SRAM macro on a new input, and an
-        output for each register bit that nothing reads
-points: the verdict of a report, and exit 1 unless the failing points are
-        exactly the ones given
-"""
+"""Edit the gatesyn references of revision B's proofs, and judge a report."""
 
 import argparse
 import json
@@ -273,17 +265,17 @@ def points(options):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
 
-    command = commands.add_parser("lower")
+    command = commands.add_parser("lower", help="a copy in Yosys's gate cells, flops named by their bits")
     command.add_argument("--top", required=True)
     command.add_argument("--boxes", required=True)
     command.add_argument("--lib", action="append", default=[])
     command.add_argument("reference")
     command.add_argument("output")
 
-    command = commands.add_parser("cut")
+    command = commands.add_parser("cut", help="SRAM clk pins on a new input, outputs for unread bits")
     command.add_argument("--top", required=True)
     command.add_argument("--expect", type=int, required=True, help="number of SRAM macros")
     command.add_argument("--keep-clocks", action="store_true", help="leave the clk pins as they are")
@@ -291,7 +283,7 @@ def main():
     command.add_argument("reference")
     command.add_argument("output")
 
-    command = commands.add_parser("points")
+    command = commands.add_parser("points", help="exit 1 unless exactly the given points fail")
     command.add_argument("--expect", nargs="*", default=[], help="failing point")
     command.add_argument("--expect-file", help="failing points, one a line")
     command.add_argument("--undecided", action="store_true", help="other points may stay undecided")
