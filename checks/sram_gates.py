@@ -2,15 +2,7 @@
 # ============================================================================
 # sram_gates.py : SRAM clock gates of a routed netlist
 # ============================================================================
-"""Check the clock gate of every SRAM macro of a routed netlist.
-
-Each macro's clk pin must reach the GCLK pin of an integrated clock gate
-through buffers and an even number of inverters, that gate must serve this
-macro alone, its CLK must reach the clock port and its SE the test enable
-port in the same way, and in every state the macro's chip enable must imply
-ENA or SE. The implication is proved by Yosys's SAT solver over the netlist
-with every flop, clock gate and macro cut, so that their outputs are free.
-"""
+"""Check the clock gate of every SRAM macro of a routed netlist."""
 
 import argparse
 import gzip
