@@ -30,6 +30,7 @@ include tools/revb_proofs.mk
 include flow/views.mk
 include checks/checks.mk
 include tools/checks.mk
+include tools/revb_power.mk
 
 CI_BUILD := build/ci
 
