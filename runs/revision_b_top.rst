@@ -250,7 +250,14 @@ The whole run with ``--record`` ended::
     figures: ... power_mw=212.41 period_ns=1 setup_slack_ns=0.020548 hold_slack_ns=0.010455 ...
     SIGNOFF PASS nts_b: 30 passed; not applicable: frozen, antenna, rebuilt, record
 
-It renewed ``runs/signoff.csv`` with the rows of ``nts_b``. The IR items
+It renewed ``runs/signoff.csv`` with the rows of ``nts_b``. A whole run with
+``--release`` on the same layout followed, and every figure stayed within 2%
+of the recorded ones::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS nts_b: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The IR items
 read 1.0089% on VDD at ``u_lane_3`` and 1.2291% on VSS at ``u_lane_0``,
 against the top's share of 2%. The project's own checks on the same runs
 (``make checks-b``) read::
