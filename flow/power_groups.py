@@ -129,6 +129,10 @@ def milliwatts(value):
     return f"{value * 1e3:.3f}"
 
 
+def microwatts(value):
+    return f"{value * 1e6:.2f}"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--run", action="append", required=True, help="LEVEL=FOLDER of a sign-off run")
@@ -159,8 +163,9 @@ def main():
         rows = []
         for group in ["power"] + [group + "_power" for group in GROUPS]:
             own = top_figures[group + "_mw"]
-            if group == "macro_power":
+            if group in ("power", "macro_power"):
                 own -= copies * lane_figures["power_mw"]
+            own = round(own, 6) + 0.0
             rows.append([group.replace("_power", "") if group != "power" else "total",
                          f"{own:.3f}", f"{lane_figures[group + '_mw']:.3f}",
                          f"{own + copies * lane_figures[group + '_mw']:.3f}"])
@@ -201,13 +206,37 @@ def main():
             gate_total += gate_power or 0.0
             buffer_total += buffer_power
             rows.append([name, gate if gate_power is not None else "none",
-                         milliwatts(gate_power) if gate_power is not None else "-",
+                         microwatts(gate_power) if gate_power is not None else "-",
                          buffer, instances[buffer][0] if buffer in instances else "-",
-                         milliwatts(buffer_power)])
-        rows.append(["all", "", milliwatts(gate_total), "", "", milliwatts(buffer_total)])
+                         microwatts(buffer_power)])
+        rows.append(["all", "", microwatts(gate_total), "", "", microwatts(buffer_total)])
         table(f"{level}: SRAM clock gates and the buffer at each SRAM clock pin (instances.tsv)",
-              ["SRAM", "gate", "gate mW", "buffer", "cell", "buffer mW"], rows)
+              ["SRAM", "gate", "gate uW", "buffer", "cell", "buffer uW"], rows)
         print(f"  gates and buffers together: {(gate_total + buffer_total) * 1e3:.3f} mW")
+
+        # Clock network by part
+        sram_buffers = set(drivers.values())
+        parts = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
+        for name, (cell, internal, switching, leakage, total) in instances.items():
+            if cell.startswith("ICG"):
+                part = "clock gates"
+            elif name in sram_buffers:
+                part = "SRAM clock buffers"
+            elif name.startswith(("clkbuf", "clkload")):
+                part = "other clock buffers"
+            else:
+                continue
+            entry = parts[part]
+            entry[0] += 1
+            entry[1] += internal
+            entry[2] += switching
+            entry[3] += total
+        rows = [[part, count, milliwatts(internal), milliwatts(switching), milliwatts(total)]
+                for part, (count, internal, switching, total) in sorted(parts.items())]
+        rows.append(["all", sum(entry[0] for entry in parts.values()), "", "",
+                     milliwatts(sum(entry[3] for entry in parts.values()))])
+        table(f"{level}: clock network by part (instances.tsv; clock group {figures[level][0]['clock_power_mw']:.3f} mW)",
+              ["part", "cells", "internal mW", "switching mW", "total mW"], rows)
 
     # Open share of every SRAM of the block
     if arguments.counts:
