@@ -79,15 +79,18 @@ eco2_start_check = expected=$$(awk '$$2 == "$(ECO2_START)" {print $$1}' $(ECO2_M
 eco2-start: $(ECO_DIR)/final.stamp
 	@$(call eco2_start_check,$(ECO2_START))
 
-# The final DEFs of the six released layouts against release 1.3, for the
-# release run: a rebuild that drifted from the release stops here.
-RELEASE_MANIFEST := eco/release_1.3.sha256
+# The final DEFs of the six layouts of release 1.3 against release 1.4's
+# manifest, for the release run: a rebuild that drifted from the release
+# stops here. The two ECO 3 layouts of that manifest are left out, since
+# ECO 3's spacing repair changed them.
+RELEASE_MANIFEST := eco/release_1.4.sha256
+RELEASE_HELD     := grep '^[0-9a-f]\{64\}  ' $(RELEASE_MANIFEST) | grep -v -e '/nts_eco3/' -e '/nts_1100_eco3/'
 
 manifest-check: $(LANE_DIR)/final.stamp $(BLOCK_DIR)/final.stamp $(ECO_DIR)/final.stamp $(ECO2_DIR)/final.stamp \
         $(FLOW_BUILD)/nts_lane_1100/final.stamp $(FLOW_BUILD)/nts_1100/final.stamp
-	@count=$$(grep -c '^[0-9a-f]\{64\}  ' $(RELEASE_MANIFEST)); \
-	if [ "$$count" -ne 6 ]; then echo "manifest: $(RELEASE_MANIFEST) holds $$count checksums, not 6"; exit 1; fi
-	grep '^[0-9a-f]\{64\}  ' $(RELEASE_MANIFEST) | sha256sum -c -
+	@count=$$($(RELEASE_HELD) | wc -l); \
+	if [ "$$count" -ne 6 ]; then echo "manifest: $(RELEASE_MANIFEST) holds $$count checksums of release 1.3's layouts, not 6"; exit 1; fi
+	$(RELEASE_HELD) | sha256sum -c -
 
 # ----------------------------------------------------------------------------
 # Settings
