@@ -77,3 +77,5 @@ revb-top-1,nts_b,16,detail_place,73.9,0.0,48.2,0,not routed,2623.7,17260,revisio
 revb-top-2,nts_b,16,final,20.5,0.0,10.5,0,0,3078.3,9516,revision_b_top.rst
 revb-proofs-1,nts_b,16,final,-,-,-,-,-,-,-,revision_b_proofs.rst
 revb-gates-1,nts_lane_b,16,final,-,-,-,-,-,-,-,revision_b_proofs.rst
+power-b-1,nts_b,16,-,-,-,-,-,-,-,-,revision_b_power.rst
+power-b-2,nts_b,16,final,-,-,-,-,-,-,-,revision_b_power.rst
