@@ -371,13 +371,14 @@ eco3-repair-check-selftest: $(nts_eco3_DIR)/final.stamp $(nts_1100_eco3_DIR)/fin
 # Sign-off
 # ----------------------------------------------------------------------------
 # After the lane's run of each grade, whose report the top's run reads, and
-# after both repaired DEFs are found equal to the repair's manifest. The
-# reference netlist is the fresh synthesis of ECO 3's RTL.
+# after both repaired DEFs are found equal to the repair's manifest and free
+# of short M4 runs. The reference netlist is the fresh synthesis of ECO 3's
+# RTL.
 .PHONY: signoff-eco3 signoff-1100-eco3
-signoff-eco3: signoff-lane flow-eco3 eco3-rtl eco3-synth eco3-repair-check
+signoff-eco3: signoff-lane flow-eco3 eco3-rtl eco3-synth eco3-repair-check eco3-runs
 	$(PYTHON) flow/bump_sources.py $(nts_eco3_DIR)/final.def --check signoff/nts_eco3.toml
 	signoff run signoff/nts_eco3.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/nts_eco3
 
-signoff-1100-eco3: signoff-lane-1100 flow-1100-eco3 eco3-rtl eco3-synth eco3-repair-check
+signoff-1100-eco3: signoff-lane-1100 flow-1100-eco3 eco3-rtl eco3-synth eco3-repair-check eco3-runs
 	$(PYTHON) flow/bump_sources.py $(nts_1100_eco3_DIR)/final.def --check signoff/nts_1100_eco3.toml
 	signoff run signoff/nts_1100_eco3.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/nts_1100_eco3
