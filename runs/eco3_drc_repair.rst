@@ -340,9 +340,9 @@ Each new check was seen to fail on a bad input::
     make eco3-repair-check-selftest  ... is not build/flow/nts_eco3/final.def of the repair (sha256 4c1a6afe..., manifest 4fa28215...)
 
 ``make eco3-repair-check`` compares both final DEFs with
-``eco/eco3_repair.sha256``. It is a prerequisite of ``signoff-eco3`` and
-``signoff-1100-eco3``, so ``make signoff`` stops there if a rebuild drifts
-from this record.
+``eco/eco3_repair.sha256``. It and ``make eco3-runs`` are prerequisites of
+``signoff-eco3`` and ``signoff-1100-eco3`` (commit ``c6da58a``), so ``make
+signoff`` stops there if a rebuild drifts from this record.
 
 
 5. Timing of the grade against its start
