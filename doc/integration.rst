@@ -823,3 +823,67 @@ layers, placement, pins and clock tree frozen against the start revision.
 copies of each grade's lane views. Each top's Liberty and netlist carry the
 new flops, and its SPEF the changed nets. The chip's scan test must use the
 new chain lengths.
+
+
+15. Revision B
+==============
+
+Revision B is the 1000 MHz block with the clock of each SRAM macro gated by
+its accesses (specification, section 17), built from synthesis as
+``nts_lane_b`` and ``nts_b``. It has the function, registers, pins, port
+budgets, outline and floorplan of ECO 3 at 1000 MHz, so it is a drop-in
+replacement for ``nts_eco3``: the chip's pins, constraints, scan ports and
+driver do not change, and a driver that reads ``QUEUE_PEAK`` finds it in
+``STATUS`` bits 12:9 as in section 14.1.
+
+15.1 Power
+----------
+
+The power at TT on the workload is given below, from the sign-off runs with
+``--record`` (runs lane-b-4 and revb-top-2 of the run table). The SRAM
+figures rest on the typical-only views and are estimates. The power record
+of revision B gives the figures by group and by macro.
+
+.. list-table:: Power of revision B at TT, workload
+   :header-rows: 1
+
+   * - Level
+     - Before
+     - Revision B
+     - Limit
+   * - Lane
+     - 36.12 mW (``nts_lane``)
+     - 25.99 mW
+     - 28.9 mW
+   * - Block
+     - 293.40 mW (``nts_eco3``)
+     - 212.41 mW
+     - 234.7 mW
+
+The static drop at this power is 1.10% on VDD and 1.34% on VSS, lane and top
+together, against 3% (``make checks-b``). The fixed 3 mW per latent bank and
+6 mW per weight SRAM of section 7 are kept in the drop analysis.
+
+15.2 Clock tree
+---------------
+
+Each SRAM clock pin is driven by a BUFx12f from its own clock gate, which
+stands beside the macro's pin and is tapped from the lane's ungated tree.
+The SRAM pins arrive with the lane's registers, so the lane's clock view and
+the top's tree are built as before. Across the hierarchy at SS, ``clk``
+reaches every sink, the 40 SRAM pins included, within 486.4 ps with 63.3 ps
+of skew, and ``axi_clk`` is 4.5 ps from ``clk`` (``make checks-b``). In
+``shift`` the test enable holds every gate open, so the SRAMs are clocked as
+in the other revisions, and their contents are undefined after a shift.
+
+15.3 Hand-off views
+-------------------
+
+``make views`` builds the views of revision B with the others, and ``make
+views-b`` builds them alone, into ``build/views/b/nts_lane_b`` and
+``build/views/b/nts_b``, with the files of section 9.1. The files carry the
+module names, as the grade's do, so that revision B replaces the 1000 MHz
+views without a change to the chip's scripts. The lane's Liberty times the
+SRAMs behind their gates, and its LEF and pins equal those of ``nts_lane``.
+The new spare clusters near the queue and the register block hold two more
+scan flops and two more complex gates each (section 11).
