@@ -306,8 +306,9 @@ flow-ci: flow-check-selftest flow-lane-checks lane-equivalence flow-block-checks
 # Outside CI: every level of the four 1000 MHz revisions, of both 1100 MHz
 # revisions and of revision B from synthesis to GDS, then the sign-off
 # command at the release bars on the ten levels, the proofs of the ECOs, of
-# the grade and of revision B, the six released DEFs against release 1.3's
-# manifest, and the project's own checks on each revision, on the grade and
+# the grade and of revision B, the six DEFs of release 1.3 against release
+# 1.4's manifest, ECO 3's repaired pair against its own, and the project's own
+# checks on each revision, on the grade and
 # on revision B with their bad inputs. The
 # blocks' runs read the lane's report, so the lane runs first, and two blocks
 # can run side by side (make -j2 signoff). The feed points in each block's configuration
@@ -331,6 +332,9 @@ signoff: signoff-lane signoff-block signoff-eco signoff-eco2 eco-equivalence eco
 	$(MAKE) --no-print-directory flow-eco3-checks
 	$(MAKE) --no-print-directory checks-b
 	$(MAKE) --no-print-directory checks-selftest-b
+	$(MAKE) --no-print-directory flow-lane-b-checks flow-block-b-clock-gates flow-lane-b-check-selftest
+	$(MAKE) --no-print-directory checks-sram-gates-top checks-sram-gates-selftest checks-sram-gates-routed-selftest
+	$(MAKE) --no-print-directory eco3-drc-windows
 
 signoff-lane: flow-lane
 	@mkdir -p $(SIGNOFF_RUNS)
