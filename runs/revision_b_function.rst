@@ -202,7 +202,9 @@ the run's report and stamp times.
      - 15.8 min
 
 ``xcheck-b-selftest`` joined ``test`` after that run and takes about a
-second.
+second. A second clean clone, of commit ``06a5b20`` with the layout, proofs
+and sign-off targets of both revision B levels, passed ``make test`` in
+2451 s with the same settings, including the x-check self-test (revb-ci-2).
 
 The early runs passed every item they judge, in revb-lane-early-1 and
 revb-early-1 and again in revb-ci-1. The figures are given below.
@@ -264,6 +266,9 @@ The runs of this record are listed below.
    * - revb-xcheck-1
      - ``c50ded5``
      - ``make xcheck-b xcheck-b-selftest``
+   * - revb-ci-2
+     - ``06a5b20``
+     - ``make test`` on a clean clone
 
 
 8. Not run

@@ -90,3 +90,4 @@ eco3-repair-5,nts_eco3,16,final,18.4,0.0,20.1,0,0,-,-,eco3_drc_repair.rst
 g1100-eco3-repair-4,nts_1100_eco3,16,final,20.1,0.0,4.3,0,0,-,-,eco3_drc_repair.rst
 eco3-repair-signoff-1,nts_eco3,16,signoff,13.8,0.0,7.0,0,0,3018.5,-,eco3_drc_repair.rst
 g1100-eco3-repair-signoff-1,nts_1100_eco3,16,signoff,10.8,0.0,1.1,0,0,3008.9,-,eco3_drc_repair.rst
+revb-ci-2,nts_b,16,synthesis,-,-,-,-,not routed,-,-,revision_b_function.rst
