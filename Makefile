@@ -86,7 +86,10 @@ endif
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The SRAM content checks run in the simulator's own builds at ECO 3's
-# behaviour and on revision B, and their self-test must see them fail.
+# behaviour and on revision B, and their self-test must see them fail. The
+# self-tests of ECO 3's short-run check and of revision B's two gate checks
+# need no layout.
 .PHONY: test
 test: model-test cases-check checks-selftest-files checks-selftest-1100-files flow-eco-selftest function flow-ci \
-      grade-lane-stitched early xcheck xcheck-b-selftest sim-eco3-sram sim-b-sram sim-b-sram-selftest
+      grade-lane-stitched early xcheck xcheck-b-selftest sim-eco3-sram sim-b-sram sim-b-sram-selftest \
+      eco3-runs-selftest flow-lane-b-check-selftest checks-sram-gates-selftest
