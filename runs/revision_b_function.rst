@@ -280,7 +280,7 @@ The runs of this record are listed below.
   patches (about 5 minutes) and stays in the whole sign-off run.
 * The lock in the clean clone, which has no locked copy beside it. It passed
   in revb-function-1 and revb-lane-function-1.
-* The four-state runs of the whole bench (``make sim-poppy``) on revision B.
+* The four-state runs of the whole bench in the simulator on revision B.
 * A failing case of the SRAM content checks at ECO 3's behaviour. The
   self-test shows them failing on revision B only, from the same bench
   build rules.
