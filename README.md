@@ -7,13 +7,116 @@ at two grid resolutions, interpolates them into 16 INT8 features, runs a
 in query order. It is built on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as one
 top level (`nts`) and eight copies of one hardened lane partition
 (`nts_lane`), with 40 SRAM macros, and as a speed grade at 1.1 GHz
-(`nts_1100` on eight `nts_lane_1100`) in the same outline.
+(`nts_1100` on eight `nts_lane_1100`) in the same outline. Revision B
+(`nts_b` on eight `nts_lane_b`) is the 1000 MHz block with ECO 3's function
+and a clock gate in front of each SRAM macro.
 
 ![Routed block](doc/images/nts_routed.png)
 
 The routed block of the base revision: four lanes in each row, the spine
 between the rows with the top's logic, the query, AXI and scan pins on the
 west edge and the fill and clock pins on the north edge.
+
+## Release 1.5
+
+Release 1.5 adds revision B, an all-layer revision of the 1000 MHz block
+that gates the clock of each SRAM macro by its accesses, and repairs ECO 3's
+short M4 runs on both grades. Revision B has ECO 3's function at every port
+and register, with ECO 2's and ECO 3's changes written into its sources
+(`rtl_b/`, the files that differ from `rtl/`), the ECO revision's pins and
+port budgets, and the 1000 MHz floorplan and outline, so it replaces
+`nts_eco3` without a change at the pins (specification, section 17;
+integration notes, section 15). The eight levels of release 1.4 stay: the six
+of release 1.3 rebuild to the checksums of `eco/release_1.4.sha256`, and the
+two ECO 3 levels to those of their repair (`eco/eco3_repair.sha256`).
+
+| Level | Contents |
+|---|---|
+| `nts_lane_b` | The lane from revision B's RTL in the 1000 MHz lane's outline, macro places and pins, with a clock gate in front of each of its five SRAMs, a clock step of its own and fresh spare cells |
+| `nts_b` | The top from revision B's RTL on eight routed `nts_lane_b`, with the result pins on the east edge placed by the floorplan, and fresh spare cells with more flops and complex gates near the queue and the register block |
+| `nts_eco3`, `nts_1100_eco3` | ECO 3 of release 1.4 with nine short M4 runs rerouted (seven on `nts_eco3`, ECO 2's two markers among them, and two on `nts_1100_eco3`), every other wire held |
+
+Each SRAM wrapper places an `nts_clock_gate` in front of its macro, enabled
+by the macro's chip enable, with `scan_en` as test enable. The lane's clock
+step takes each gate off the clock net before the tree is built, gives each
+SRAM clock pin a BUFx12f driven from its gate, and taps the gate from the
+ungated tree net that brings the SRAM pin nearest the registers' mean arrival
+at SS (design review, row B1). The gates' enables meet their gating checks
+with 203.7 to 316.4 ps at SS after routing, so no enable had to be formed a
+cycle earlier (`runs/revision_b_lane.rst`). The macros' clock pins draw
+3.38 mW of a lane's 25.99 mW, against 13.45 of 36.12 mW in the base lane
+(`runs/revision_b_power.rst`).
+
+![Revision B's lane and its SRAM clock gates](doc/images/nts_lane_b_gates.png)
+
+The routed lane of revision B with its five SRAM clock gates (red) and their
+clock wires (green): each gate stands by its macro's clock pin.
+
+![Revision B's routed top](doc/images/nts_b_routed.png)
+
+Revision B's routed top on eight `nts_lane_b`: the spine with the top's
+logic between the rows, the result pins on the east edge at the end of the
+spine.
+
+Release 1.5 is commit `c9570d2`. `make -j2 signoff THREADS=8` on a clean
+checkout of that commit built all ten levels, gave SIGNOFF PASS at the
+release bars for `nts_lane`, `nts`, `nts_eco`, `nts_eco2`, `nts_eco3`,
+`nts_lane_1100`, `nts_1100`, `nts_1100_eco3`, `nts_lane_b` and `nts_b`,
+rebuilt the six release 1.3 DEFs to the checksums of
+`eco/release_1.4.sha256` and the ECO 3 pair to those of its repair, passed
+every proof and failing case, the project's own checks on all seven
+revisions (8, 8, 8, 9, 8, 9 and 9 of each), revision B's clock gate and
+SRAM gate checks with their bad inputs and ECO 3's window DRC check on both
+grades, in 175 minutes; `make views` on the same checkout then built the
+views of all ten levels and passed all 40 read-back checks in 228 seconds
+(`runs/release_1.5.rst`). `eco/release_1.5.sha256` holds the ten final DEFs
+of that run; revision B's two equal those of the recorded runs below. What
+is open in 1.5 is listed in the release notes. `signoff/pending` is empty.
+
+### Targets of revision B
+
+The figures come from the whole runs of the sign-off command with `--record`
+on the final layouts, runs lane-b-4 and revb-top-2 of `runs/runs.csv`
+(layouts of the settings and scripts of commits `0e50214` and `f6356c1`,
+recorded in `runs/signoff.csv` at commits `96892d3` and `84a2f4b`), from
+`make checks-b` on them, and from the lane's clock report. The base lane and
+`nts_eco3` stand beside them.
+
+| Target | Limit | Before | `nts_lane_b` | `nts_b` | Source |
+|---|---|---|---|---|---|
+| Function | ECO 3's at every port and register | | bench at ECO 3's behaviour | the same; RTL proved equal to ECO 3's | bench, `revb-proofs` |
+| Power at TT, workload | lane 28.9 mW, block 234.7 mW | 36.12 and 293.40 mW | 25.99 mW | 212.41 mW | `power`, `goals` |
+| Setup at SS with OCV | 0 ps or better | lane +49.2, top +13.8, flat +10.1 ps | +43.5 ps | top +20.5, flat +13.4 ps | level runs, `checks-timing` |
+| Hold at SS and FF | 0 ps or better | lane +10.1, top +7.0, flat +7.0 ps | +6.5 ps (FF) | top +10.5, flat +4.7 ps (FF) | level runs, `checks-timing` |
+| Gating checks of the SRAM enables at SS | 0 ps or better | | +203.7 to +316.4 ps | the lane's | lane clock report |
+| `clk` insertion and skew across the hierarchy, SRAM pins included | 595 ps and 100 ps | 477.9 and 61.8 ps | 263.5 and 37.5 ps in the lane | 486.4 and 63.3 ps | `checks-clock` |
+| `axi_clk` against `clk` insertion | within 100 ps | +0.4 ps | | +4.5 ps | `checks-clock` |
+| Static IR drop per rail, VDD / VSS, lane and top together | 3% | 1.53 / 1.83% | 0.09 / 0.11%, the lane alone | 1.10 / 1.34% | `ir`, `checks-ir` |
+| Die area | lane 11,600 um2, block 139,500 um2 | 11,554 and 138,998 um2 | 11,554 um2 | 138,998 um2 | `goals` |
+| SLVT share | at most 25% | 0% | 0% | 0% | `checks-slvt` |
+| Scan chains | 21, each shifting | 21 | 2 per lane | 21, each shifting | `checks-scan` |
+| Every SRAM clock pin through its own gate, gate within 10 um | every pin | | 5 of 5 | 40 of 40 | `flow-lane-b-checks`, `checks-sram-gates-top` |
+| Line and branch coverage | at least 90% | 100% and 98.9% | | 100% and 98.9% | `coverage` |
+| Mutants caught, all and control | the command's bars | 29/30 and 20/20 | | 29/30 and 20/20 | `mutants` |
+| Deliberate bugs caught | every one | 7 of 7 | 2 of 2 | 9 of 9 | `faults` |
+| Placed cells | about 214,000 | 20,462 a lane, 186,998 the block | 21,182 | 193,705 (8 lanes and 24,249 in the top) | level runs |
+| Wire length | recorded | 149,379 and 362,180 um | 149,319 um | 362,410 um | level runs |
+
+### ECO 3's repair
+
+The kit's deck asks for 44 nm of parallel run between M4 wires on adjacent
+tracks (M4.S.5), a rule that the technology LEF cannot give the router and
+that the sign-off command does not judge. The ECO 3 stage now scans every M4
+shape of its routed layout for such runs on a changed net (and on ECO 2's
+nets on `nts_eco3`) and reroutes the shorter net of each with a blockage on
+its track, every other wire held. Both levels again give SIGNOFF PASS with
+`--record` (runs eco3-repair-signoff-1 and g1100-eco3-repair-signoff-1), with
+no cell disturbed, the frozen layers held and the same setup slack; hold at
+FF on the grade is +1.108 ps (+1.155 ps before). `make eco3-drc-windows`
+passes on both grades. The setup loss of 3.4 ps on the grade at ECO 3 was
+traced to the port budgets' reference register, which moved with the mean
+clock arrival when ECO 3's new wires loaded 69 held clock nets, and the hold
+shift to new coupling on one clock leaf (`runs/eco3_drc_repair.rst`).
 
 ## Release 1.4
 
@@ -239,6 +342,54 @@ estimate of 214,000 placed cells.
 
 ## Release notes
 
+Changes in release 1.5 from release 1.4 (commit `f8ec88c`):
+
+* Revision B, `nts_lane_b` and `nts_b`: sources in `rtl_b/` with ECO 2's and
+  ECO 3's changes written in and an `nts_clock_gate` in front of each SRAM
+  macro, enabled by the macro's chip enable; the lane's own clock step
+  (`flow/cts_nts_lane_b.tcl`); settings, constraints of both modes, design
+  descriptions and sign-off configurations with the specification's locked
+  limits and power goals; near spare clusters with more flops and complex
+  gates round the queue and the register block; own checks (`make
+  checks-b`, the clock gate check of the floorplan and the SRAM gate check of
+  the routed netlists, each with bad inputs); proofs (`make revb-proofs`);
+  power tables (`make power-b`); hand-off views (`make views-b`); nine
+  deliberate bugs in the top's run and two in the lane's. Specification
+  section 17, integration notes section 15, design review row B1.
+* ECO 3's stage repairs every M4 run under 44 nm that its changed nets (and,
+  on `nts_eco3`, ECO 2's nets) make, rerouting only the repaired nets; the
+  new checksums of both ECO 3 DEFs are in `eco/eco3_repair.sha256` and the
+  release run checks them. The grade's setup and hold shifts at ECO 3 are
+  traced (`runs/eco3_drc_repair.rst`).
+* `eco/release_1.4.sha256` holds the eight DEFs of release 1.4, equal to
+  those of another machine's rebuild of `f8ec88c`; `make signoff` checks the
+  six of release 1.3 against it. `eco/release_1.5.sha256` holds the ten of
+  release 1.5.
+* CI runs the bench's SRAM content checks through the simulator's own
+  targets at ECO 3's behaviour and on revision B, revision B's lock, design,
+  bench, coverage, mutants, early checks and four-state checks, and the
+  self-tests of the new checks. The specification's lock holds the
+  testbench, its data and the SRAM models again; they are unchanged.
+* The shared spare cell scripts take near clusters; the released levels
+  rebuild to the same DEFs.
+
+What is closed in 1.5: both levels of revision B give SIGNOFF PASS at the
+release bars with their power goals met (lane 25.99 mW against 28.9, block
+212.41 against 234.7), are proved equal to revision B's RTL, and that RTL to
+ECO 3's outside the 40 macro clock pins; every SRAM clock pin is driven
+through its own gate within 10 um of it, and every access has its gate open
+on the routed netlists; the own checks pass on revision B (9 of 9); ECO 3's
+window DRC check passes on both grades; and the released levels rebuild to
+their manifests. What is open in 1.5: revision B's lane hold is +6.5 ps at
+FF and the block's flat hold +4.7 ps, both thinner than the released
+levels'; the weight SRAM gate's tap wire runs about 90 um; the near spare
+clusters have not been used by an ECO; block mutant 17 is not proved again
+on revision B; the whole-block failing case of revision B's RTL proof does
+not decide reliably and stays out of the self-tests; the SRAM gate check
+does not time the enables and reads the top's lanes from the lane netlist
+(`runs/revision_b_lane.rst`, `runs/revision_b_proofs.rst`,
+`runs/revision_b_function.rst`).
+
 Changes in release 1.4 from release 1.3 (commit `dc67428`):
 
 * Revision ECO 3 on both grades, `nts_eco3` and `nts_1100_eco3`: `STATUS`
@@ -330,7 +481,7 @@ Release 1.1 added the tied-off spare cells of both levels: 16 clusters of 16
 cells in the lane and 42 in the top, so that every logic cell lies within
 25 um of one (specification, section 6.7). Release 1.0 was commit `5f1c22a`.
 
-What is closed, at release 1.4 (commit `f8ec88c`):
+What is closed, at release 1.5 (commit `c9570d2`):
 
 * All three revisions are signed off at every level, with the locked goals
   on die area. ECO 2 gave SIGNOFF PASS with `frozen` holding base layers,
@@ -356,8 +507,23 @@ What is closed, at release 1.4 (commit `f8ec88c`):
   query may leave after `ENABLE` clears, and a zero-mask beat that writes a
   word are each caught, each seen to fail on a deliberate mutant
   (`tests/cases/eco2_mutant_*.patch`, `runs/eco3_queue_peak.rst`, section 4).
+* ECO 3's M4.S.5 faults were repaired in release 1.5: the stage reroutes the
+  seven short M4 runs on `nts_eco3` (ECO 2's two markers among them) and two
+  on `nts_1100_eco3`, `make eco3-drc-windows` passes on both grades, and both
+  give SIGNOFF PASS again with no cell disturbed (`runs/eco3_drc_repair.rst`).
+  The grade's setup loss of 3.4 ps at ECO 3 was traced to the port budgets'
+  reference register, which moved with the mean clock arrival when ECO 3's
+  new wires loaded 69 held clock nets, and its hold shift to new coupling on
+  one clock leaf; the repair moves hold by 0.05 ps.
+* Revision B meets its power goals (lane 25.99 of 28.9 mW, block 212.41 of
+  234.7 mW at TT on the workload) with every SRAM clock pin behind its own
+  gate, within 10 um of the pin, and every access with its gate open on the
+  routed netlists (`runs/revision_b_power.rst`, `runs/revision_b_proofs.rst`).
+* The bench's checks of the SRAM models' contents run in CI through the
+  simulator's own targets, at ECO 3's behaviour and on revision B
+  (`runs/revision_b_function.rst`).
 
-Known weaknesses, at release 1.4 (commit `f8ec88c`):
+Known weaknesses, at release 1.5 (commit `c9570d2`):
 
 * Two lane mutants survive the bench (23, `input_valid` not reset, and 101,
   `readout_hidden` stuck at 1). Both differ from the RTL at the lane's own
@@ -372,20 +538,22 @@ Known weaknesses, at release 1.4 (commit `f8ec88c`):
   command checked. The command counts that rule as one that stock blocks
   break (2,950 such markers in the ECO revision's drawn windows) and does not
   judge it, so the change breaks no class of rule beyond a stock block's, but
-  the markers are new.
+  the markers are new. `nts_eco2` keeps them as released; `nts_eco3`, a new
+  set of the same masks, has them repaired since release 1.5.
 * The fill fix's setup slack at SS fell from +198.5 to +55.5 ps, since two
   NAND2x1 outputs each run 39 um between clusters 20 and 21. The block's
   worst path is elsewhere.
-* ECO 3 adds one M4.S.5 marker on each grade in window 6,13 at spare
-  cluster 15, found by `make eco3-drc-windows`, which fails on both grades
-  (`runs/eco3_queue_peak.rst`, section 8).
+* ECO 3's repair checks M4 runs between wires of nets only, not against the
+  pins or blockages of cells and macros; the deck runs behind it on the
+  repaired windows only (`runs/eco3_drc_repair.rst`, section 6).
 * The west end of the top's spine has given up most of its spare gates in
   ECO 2 and ECO 3, and chains 16, 17 and 19 reach their claimed flops over
   links of 47 to 245 um on claimed buffers (`runs/eco3_queue_peak.rst`,
   section 10).
 * The bench's checks of the SRAM models' contents reach inside the design,
   which the sign-off command refuses in a bench, so they run only in the
-  simulator targets (`make sim`). Until the eight initial credits after a
+  simulator's own targets, which CI runs; their failing case runs on
+  revision B only (`make sim-b-sram-selftest`). Until the eight initial credits after a
   reset have all been given, the bench checks the queue peak only against
   bounds, and its last-credit check after `ENABLE` clears assumes that the
   dispatcher takes a query in every cycle in which it can.
@@ -402,8 +570,31 @@ Known weaknesses, at release 1.4 (commit `f8ec88c`):
   every slack, power and IR figure that involves them is an estimate.
 * The kit has no LVS deck: the sign-off command traces the GDS's metal to the
   cells' pins and extracts no device.
+* Revision B's hold is thinner than the released levels': +6.5 ps at FF at
+  the lane's ports (10.1 ps in the released lane) and +4.7 ps flat at the
+  block (`u_regs.gen_counter[2].count[13]` to `scan_out[19]`, 2.3 ps less
+  than `nts_eco3`'s) (`runs/revision_b_lane.rst`, section 9;
+  `runs/revision_b_top.rst`, section 7).
+* The weight SRAM's gate is tapped from leaf 1 of the lane's tree, chosen
+  for its arrival, over about 90 um of clock wire across the top of the lane
+  (`runs/revision_b_lane.rst`, section 1).
+* Revision B's near spare clusters have not been claimed by any change, so
+  their gain is a count of cells, not a tried ECO.
+* Mutant 17 (in the MLP's layer count) survives on revision B too; it was
+  proved equal to the released lane at its ports, and the MLP is unchanged in
+  revision B, but that proof was not repeated on revision B's lane
+  (`runs/revision_b_function.rst`, section 2).
+* The failing case of revision B's whole-block RTL proof with one changed
+  register ended NOT-EQUIVALENT in four of ten tries and INCONCLUSIVE in six,
+  so it is not in the self-tests; the cut is shown failing at the lane
+  (`runs/revision_b_proofs.rst`, sections 3 and 5).
+* The SRAM gate check proves that `ce_in` implies the gate's enable over
+  every state, reachable or not, and does not time the enables; the top's
+  check reads the lane netlist and does not prove that it is the one behind
+  the lane abstract. The RTL proofs of revision B leave the 40 macro clock
+  pins out by design, and the netlist proofs hold `scan_en` at 0.
 
-What was not run, at release 1.4 (commit `f8ec88c`):
+What was not run, at release 1.5 (commit `c9570d2`):
 
 * The sign-off DRC runs on a random fifth of each die's windows (290 of the
   block's 1,450, 36 of the lane's 126); no run covered every window.
@@ -411,7 +602,13 @@ What was not run, at release 1.4 (commit `f8ec88c`):
   sign-off command runs the bench only at 16 MAC columns. The fills run was
   run once at eight columns outside it (`runs/mutant_survivors.rst`).
 * No gate-level simulation with timing, no power with glitches, and no
-  dynamic IR drop were run.
+  dynamic IR drop were run. Revision B's power was measured at TT on the
+  workload only, not at SS or FF, in shift or on another test.
+* CI does not run revision B's deliberate bugs (about 5 minutes); they run
+  in the whole sign-off run of `nts_b` and `nts_lane_b`.
+* The sign-off command's `lock` check is not applicable in a clean checkout,
+  which has no copy of the specification's lock beside it; it passes in the
+  working tree (`runs/release_1.5.rst`).
 
 ## Building and testing
 
@@ -427,26 +624,38 @@ ECO's change check, and the four-state reset check.
 CI also runs the grade's bench and coverage, its early sign-off, the
 self-tests of its own checks and the proof of its stitched lane, and the
 bench and coverage on ECO 3's patched RTL at ECO 3's behaviour at both
-grades' clocks. In CI every spare cell must stay tied.
+grades' clocks. For revision B it runs the lock, design, bench, coverage,
+mutants and early checks of both levels, the four-state checks, and the
+self-tests of the clock gate check, the SRAM gate check and ECO 3's short-run
+check. The bench's SRAM content checks run in the simulator's own targets at
+ECO 3's behaviour and on revision B, with a failing case on revision B. In CI
+every spare cell must stay tied.
 
 Outside CI, `make flow-lane` and `make flow-block` build each level to GDS,
 `make flow-lane-1100` and `make flow-block-1100` build the grade,
 `make flow-eco` makes the ECO revision from the routed base block, `make
 flow-eco2` makes ECO 2 from the ECO revision's layout after checking its
 checksum, `make flow-eco3` and `make flow-1100-eco3` make ECO 3 from ECO 2's
-and the grade's layouts after checking theirs, and `make views` builds the
-hand-off views of both levels in all four revisions and in both revisions of
-the grade (`doc/integration.rst`, sections 9, 13 and 14). `make signoff` (or
-`make -j2 signoff`) builds every revision and the grade from a clean
-checkout, runs the sign-off command at the release bars on the two lanes and
-the six tops, checks the six released DEFs against
-`eco/release_1.3.sha256`, proves the grade's routed levels equal to its RTL,
+and the grade's layouts after checking theirs (with the repair of short M4
+runs), `make flow-lane-b` and `make flow-block-b` build revision B, and
+`make views` builds the hand-off views of both levels in all four revisions,
+in both revisions of the grade and in revision B (`doc/integration.rst`,
+sections 9, 13, 14 and 15). `make signoff` (or `make -j2 signoff`) builds
+all ten levels from a clean checkout, runs the sign-off command at the
+release bars on the three lanes and the seven tops, checks the six release
+1.3 DEFs against `eco/release_1.4.sha256` and the two ECO 3 DEFs against
+`eco/eco3_repair.sha256`, proves the grade's routed levels equal to its RTL,
 proves the ECO equal to the base, ECO 2 equal to its patched RTL and to the
-ECO revision, and each ECO 3 equal to ECO 3's RTL and to its start revision
-with the equivalence tool, and runs the project's own checks on every
-revision and on the grade (`make checks`, `make checks-eco`,
+ECO revision, each ECO 3 equal to ECO 3's RTL and to its start revision, and
+revision B's routed levels equal to its RTL and that RTL equal to ECO 3's
+with the equivalence tool (`make revb-proofs`), and runs the project's own
+checks on every revision and on the grade (`make checks`, `make checks-eco`,
 `make checks-eco2`, `make checks-1100`, `make checks-eco3`,
-`make checks-1100-eco3`, `checks/README.rst`). `make eco2-drc-windows` and
+`make checks-1100-eco3`, `make checks-b`, `checks/README.rst`), revision B's
+clock gate checks (`make flow-lane-b-checks flow-block-b-clock-gates`) and
+SRAM gate checks (`make checks-sram-gates-top`), and ECO 3's window DRC check
+on both grades. `make power-b` gives revision B's power tables from its
+sign-off runs. `make eco2-drc-windows` and
 `make eco3-drc-windows` run the own DRC check of the windows that the
 sign-off draws left out, and `make mutant-proofs` repeats the equivalence
 proofs of the mutant survivors. Every result is rebuilt from the committed
@@ -462,13 +671,14 @@ tool runs each step. `build/` holds every generated file.
 |---|---|
 | `doc/` | specification, interface definition, design review record, integration notes, layout pictures |
 | `rtl/` | SystemVerilog of both levels, one module per file |
+| `rtl_b/` | the files of revision B that differ from `rtl/`: ECO 2 and ECO 3 written in, the SRAM clock gates |
 | `sim/` | simulation models of the two SRAM macros |
 | `model/` | bit-exact reference model in Python and its tests |
 | `tb/` | self-checking block testbench and the four-state reset check |
 | `tests/` | generator of the test cases and the cases it writes |
 | `constraints/` | SDC of each level in the functional and scan shift modes |
-| `eco/` | the RTL patches of ECO 2 and ECO 3, their claim tables, and the manifests of the release 1.1, 1.2 and 1.3 DEFs |
+| `eco/` | the RTL patches of ECO 2 and ECO 3, their claim tables, and the manifests of the DEFs of releases 1.1 to 1.5 and of ECO 3's repair |
 | `flow/` | layout stages, floorplan, pin, power grid and scan scripts, the ECO stages, GDS merge and hand-off views, settings by level |
 | `tools/` | tool-specific make rules, synthesis script and tool notes |
-| `signoff/` | sign-off configurations of all eight levels and the specification's locked limits |
+| `signoff/` | sign-off configurations of all ten levels and the specification's locked limits |
 | `runs/` | table of layout runs and a record of each run that decided something |
