@@ -48,6 +48,7 @@ $(CHECKS_TIMING)/$1_$2.tsv: $(call checks_own,$(call checks_timing_inputs,$2)) \
 	    CHECKS_LANE_SPEF=$(CHECKS_LANE_SPEF) CHECKS_BLOCK_SPEF=$(CHECKS_BLOCK_SPEF) \
 	    CHECKS_SDC=constraints/$(CHECKS_CONSTRAINTS)_$1.sdc CHECKS_FIGURES=$$@.tmp CHECKS_PATHS=$$(@D)/$1_$2_paths.rpt \
 	    CHECKS_SINKS=$(if $(filter func_SS,$1_$2),$$(@D)/$1_$2_sinks.tsv) \
+	    CHECKS_GATES=$(if $(and $(CHECKS_SRAM_GATES),$(filter func,$1)),$$(@D)/$1_$2_gates.tsv) \
 	    timeout $(CHECKS_TIME) $(CHECKS_ROUTER) checks/flat_timing.tcl > $$(@D)/$1_$2.log 2>&1 \
 	    || { tail -20 $$(@D)/$1_$2.log; echo "flat timing: FAIL the $1 session at $2 stopped"; exit 1; }
 	@mv $$@.tmp $$@
@@ -55,6 +56,8 @@ endef
 $(foreach run,$(CHECKS_TIMING_RUNS),$(eval $(call checks_timing_rule,$(firstword $(subst _, ,$(run))),$(lastword $(subst _, ,$(run))))))
 
 $(CHECKS_TIMING)/func_SS_sinks.tsv: $(CHECKS_TIMING)/func_SS.tsv ;
+$(CHECKS_TIMING)/func_SS_gates.tsv: $(CHECKS_TIMING)/func_SS.tsv ;
+$(CHECKS_TIMING)/func_FF_gates.tsv: $(CHECKS_TIMING)/func_FF.tsv ;
 
 # ----------------------------------------------------------------------------
 # Port budgets
