@@ -83,13 +83,14 @@ CHECKS_BLOCK_SETTINGS ?= flow/settings/nts_b.toml
 CHECKS_BLOCK_CHAINS   ?= $(FLOW_BUILD)/nts_b/scan_chains.tsv
 CHECKS_CLOCK_GATES    ?= --settings flow/settings/nts_lane_b.toml
 CHECKS_CLOCK_ARGS     ?= --srams 40
+CHECKS_SRAM_GATES     ?= 40
 CHECKS_XCHECK_ARGS    ?= SIM_RTL="$(SIM_B_RTL)" SIM_BUILD=build/tb-b-xcheck
 CHECKS_IR_LIMITS      ?= --lane-limit 1.0 --top-limit 2.0
 CHECKS_PORTS_SDC      ?= constraints/nts_b_func.sdc constraints/nts_b_common.sdc
 CHECKS_PORT_GROUPS    ?= query_* fill_* result_* s_axi_*
 CHECKS_PORT_BUDGETS   ?= --budget query_=650:clk --budget fill_=500:clk --budget result_=500:clk \
                          --budget s_axi_=900:axi_clk --min-limit 0
-CHECKS_ALL            ?= timing clock floorplan slvt ir scan ports xcheck xnetlist
+CHECKS_ALL            ?= timing clock enables floorplan slvt ir scan ports xcheck xnetlist
 else
 $(error CHECKS_REVISION must be base, eco, eco2, eco3, 1100, 1100_eco3 or b, not $(CHECKS_REVISION))
 endif
@@ -208,6 +209,13 @@ checks-timing: $(CHECKS_TIMING_RUNS:%=$(CHECKS_TIMING)/%.tsv)
 
 checks-clock: $(CHECKS_TIMING)/func_SS.tsv
 	@$(PYTHON) checks/clock_tree.py --sinks $(CHECKS_TIMING)/func_SS_sinks.tsv $(CHECKS_CLOCK_ARGS)
+
+# Where a revision gates its SRAM clocks (CHECKS_SRAM_GATES macros), the
+# functional sessions also write the slack of each gate's enable.
+.PHONY: checks-enables
+checks-enables: $(CHECKS_TIMING)/func_SS.tsv $(CHECKS_TIMING)/func_FF.tsv
+	@$(PYTHON) checks/sram_enables.py --setup $(CHECKS_TIMING)/func_SS_gates.tsv \
+	    --hold $(CHECKS_TIMING)/func_FF_gates.tsv --expect $(CHECKS_SRAM_GATES)
 
 # ----------------------------------------------------------------------------
 # Floorplan and threshold voltages
@@ -496,6 +504,10 @@ checks-selftest-b-files: $(CHECKS_B_SDC)/nts_b_func.sdc
 	@$(call checks_require,$(CHECKS_B_NETLIST) $(CHECKS_B_LANE))
 	@$(call checks_expect_failure,clock_sram_b,$(PYTHON) checks/clock_tree.py \
 	    --sinks tests/cases/clock_sinks_sram_missing.tsv --srams 5,clk reaches 4 SRAM clock pins)
+	@$(call checks_expect_failure,enables_hold_b,$(PYTHON) checks/sram_enables.py --expect 5 \
+	    --setup tests/cases/sram_enables_SS.tsv --hold tests/cases/sram_enables_FF_hold_miss.tsv,u_weight.u_gate.u_icg/ENA hold at FF misses by 3.0 ps)
+	@$(call checks_expect_failure,enables_ungated_b,$(PYTHON) checks/sram_enables.py --expect 5 \
+	    --setup tests/cases/sram_enables_SS_ungated.tsv --hold tests/cases/sram_enables_FF_hold_miss.tsv,g_latent\[2\].u_bank.u_ram has no clock gate beside it)
 	@$(call checks_expect_failure,ir_lane_b,$(PYTHON) checks/ir_drop.py \
 	    --lane tests/cases/ir_drop_lane_1100.json --block tests/cases/ir_drop_top_1100.json \
 	    --lane-limit 1.0 --top-limit 2.0,lane VDD 1.050% over 1.0%)

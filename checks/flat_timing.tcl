@@ -104,4 +104,41 @@ if {[info exists ::env(CHECKS_SINKS)] && $::env(CHECKS_SINKS) ne ""} {
     close $sinks
 }
 
+# ----------------------------------------------------------------------------
+# SRAM clock gates
+# ----------------------------------------------------------------------------
+# Where the revision gates its SRAM clocks, each macro's gate stands beside it
+# in its wrapper (u_ram and u_gate.u_icg). The table gives the setup and hold
+# slack of each gate's enable and of its macro's chip enable.
+proc pin_of {cell name} {
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq $name} {
+            return $pin
+        }
+    }
+    error "flat timing: [get_full_name $cell] has no pin $name"
+}
+
+if {[info exists ::env(CHECKS_GATES)] && $::env(CHECKS_GATES) ne ""} {
+    set icgs [dict create]
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+        dict set icgs [get_full_name $cell] $cell
+    }
+    set gates [open $::env(CHECKS_GATES) w]
+    puts $gates "macro\tgate\tena_setup_ps\tena_hold_ps\tce_in_setup_ps\tce_in_hold_ps"
+    foreach memory [get_cells -hierarchical -filter "ref_name =~ fakeram*" *] {
+        set name [get_full_name $memory]
+        if {![regsub {u_ram$} $name u_gate.u_icg gate_name] || ![dict exists $icgs $gate_name]} {
+            puts $gates "$name\t-\t-\t-\t-\t-"
+            continue
+        }
+        set ena  [pin_of [dict get $icgs $gate_name] ENA]
+        set ce   [pin_of $memory ce_in]
+        puts $gates [join [list $name $gate_name \
+            [get_property $ena slack_max] [get_property $ena slack_min] \
+            [get_property $ce slack_max] [get_property $ce slack_min]] "\t"]
+    }
+    close $gates
+}
+
 close $figures
