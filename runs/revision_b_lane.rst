@@ -60,8 +60,8 @@ the top of the lane (``doc/images/nts_lane_b_gates.png``).
 Every enable met its check at placement with ideal clocks, by far more than
 the 70 ps that the gate's earlier clock takes from it, so no enable was
 formed a cycle early and ``rtl_b/`` is unchanged. The setup slack at SS of
-each gate's ``ENA`` pin (the lane's five; the block's 40 are these eight
-times, which the top's flat timing gives) and of the macro's ``ce_in`` is
+each gate's ``ENA`` pin (the lane's five; the block's 40, timed flat, are in
+the top's record, section 4) and of the macro's ``ce_in`` is
 given below in ps, from ``make flow-lane-b-sram-clocks-placed`` and ``make
 flow-lane-b-sram-clocks`` (``flow/sram_clocks.tcl``) on run lane-b-4. The
 hold slack of ``ENA`` is at FF.

@@ -141,6 +141,50 @@ below.
      - about 216 to 220
      - 213.5 to 221.4
 
+The 40 SRAM clock gates' enables were timed flat on the same layouts by
+``make checks-enables CHECKS_REVISION=b`` (added after the release commit,
+with the table in ``build/checks-b/timing/func_SS_gates.tsv`` and
+``func_FF_gates.tsv``): setup at SS and hold at FF of each gate's ``ENA``,
+beside its macro's ``ce_in``. All eight lanes gave the same figures to
+0.1 ps, those of ``u_lane_0`` below. The lane's own report, a session on the
+lane alone, gives 6.9 to 10.1 ps less setup slack on ``ENA``
+(``runs/revision_b_lane.rst``, section 2); the cause of that difference was
+not traced.
+
+.. list-table:: SRAM gate enables, flat, each of the eight lanes (ps)
+   :header-rows: 1
+
+   * - SRAM
+     - ENA setup SS
+     - ENA hold FF
+     - ce_in setup SS
+     - ce_in hold FF
+   * - ``g_latent[0]``
+     - +314.8
+     - +148.3
+     - +420.4
+     - +36.4
+   * - ``g_latent[1]``
+     - +308.0
+     - +155.2
+     - +413.6
+     - +42.7
+   * - ``g_latent[2]``
+     - +324.1
+     - +145.0
+     - +428.2
+     - +33.8
+   * - ``g_latent[3]``
+     - +323.8
+     - +156.0
+     - +415.4
+     - +46.0
+   * - ``u_weight``
+     - +213.8
+     - +163.7
+     - +315.6
+     - +53.6
+
 Timing closed without a repair of its own beyond the flow's. The flow's final
 report gave setup +15.8 ps at SS, hold +23.2 ps at SS and +10.7 ps at FF,
 with no router marker and no antenna. The worst setup path at sign-off is the

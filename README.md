@@ -79,7 +79,9 @@ The figures come from the whole runs of the sign-off command with `--record`
 on the final layouts, runs lane-b-4 and revb-top-2 of `runs/runs.csv`
 (layouts of the settings and scripts of commits `0e50214` and `f6356c1`,
 recorded in `runs/signoff.csv` at commits `96892d3` and `84a2f4b`), from
-`make checks-b` on them, and from the lane's clock report. The base lane and
+`make checks-b` on them, and from the lane's clock report. The flat timing
+of the 40 enables (`make checks-enables CHECKS_REVISION=b`) was added after
+the release commit and ran on the same layouts. The base lane and
 `nts_eco3` stand beside them.
 
 | Target | Limit | Before | `nts_lane_b` | `nts_b` | Source |
@@ -88,7 +90,7 @@ recorded in `runs/signoff.csv` at commits `96892d3` and `84a2f4b`), from
 | Power at TT, workload | lane 28.9 mW, block 234.7 mW | 36.12 and 293.40 mW | 25.99 mW | 212.41 mW | `power`, `goals` |
 | Setup at SS with OCV | 0 ps or better | lane +49.2, top +13.8, flat +10.1 ps | +43.5 ps | top +20.5, flat +13.4 ps | level runs, `checks-timing` |
 | Hold at SS and FF | 0 ps or better | lane +10.1, top +7.0, flat +7.0 ps | +6.5 ps (FF) | top +10.5, flat +4.7 ps (FF) | level runs, `checks-timing` |
-| Gating checks of the SRAM enables at SS | 0 ps or better | | +203.7 to +316.4 ps | the lane's | lane clock report |
+| Gating checks of the SRAM enables, setup at SS and hold at FF | 0 ps or better | | +203.7 to +316.4 ps, hold +148.1 to +166.7 ps | all 40 flat: +213.8 to +324.1 ps, hold +145.0 to +163.7 ps | lane clock report, `checks-enables` |
 | `clk` insertion and skew across the hierarchy, SRAM pins included | 595 ps and 100 ps | 477.9 and 61.8 ps | 263.5 and 37.5 ps in the lane | 486.4 and 63.3 ps | `checks-clock` |
 | `axi_clk` against `clk` insertion | within 100 ps | +0.4 ps | | +4.5 ps | `checks-clock` |
 | Static IR drop per rail, VDD / VSS, lane and top together | 3% | 1.53 / 1.83% | 0.09 / 0.11%, the lane alone | 1.10 / 1.34% | `ir`, `checks-ir` |
