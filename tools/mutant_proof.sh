@@ -5,6 +5,9 @@
 # Usage: tools/mutant_proof.sh NAME LEVEL FOLDER
 #
 # The mutant is tests/cases/mutants/NAME.patch, applied to a copy of rtl/.
+# With OVERLAY=rtl_b the copy takes revision B's files in their place first,
+# and SDC_LEVEL names the constraints (nts_lane_b), so that the mutant is
+# proved against revision B's RTL.
 # eqcheck compares a netlist against a reference of word cells, never two
 # references, so the mutant is synthesized and two proofs are run from reset:
 # the original RTL against the mutant's netlist, and the mutant's RTL against
@@ -22,12 +25,21 @@ libs=$FLOW_HOME/platforms/asap7/lib/NLDM
 # ----------------------------------------------------------------------------
 # Mutated copy
 # ----------------------------------------------------------------------------
+overlay=${OVERLAY:-}
+sdc_level=${SDC_LEVEL:-$level}
 rm -rf "$folder"
 mkdir -p "$folder/source" "$folder/rtl/inputs" "$folder/mutant/inputs"
-cp -r rtl "$folder/source/rtl"
+original=rtl
+if [ -n "$overlay" ]; then
+    original="$folder/original/rtl"
+    mkdir -p "$original"
+    cp -r rtl/. "$original/"
+    cp "$overlay"/*.sv "$original/" || { echo "proof $name: no sources in $overlay"; exit 1; }
+fi
+cp -r "$original" "$folder/source/rtl"
 patch -p1 -s -d "$folder/source" < "tests/cases/mutants/$name.patch" || {
     echo "proof $name: the patch does not apply"; exit 1; }
-if diff -rq rtl "$folder/source/rtl" > /dev/null; then
+if diff -rq "$original" "$folder/source/rtl" > /dev/null; then
     echo "proof $name: the patch changes nothing"; exit 1
 fi
 
@@ -44,13 +56,16 @@ else
     more_keys="control_rule: off"
 fi
 mutant_sources=$(for file in $sources; do printf '%s ' "$folder/source/$file"; done)
+if [ -n "$overlay" ]; then
+    sources=$(for file in $sources; do printf '%s ' "$original/${file#rtl/}"; done)
+fi
 models="sim/fakeram7_256x32.sv sim/fakeram_256x128.sv"
 
 # ----------------------------------------------------------------------------
 # Synthesis of the mutant
 # ----------------------------------------------------------------------------
 SYNTH_TOP=$level SYNTH_SOURCES="$mutant_sources" SYNTH_DEFINES="" SYNTH_BLACKBOXES="" \
-    SYNTH_EXTRA_LIBS="" SYNTH_SDC=constraints/${level}_func.sdc \
+    SYNTH_EXTRA_LIBS="" SYNTH_SDC=constraints/${sdc_level}_func.sdc \
     SYNTH_NETLIST="$folder/mutant/inputs/netlist.v" SYNTH_REPORTS="$folder/synth" \
     THREADS=$threads gatesyn tools/synth.tcl > "$folder/synth.log" 2>&1 || {
     tail -20 "$folder/synth.log"; echo "proof $name: synthesis failed"; exit 1; }

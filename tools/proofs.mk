@@ -47,6 +47,22 @@ mutant-proofs:
 mutant-proofs-open:
 	$(call run_proofs,$(PROOF_OPEN),mutant-proofs-open)
 
+# The block's survivor again on revision B's lane, whose MLP is unchanged
+.PHONY: mutant-proofs-b
+mutant-proofs-b:
+	@OVERLAY=rtl_b SDC_LEVEL=nts_lane_b THREADS=$(MUTANT_THREADS) PROOF_WALL=$(PROOF_WALL) \
+	    tools/mutant_proof.sh block17_count_bit4 nts_lane $(PROOF_BUILD)/block17_count_bit4-nts_lane_b \
+	    || { echo "mutant-proofs-b: the mutant was not proved on revision B"; exit 1; }
+	@echo "mutant-proofs-b: mutant 17 proved equal to revision B's lane RTL"
+
+# The mutant that changes timing must fail there too
+.PHONY: mutant-proofs-b-selftest
+mutant-proofs-b-selftest:
+	@OVERLAY=rtl_b SDC_LEVEL=nts_lane_b THREADS=$(MUTANT_THREADS) PROOF_WALL=$(PROOF_WALL) \
+	    tools/mutant_proof.sh lane100_need_high nts_lane $(PROOF_BUILD)/lane100_need_high-nts_lane_b; \
+	if [ $$? -eq 0 ]; then echo "mutant-proofs-b-selftest: a mutant that changes timing was proved"; exit 1; fi; \
+	echo "mutant-proofs-b-selftest: the proof fails as it must"
+
 mutant-proofs-selftest:
 	@name=$(word 1,$(subst :, ,$(PROOF_BAD_CASE))); level=$(word 2,$(subst :, ,$(PROOF_BAD_CASE))); \
 	THREADS=$(MUTANT_THREADS) PROOF_WALL=$(PROOF_WALL) \
