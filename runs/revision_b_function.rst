@@ -74,8 +74,13 @@ The two branches not reached are the ones left open at ECO 3: the then arm at
 The survivor is mutant 17, bit 4 of ``count`` stuck at 1 in ``count >=
 LAYER2_START`` at ``rtl/nts_lane_mlp.sv:186``. The same mutant was proved
 equal to the released lane at its ports (Mutant survivors of the block and
-the lane, section 3). The MLP is unchanged in revision B, but that proof was
-not repeated on revision B's lane. The bars allow the survivor, so it is not
+the lane, section 3). The MLP is unchanged in revision B, and the proof was
+repeated on revision B's lane after the release commit: ``make
+mutant-proofs-b`` synthesized the mutant from ``rtl/`` with the files of
+``rtl_b/`` in their place, and the equivalence tool proved both revision B's
+lane RTL and the mutant's RTL equal to the mutant's netlist from reset, each
+with exit 0, in 20 s; ``make mutant-proofs-b-selftest`` ends NOT-EQUIVALENT
+on lane mutant 100, as it must. The bars allow the survivor, so it is not
 listed as open. Eleven drawn mutants were set aside by the command's rule for
 RAM pins and redrawn. One mutant (8, the write term of a weight SRAM's chip
 enable stuck at 0) changes a gate's enable together with the macro's chip

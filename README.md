@@ -584,8 +584,9 @@ Known weaknesses, at release 1.5 (commit `c9570d2`):
   their gain is a count of cells, not a tried ECO.
 * Mutant 17 (in the MLP's layer count) survives on revision B too; it was
   proved equal to the released lane at its ports, and the MLP is unchanged in
-  revision B, but that proof was not repeated on revision B's lane
-  (`runs/revision_b_function.rst`, section 2).
+  revision B, but at the release commit that proof had not been repeated on
+  revision B's lane (proved since, see below;
+  `runs/revision_b_function.rst`, section 2).
 * The failing case of revision B's whole-block RTL proof with one changed
   register ended NOT-EQUIVALENT in four of ten tries and INCONCLUSIVE in six,
   so it is not in the self-tests; the cut is shown failing at the lane
@@ -611,6 +612,19 @@ What was not run, at release 1.5 (commit `c9570d2`):
 * The sign-off command's `lock` check is not applicable in a clean checkout,
   which has no copy of the specification's lock beside it; it passes in the
   working tree (`runs/release_1.5.rst`).
+
+Since release 1.5, on main after `c9570d2`, with no change to any layout:
+
+* `make checks-enables` (part of `make checks-b`, now 10 checks) times all
+  40 SRAM gate enables of revision B flat: setup at SS +213.8 to +324.1 ps
+  and hold at FF +145.0 to +163.7 ps, the same in all eight lanes, on the
+  release layouts; it fails on a table with a hold miss and on one with a
+  macro without its gate (`runs/revision_b_top.rst`, section 4).
+* `make mutant-proofs-b` proves mutant 17 equal to revision B's lane RTL
+  from reset (both sides exit 0); its failing case ends NOT-EQUIVALENT
+  (`runs/revision_b_function.rst`, section 2).
+* CI installs pytest and numpy from the distribution's packages where the
+  system's Python refuses pip.
 
 ## Building and testing
 
@@ -659,8 +673,8 @@ SRAM gate checks (`make checks-sram-gates-top`), and ECO 3's window DRC check
 on both grades. `make power-b` gives revision B's power tables from its
 sign-off runs. `make eco2-drc-windows` and
 `make eco3-drc-windows` run the own DRC check of the windows that the
-sign-off draws left out, and `make mutant-proofs` repeats the equivalence
-proofs of the mutant survivors. Every result is rebuilt from the committed
+sign-off draws left out, and `make mutant-proofs` and `make
+mutant-proofs-b` repeat the equivalence proofs of the mutant survivors. Every result is rebuilt from the committed
 files.
 
 The project needs the machine's `signoff` command, which is the project's
