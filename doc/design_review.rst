@@ -187,8 +187,8 @@ or the reason for none, and the run that covers it.
      - Run fills, with long fill bursts at every offset from a query
    * - S2
      - A sender that leaves reset later than the block loses initial
-       credits, and one that leaves it 13 or more cycles later never sends a
-       query.
+       credits. With the first of them 5 cycles after release, one that
+       leaves it 13 or more cycles later never sends a query.
      - Breaks function at integration
      - Interface rule: the sender clears its count during ``rst_n`` and
        counts from the first cycle after release. The earliest credit cycle

@@ -226,8 +226,9 @@ The reset rules are given below.
   first edge that samples ``rst_n`` high. The first initial credit can come in
   the cycle after edge R+2 (interface definition, section 3.3).
 
-A sender that leaves reset later than the block loses initial credits,
-and one that leaves it 13 or more cycles later never sends a query. The sender
+A sender that leaves reset later than the block loses initial credits, which
+the block gives in the cycles after edges R+4 to R+11, and one that leaves it
+12 or more cycles later never sends a query. The sender
 rule should therefore be asserted in the chip's integration simulation: no
 ``query_valid`` without a credit counted from edge R, and the sender counting
 by the cycle after edge R+2.
@@ -523,7 +524,8 @@ They are given below.
      - Writes nothing, counts in ``FILL_COUNT``
      - The same, and sets ``ERROR.FILL_TARGET`` at E + 1
    * - ``STALL_COUNT``
-     - Every cycle in which the queue holds a query and none leaves it
+     - Every cycle in which the queue occupancy is above 0 and no query
+       leaves the queue
      - Only such cycles with dispatch enabled
 
 A driver that writes a zero mask on purpose must clear ``ERROR.FILL_TARGET``

@@ -42,7 +42,8 @@ timed together.
        least one ``s_axi_aclk`` cycle.
 
 In the timing diagrams of this document, edge E is a rising edge of ``clk``,
-and "sampled at E" means the value of an input just before E.
+and "sampled at E" means the value of an input just before E. The cycle
+after edge X is the cycle that starts at X.
 
 
 2. Block ports
@@ -235,7 +236,8 @@ The fields of ``result_data`` are given below.
 
 The query port is credit based. The block holds an 8-entry queue. The sender
 may present a query only while it holds a credit, and it spends one credit for
-each cycle in which ``query_valid`` is high.
+each cycle in which ``query_valid`` is high. A credit can be spent from the
+cycle in which its pulse is high.
 
 The sender holds no credit while ``rst_n`` is low. It must count credits from
 the first cycle after the first edge that samples ``rst_n`` high (edge R). The
@@ -320,8 +322,10 @@ also sets ``ERROR.FILL_TARGET`` (section 12). Every accepted beat counts in
 A query sampled at the same edge as a fill beat, or at a later edge, reads the
 contents written by that beat. A fill to a word that a query sampled before
 the beat is still reading is not ordered against that query, and the query
-can return a result from the old or the new contents. Software must not
-rewrite a tile or a material set that queries in flight use.
+can return a result from the old or the new contents. At N = 8 each weight
+word is read twice, so the result can also take bytes 0 to 7 of a word from
+the old contents and bytes 8 to 15 from the new. Software must not rewrite a
+tile or a material set that queries in flight use.
 
 A latent write takes its bank for one cycle, in which the gather of that lane
 waits. A weight write takes the weight SRAM for one cycle, in which the MLP of
@@ -499,7 +503,9 @@ nothing. An access to an unmapped address completes with SLVERR, and a read
 of one returns 0. A byte whose strobe is low is not written.
 
 A read accepted in the same cycle as a write to the same register returns the
-value before the write.
+value before the write. ``s_axi_rdata`` holds the register as it stood after
+the ``clk`` edge 1 ns before the ``axi_clk`` edge after which ``s_axi_rvalid``
+rises.
 
 7.2 Register map
 ----------------
@@ -534,8 +540,11 @@ and registers on ``axi_clk`` in the register domain.
      - ``clk``
      - 0
      - Bits 3:0 queue occupancy (0 to 8), bits 8:4 collector entries in use
-       (0 to 16). In revision ECO 3, bits 12:9 ``QUEUE_PEAK`` (section 12.1).
-       Other bits read 0.
+       (0 to 16). An entry is in use from the edge that ends the cycle of its
+       query's take until the edge after the one at which its result moves
+       into one of the two output registers of the result port, so up to 18
+       queries can be taken while ``result_ready`` is low. In revision ECO 3,
+       bits 12:9 ``QUEUE_PEAK`` (section 12.1). Other bits read 0.
    * - 0x00C
      - ``ERROR``
      - W1C
@@ -566,11 +575,14 @@ and registers on ``axi_clk`` in the register domain.
      - RO
      - ``clk``
      - 0
-     - Cycles in which the queue holds a query and none leaves it. In
-       revision ECO 2, only such cycles in which the dispatcher sees
-       ``ENABLE`` at 1 (section 12).
+     - Cycles in which the occupancy (section 12.1) is above 0 and no query
+       leaves the queue. In revision ECO 2, only such cycles in which the
+       dispatcher sees ``ENABLE`` at 1 (section 12).
 
-Every counter is 32 bits wide and wraps.
+Every counter is 32 bits wide and wraps. ``QUERY_COUNT`` counts a query and
+``FILL_COUNT`` a beat at E + 1, where E is the edge that samples it.
+``RESULT_COUNT`` counts a transfer at the edge after the one that completes
+it, and ``STALL_COUNT`` a stall cycle at the edge after the one that ends it.
 
 7.3 Error flags
 ---------------
@@ -630,6 +642,8 @@ the core domain has left reset, and such an access then completes.
 returns to 1. Queries, fills and results keep flowing while it is low. The
 AXI flops take it from the port without a register, so the AXI valid and
 ready outputs are low from the first ``axi_clk`` edge that samples it low.
+The dispatcher sees ``ENABLE`` at 1 from the ``clk`` cycle that starts 1 ns
+after that edge.
 
 8.3 Scan shift
 --------------
@@ -763,7 +777,9 @@ cases are listed below.
    * - Fill and a query sampled at the same or a later edge
      - The query reads the new contents.
    * - Fill and a query in flight on the same word
-     - Not ordered. The result comes from the old or the new contents.
+     - Not ordered. The result comes from the old or the new contents. At
+       N = 8 it can also take bytes 0 to 7 of a weight word from the old
+       contents and bytes 8 to 15 from the new.
    * - ``ERROR`` clear and a new event of the same flag
      - An event at the clearing edge or later keeps the flag set.
    * - AXI write and read of the same register in one cycle
@@ -797,8 +813,8 @@ given below.
      - Writes nothing, counts in ``FILL_COUNT``, and sets
        ``ERROR.FILL_TARGET`` at E + 1.
    * - ``STALL_COUNT``
-     - Counts every cycle in which the queue holds a query and none leaves
-       it.
+     - Counts every cycle in which the occupancy is above 0 and no query
+       leaves the queue.
      - Counts such a cycle only if the dispatcher sees ``ENABLE`` at 1 in it.
 
 A beat with an invalid target and a mask of zero sets ``FILL_TARGET`` once,

@@ -322,12 +322,13 @@ interface definition, sections 5.1 and 5.2.
      - Hidden biases of neurons 16 to 31
 
 Fills delay these reads (interface definition, section 4.2). A latent fill
-beat for the lane takes the banks at the third edge after the edge that
-accepts it, and the gather reads no row at that edge. The rows of a query in
-an idle lane are read in order at the free edges from edge E + 5 on, where E
-is the edge that samples the query at the query port. A burst therefore
-delays the row that it meets, and every later row of the query, by its
-length.
+beat for the lane takes the banks, and a weight beat the weight SRAM, at the
+third edge after the edge that accepts it. The gather reads no row at a latent
+beat's edge, and no MAC cycle issues at a weight beat's edge. The rows of a
+query in an idle lane are read in order at the free edges from edge E + 5 on,
+where E is the edge that samples the query at the query port. A burst
+therefore delays the row that it meets, and every later row of the query, by
+its length.
 
 Each row has a valid bit in the MLP's slot, set when the row is written and
 cleared at the query's last issue. A constant row (parameters, bias rows) is
@@ -917,8 +918,8 @@ the mean clock arrival at the port registers. The budgets are given below.
 
 The fill and result ports are constrained at 500 ps from the first run, which
 is tighter than the base budget, so that the ECO does not change their timing.
-``rst_n`` and the scan inputs have no outside budget and are constrained at
-500 ps as well.
+``rst_n`` has no outside budget and is constrained at 500 ps as well. The scan
+ports are constrained at 100 ps outside the block in the functional mode.
 
 9.2 Partition ports
 -------------------
