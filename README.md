@@ -696,5 +696,5 @@ tool runs each step. `build/` holds every generated file.
 | `eco/` | the RTL patches of ECO 2 and ECO 3, their claim tables, and the manifests of the DEFs of releases 1.1 to 1.5 and of ECO 3's repair |
 | `flow/` | layout stages, floorplan, pin, power grid and scan scripts, the ECO stages, GDS merge and hand-off views, settings by level |
 | `tools/` | tool-specific make rules, synthesis script and tool notes |
-| `signoff/` | sign-off configurations of all ten levels and the specification's locked limits |
+| `signoff/` | sign-off configurations of all ten levels and the specification's locked limits, with those of revision C (`nts_c`, the compact block), which has no layout yet |
 | `runs/` | table of layout runs and a record of each run that decided something |
