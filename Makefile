@@ -58,15 +58,17 @@ function: eco2-rtl grade-rtl eco3-rtl
 # ----------------------------------------------------------------------------
 # Early sign-off
 # ----------------------------------------------------------------------------
-# Constraints and taps of each level before routing: the lanes on their
-# placed DEF, the blocks on their synthesized netlist, in both grades and in
-# revision B.
+# Constraints and taps of each level before routing. Every level that CI
+# places is judged on its DEF from after scan stitching: the lanes of both
+# grades and of revision B on their stitched DEF, the 1000 MHz block on its
+# detailed placement. The 1100 MHz block and revision B's block, which CI
+# does not place, are judged on their synthesized netlist.
 .PHONY: early
-early: $(LANE_DIR)/scan_stitch.stamp $(BLOCK_DIR)/synth.stamp $(LANE_G_DIR)/scan_stitch.stamp $(BLOCK_G_DIR)/synth.stamp \
+early: $(LANE_DIR)/scan_stitch.stamp $(BLOCK_DIR)/detail_place.stamp $(LANE_G_DIR)/scan_stitch.stamp $(BLOCK_G_DIR)/synth.stamp \
        $(LANE_B_DIR)/scan_stitch.stamp $(BLOCK_B_DIR)/synth.stamp
 	@mkdir -p $(CI_BUILD)
 	signoff run signoff/nts_lane.toml --early $(LANE_DIR)/scan_stitch.def --out $(CI_BUILD)/nts_lane-early
-	signoff run signoff/nts.toml --early $(BLOCK_DIR)/synth.v --out $(CI_BUILD)/nts-early
+	signoff run signoff/nts.toml --early $(BLOCK_DIR)/detail_place.def --out $(CI_BUILD)/nts-early
 	signoff run signoff/nts_lane_1100.toml --early $(LANE_G_DIR)/scan_stitch.def --out $(CI_BUILD)/nts_lane_1100-early
 	signoff run signoff/nts_1100.toml --early $(BLOCK_G_DIR)/synth.v --out $(CI_BUILD)/nts_1100-early
 	signoff run signoff/nts_lane_b.toml --early $(LANE_B_DIR)/scan_stitch.def --out $(CI_BUILD)/revb-lane-early

@@ -634,14 +634,18 @@ coverage and mutants through the sign-off command, the bench and coverage
 again on ECO 2's patched RTL at ECO 2's behaviour, the lane through global
 placement and scan stitching with its floorplan checks and equivalence, the
 block through detailed placement with its floorplan checks, the early
-sign-off of both levels, the self-tests of the project's own checks and of the
-ECO's change check, and the four-state reset check.
+sign-off of both levels on their placed DEFs (the lane's stitched DEF and the
+block's detailed placement, `runs/block_early_placed.rst`), the self-tests of
+the project's own checks and of the ECO's change check, and the four-state
+reset check.
 
-CI also runs the grade's bench and coverage, its early sign-off, the
+CI also runs the grade's bench and coverage, its early sign-off (the lane on
+its stitched DEF, the block, which CI does not place, on its netlist), the
 self-tests of its own checks and the proof of its stitched lane, and the
 bench and coverage on ECO 3's patched RTL at ECO 3's behaviour at both
 grades' clocks. For revision B it runs the lock, design, bench, coverage,
-mutants and early checks of both levels, the four-state checks, and the
+mutants and early checks of both levels (the lane on its stitched DEF, the
+block on its netlist), the four-state checks, and the
 self-tests of the clock gate check, the SRAM gate check and ECO 3's short-run
 check. The bench's SRAM content checks run in the simulator's own targets at
 ECO 3's behaviour and on revision B, with a failing case on revision B. In CI
