@@ -625,6 +625,17 @@ Since release 1.5, on main after `c9570d2`, with no change to any layout:
   (`runs/revision_b_function.rst`, section 2).
 * CI installs pytest and numpy from the distribution's packages where the
   system's Python refuses pip.
+* CI's early sign-off of the block reads the block's detailed-placement DEF,
+  so the tap rule and the budgets of the five stitched chain ends at each
+  side are judged; it passed every item it judges on a clean clone of
+  `24190cd` (`runs/block_early_placed.rst`).
+* The interface definition, the specification and the integration notes give
+  the N = 8 double weight read against a fill in flight, the late sender's
+  bound of 12 cycles, the scan ports' 100 ps budget, and the edges at which
+  the counters, the collector entries, weight beats, register reads, credits
+  and `ENABLE` after a register reset take effect.
+* `signoff/` holds the specification's locked limits of revision C, which has
+  no layout.
 
 ## Building and testing
 
